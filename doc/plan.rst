@@ -1,0 +1,263 @@
+Lajes-ILS implementation plan
+=============================
+
+.. Sections on floorplan, clocking, power and the size derivation follow the
+   partition interface below.
+
+Partition interface
+-------------------
+
+``ils_slice`` is the hardened cache-slice partition. The top instantiates it
+four times (``u_slice0`` to ``u_slice3``) with no parameter override. Slice k
+serves the records whose index has bits 1:0 equal to k, so the slice sees
+record indices without those two bits. Every output of the slice comes from a
+flip-flop, and every input is registered inside the slice before it reaches
+logic of any depth, so that a path across the boundary holds at most one
+register stage of logic on either side.
+
+Sizes that both levels must agree on are defines in ``rtl/ils_config.vh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Define
+     - Value
+     - Meaning
+   * - ``ILS_SLICE_QUEUE_DEPTH``
+     - 8
+     - request queue entries per slice, default of ``SLICE_QUEUE_DEPTH``
+   * - ``ILS_MISS_BUFFER_DEPTH``
+     - 4
+     - miss-buffer entries per slice in the top, the slice's miss credits
+   * - ``ILS_REPLAY_DEPTH``
+     - 2
+     - replay buffer entries in the slice, the top's replay credits
+   * - ``ILS_RETURN_BUFFER_DEPTH``
+     - 4
+     - return buffer entries for each pair of slice and port, the slice's
+       return credits for each port
+
+A lane word, a miss word and the request part of a replay word have one
+format of 135 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 134:133
+     - port
+   * - 132:126
+     - reorder slot
+   * - 125:114
+     - ray tag
+   * - 113:80
+     - record index bits 35:2
+   * - 79:0
+     - request bits 79:0 (distance, spread, width, mask, random byte)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Partition clock, from the top's tap.
+   * - ``slice_reset``
+     - in
+     - 1
+     - Synchronous reset, active high, from the top's reset tree.
+   * - ``reset_done``
+     - out
+     - 1
+     - Low while ``slice_reset`` is high and for the cycles the slice needs
+       after it, then high.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan enable (also the clock gates' test enable) and four chains.
+   * - ``lane0_valid``, ``lane0_data``
+     - in
+     - 1, 135
+     - Lookup lane 0.
+   * - ``lane1_valid``, ``lane1_data``
+     - in
+     - 1, 135
+     - Lookup lane 1. When both lanes are valid, lane 0 enters the queue
+       first.
+   * - ``queue_credit``
+     - out
+     - 1
+     - One queue entry freed. The top starts with ``ILS_SLICE_QUEUE_DEPTH``
+       credits and sends a lookup only with a credit.
+   * - ``replay_valid``, ``replay_data``, ``replay_entry``
+     - in
+     - 1, 135, 4
+     - A parked request replayed for miss-tracking entry ``replay_entry``.
+   * - ``replay_credit``
+     - out
+     - 1
+     - One replay buffer entry freed. The top starts with
+       ``ILS_REPLAY_DEPTH`` credits.
+   * - ``replay_pass``, ``replay_pass_entry``
+     - out
+     - 1, 4
+     - A replay of that entry has passed the tag compare stage, the stage
+       at which a lookup would have left as a miss.
+   * - ``fill_valid``, ``fill_entry``, ``fill_index``, ``fill_data``
+     - in
+     - 1, 4, 34, 256
+     - A fill for miss-tracking entry ``fill_entry`` of record index bits
+       35:2 ``fill_index``. ``fill_index`` and ``fill_data`` are one bus
+       shared by all four slices, and ``fill_valid`` is the slice's own.
+   * - ``fill_credit``
+     - out
+     - 1
+     - The fill has been written into the cache and the slice can take the
+       next one. The top starts with one fill credit per slice.
+   * - ``release_valid``, ``release_entry``
+     - in
+     - 1, 4
+     - Entry ``release_entry`` has closed. The slice unpins the line that
+       the entry's fill wrote.
+   * - ``res_valid``, ``res_data``, ``res_port``, ``res_slot``
+     - out
+     - 1, 64, 2, 7
+     - A result for reorder slot ``res_slot`` of port ``res_port``.
+   * - ``return_credit``
+     - in
+     - 4
+     - Bit p returns one return credit of port p. The slice starts with
+       ``ILS_RETURN_BUFFER_DEPTH`` credits per port and sends a result only
+       with a credit for its port.
+   * - ``miss_valid``, ``miss_data``
+     - out
+     - 1, 135
+     - A lookup that missed.
+   * - ``miss_credit``
+     - in
+     - 1
+     - One miss-buffer entry freed. The slice starts with
+       ``ILS_MISS_BUFFER_DEPTH`` credits and issues a lookup only while it
+       holds one.
+   * - ``cache_enable``
+     - in
+     - 1
+     - While low, lookups (not replays) miss.
+   * - ``lookup_hold``
+     - in
+     - 1
+     - While high, the slice issues no new lookups from its queue. Fills and
+       replays go on.
+   * - ``invalidate``
+     - in
+     - 1
+     - One-cycle pulse, sent only while no entry is open and no lookup is in
+       flight: clear every valid bit.
+   * - ``stat_hit``, ``stat_miss``, ``stat_cull``
+     - out
+     - 1, 1, 1
+     - A lookup hit, a lookup missed, a result was culled (one cycle each).
+
+Slice pipeline
+--------------
+
+The slice issues one operation per cycle into its tag stage, in this order of
+priority: a fill's two slots, a replay, a lookup. A lookup issues only while
+``lookup_hold`` is low, the slice holds a miss credit and the result path can
+take its result. A fill takes two consecutive slots. In the first it reads
+the four tags of its set and compares them with its own. In the second it
+writes the tag into the chosen way: the way whose valid tag already matches,
+else an invalid way, else the pseudo-LRU way that is not pinned. The data is
+written two cycles later, in the slot in which that operation would have read
+the data, so a lookup that read the old tag also reads the old data. A fill to
+a set with four pinned ways waits in the slice's fill register, and the top
+holds it in its fill buffer until ``fill_credit`` returns. The filled line is
+pinned until ``release_valid`` names its entry. A replay reads the pinned line
+and always hits.
+
+Valid bits, pin bits and pseudo-LRU state are flip-flops. Each way's tag
+macro is a ``fakeram7_64x28`` addressed by the set (record index bits 7:2),
+holding record index bits 35:8. The two ``fakeram_256x128`` data macros are
+addressed by {way, set}. The first holds record bits 127:0 and the second bits
+255:128.
+
+Miss unit interface
+-------------------
+
+``ils_miss_unit`` holds the top's miss buffers, the 16 miss-tracking entries,
+the parked-request store, the fill buffer and the replay walk. The rest of the
+top connects it to the slices and to the fill ports. Vectors are packed by
+slice, slice s in the s-th field (for example ``miss_data[135*s +: 135]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``reset``
+     - in
+     - 1, 1
+     - Core clock and synchronous reset (active high).
+   * - ``miss_valid``, ``miss_data``, ``miss_credit``
+     - in, in, out
+     - 4, 4 x 135, 4
+     - Misses from the slices and their credits, as in the partition
+       interface.
+   * - ``replay_valid``, ``replay_data``, ``replay_entry``, ``replay_credit``
+     - out, out, out, in
+     - 4, 4 x 135, 4 x 4, 4
+     - Replays to the slices and their credits.
+   * - ``replay_pass``, ``replay_pass_entry``
+     - in
+     - 4, 4 x 4
+     - Replays that have passed the tag compare stage.
+   * - ``fill_valid``, ``fill_entry``, ``fill_index``, ``fill_data``,
+       ``fill_credit``
+     - out, out, out, out, in
+     - 4, 4, 34, 256, 4
+     - The fill bus to the slices (one valid per slice) and the slices' fill
+       credits.
+   * - ``release_valid``, ``release_entry``
+     - out
+     - 4, 4 x 4
+     - Entry closed, unpin its line.
+   * - ``fill_req_valid``, ``fill_req_data``, ``fill_req_credit``
+     - out, out, in
+     - 1, 48, 1
+     - The fill request port. The top gates the valid with the unit-ready
+       flag.
+   * - ``fill_rsp_valid``, ``fill_rsp_id``, ``fill_rsp_data``,
+       ``fill_rsp_credit``
+     - in, in, in, out
+     - 1, 12, 256, 1
+     - The fill response port. The top gates the valid and the credit with
+       the unit-ready flag.
+   * - ``idle``
+     - out
+     - 1
+     - No entry is open and every miss buffer is empty.
+   * - ``open_entries``
+     - out
+     - 5
+     - Open entries, 0 to 16.
+   * - ``request_credits``
+     - out
+     - 3
+     - Fill request credits held, 0 to 4.
+   * - ``fill_buffer_used``
+     - out
+     - 2
+     - Fill-buffer entries in use, 0 to 2.
+   * - ``fill_id_error``
+     - out
+     - 1
+     - One-cycle pulse when a response names no entry that waits for a fill.
+
+Every output of ``ils_miss_unit`` comes from a flip-flop.
