@@ -1,0 +1,140 @@
+// Request crossbar
+
+`include "ils_config.vh"
+
+module ils_request_crossbar (
+  input          clk,
+  input          reset,
+  input  [3:0]   head_valid,
+  input  [7:0]   head_slice,
+  input  [539:0] head_word,
+  output [3:0]   pop,
+  input  [3:0]   queue_credit,
+  output [3:0]   lane0_valid,
+  output [539:0] lane0_data,
+  output [3:0]   lane1_valid,
+  output [539:0] lane1_data
+);
+
+  localparam [4:0] QUEUE_CREDITS = `ILS_SLICE_QUEUE_DEPTH;
+
+  wire [15:0] grant;
+
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slice
+      reg  [1:0]   priority_port;
+      reg  [4:0]   credits;
+      reg          credit_one;
+      reg          credit_two;
+      reg          lane0_valid_q;
+      reg          lane1_valid_q;
+      reg  [134:0] lane0_word;
+      reg  [134:0] lane1_word;
+      reg  [3:0]   grant_lane0;
+      reg  [3:0]   grant_lane1;
+      wire [3:0]   request;
+
+      // Find the ports whose head entry targets this slice
+      assign request[0] = head_valid[0] && (head_slice[1:0] == s);
+      assign request[1] = head_valid[1] && (head_slice[3:2] == s);
+      assign request[2] = head_valid[2] && (head_slice[5:4] == s);
+      assign request[3] = head_valid[3] && (head_slice[7:6] == s);
+
+      // Grant the first two requests from the priority port on
+      integer   offset;
+      reg [1:0] candidate;
+      reg       first_found;
+      reg       second_found;
+
+      always @(*) begin
+        grant_lane0 = 4'b0000;
+        grant_lane1 = 4'b0000;
+        first_found = 1'b0;
+        second_found = 1'b0;
+        for (offset = 0; offset < 4; offset = offset + 1) begin
+          candidate = priority_port + offset[1:0];
+          if (request[candidate]) begin
+            if (!first_found) begin
+              first_found = 1'b1;
+              grant_lane0[candidate] = credit_one;
+            end else if (!second_found) begin
+              second_found = 1'b1;
+              grant_lane1[candidate] = credit_two;
+            end
+          end
+        end
+      end
+
+      assign grant[4 * s +: 4] = grant_lane0 | grant_lane1;
+
+      // Move the priority past the last port granted
+      always @(posedge clk) begin
+        if (reset) begin
+          priority_port <= 2'd0;
+        end else if (grant_lane1 != 4'b0000) begin
+          priority_port <= port_of(grant_lane1[3:1]) + 2'd1;
+        end else if (grant_lane0 != 4'b0000) begin
+          priority_port <= port_of(grant_lane0[3:1]) + 2'd1;
+        end
+      end
+
+      // Count queue credits
+      wire [4:0] credits_next;
+
+      assign credits_next = credits - {4'd0, grant_lane0 != 4'b0000} - {4'd0, grant_lane1 != 4'b0000} + {4'd0, queue_credit[s]};
+
+      always @(posedge clk) begin
+        if (reset) begin
+          credits <= QUEUE_CREDITS;
+          credit_one <= 1'b1;
+          credit_two <= QUEUE_CREDITS >= 5'd2;
+        end else begin
+          credits <= credits_next;
+          credit_one <= credits_next >= 5'd1;
+          credit_two <= credits_next >= 5'd2;
+        end
+      end
+
+      // Register the lanes at the spine center
+      wire [134:0] lane0_select;
+      wire [134:0] lane1_select;
+
+      assign lane0_select = ({135{grant_lane0[0]}} & head_word[134:0]) |
+                            ({135{grant_lane0[1]}} & head_word[269:135]) |
+                            ({135{grant_lane0[2]}} & head_word[404:270]) |
+                            ({135{grant_lane0[3]}} & head_word[539:405]);
+      assign lane1_select = ({135{grant_lane1[0]}} & head_word[134:0]) |
+                            ({135{grant_lane1[1]}} & head_word[269:135]) |
+                            ({135{grant_lane1[2]}} & head_word[404:270]) |
+                            ({135{grant_lane1[3]}} & head_word[539:405]);
+
+      always @(posedge clk) begin
+        lane0_word <= lane0_select;
+        lane1_word <= lane1_select;
+        if (reset) begin
+          lane0_valid_q <= 1'b0;
+          lane1_valid_q <= 1'b0;
+        end else begin
+          lane0_valid_q <= grant_lane0 != 4'b0000;
+          lane1_valid_q <= grant_lane1 != 4'b0000;
+        end
+      end
+
+      assign lane0_valid[s] = lane0_valid_q;
+      assign lane1_valid[s] = lane1_valid_q;
+      assign lane0_data[135 * s +: 135] = lane0_word;
+      assign lane1_data[135 * s +: 135] = lane1_word;
+    end
+  endgenerate
+
+  assign pop = grant[3:0] | grant[7:4] | grant[11:8] | grant[15:12];
+
+  function [1:0] port_of;
+    input [3:1] onehot;
+    begin
+      port_of = {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+    end
+  endfunction
+
+endmodule
