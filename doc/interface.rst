@@ -360,22 +360,23 @@ writes, and is acknowledged normally.
    * - 0x10
      - ``LOOKUPS``
      - RW
-     - Requests accepted on all ports. Any write clears it.
+     - Requests accepted on all ports.
    * - 0x14
      - ``HITS``
      - RW
-     - Lookups whose first tag compare hit. Replays are not counted. Any
-       write clears it.
+     - Lookups whose first tag compare hit. Replays are not counted.
    * - 0x18
      - ``MISSES``
      - RW
-     - Lookups whose first tag compare missed. Any write clears it.
+     - Lookups whose first tag compare missed.
    * - 0x1C
      - ``CULLS``
      - RW
-     - Results returned as culled. Any write clears it.
+     - Results returned as culled.
 
-The counters are 32 bits wide and wrap. Each lookup adds 1 to exactly one of
+The counters are 32 bits wide and wrap. A write loads the written value, so
+writing 0 clears a counter. An increment in the cycle of the write is lost.
+Each lookup adds 1 to exactly one of
 ``HITS`` and ``MISSES``, a few cycles after it is accepted. A read returns the
 counters as they stand when the core performs the read, so with traffic
 running the four counters can disagree by the lookups in flight.

@@ -205,6 +205,11 @@ slice, slice s in the s-th field (for example ``miss_data[135*s +: 135]``).
      - in
      - 1, 1
      - Core clock and synchronous reset (active high).
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, the test enable of the unit's clock gates. Held at 0 in
+       functional mode.
    * - ``miss_valid``, ``miss_data``, ``miss_credit``
      - in, in, out
      - 4, 4 x 135, 4

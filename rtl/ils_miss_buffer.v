@@ -5,6 +5,7 @@
 module ils_miss_buffer (
   input          clk,
   input          reset,
+  input          scan_en,
   input          push,
   input  [134:0] push_data,
   input          pop,
@@ -15,21 +16,33 @@ module ils_miss_buffer (
 
   localparam DEPTH = `ILS_MISS_BUFFER_DEPTH;
 
-  reg [134:0]     word [0:DEPTH-1];
+  wire [134:0]    word [0:DEPTH-1];
   reg [DEPTH-1:0] write_select;
   reg [DEPTH-1:0] read_select;
   reg [2:0]       used;
   reg [134:0]     head;
 
   // Store the miss
-  integer k;
-  always @(posedge clk) begin
-    for (k = 0; k < DEPTH; k = k + 1) begin
-      if (push & write_select[k]) begin
-        word[k] <= push_data;
+  genvar g;
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : entry
+      wire        entry_clk;
+      reg [134:0] stored;
+
+      ils_clock_gate u_gate (
+        .clk(clk),
+        .enable(push & write_select[g]),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        stored <= push_data;
       end
+
+      assign word[g] = stored;
     end
-  end
+  endgenerate
 
   // Rotate the one-hot pointers
   always @(posedge clk) begin
@@ -49,6 +62,7 @@ module ils_miss_buffer (
   end
 
   // Drive the head only while selected, so the unit can OR the buffers
+  integer k;
   always @* begin
     head = 135'd0;
     for (k = 0; k < DEPTH; k = k + 1) begin

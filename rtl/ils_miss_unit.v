@@ -5,6 +5,7 @@
 module ils_miss_unit (
   input            clk,
   input            reset,
+  input            scan_en,
 
   input  [3:0]     miss_valid,
   input  [539:0]   miss_data,
@@ -149,6 +150,7 @@ module ils_miss_unit (
       ils_miss_buffer u_buffer (
         .clk(clk),
         .reset(reset),
+        .scan_en(scan_en),
         .push(miss_valid[g]),
         .push_data(miss_data[135*g +: 135]),
         .pop(buffer_pop[g]),
@@ -160,12 +162,12 @@ module ils_miss_unit (
   endgenerate
 
   // Entry table
-  reg [2:0]  entry_state [0:15];
-  reg [35:0] entry_record [0:15];
-  reg [7:0]  entry_generation [0:15];
-  reg [7:0]  entry_head [0:15];
-  reg [3:0]  entry_inflight [0:15];
-  reg [7:0]  generation;
+  reg  [2:0]  entry_state [0:15];
+  wire [35:0] entry_record [0:15];
+  wire [7:0]  entry_generation [0:15];
+  reg  [7:0]  entry_head [0:15];
+  reg  [3:0]  entry_inflight [0:15];
+  reg  [7:0]  generation;
 
   reg [15:0] open_vector;
   reg [15:0] request_vector;
@@ -444,13 +446,26 @@ module ils_miss_unit (
     end
   end
 
+  // Capture the detached list
+  wire walk_clk;
+
+  ils_clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(walk_start),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always @(posedge walk_clk) begin
+    walk_entry <= walk_pick[3:0];
+    walk_slice <= table_record[1:0];
+    walk_record <= table_record[35:2];
+    walk_head <= table_head;
+  end
+
   always @(posedge clk) begin
     if (walk_start) begin
-      walk_entry <= walk_pick[3:0];
-      walk_slice <= table_record[1:0];
-      walk_record <= table_record[35:2];
       walk_pointer <= table_head;
-      walk_head <= table_head;
       walk_count <= 8'd0;
       walk_first <= 1'b1;
     end
@@ -551,12 +566,10 @@ module ils_miss_unit (
     for (i = 0; i < 16; i = i + 1) begin
       if (reset) begin
         entry_state[i] <= FREE;
-        entry_generation[i] <= 8'd0;
         entry_head[i] <= NULL_SLOT;
         entry_inflight[i] <= 4'd0;
       end else if (park_allocate & (allocate_entry == i[3:0])) begin
         entry_state[i] <= WAIT_REQUEST;
-        entry_generation[i] <= generation;
         entry_head[i] <= park_slot;
         entry_inflight[i] <= 4'd0;
       end else begin
@@ -584,13 +597,35 @@ module ils_miss_unit (
     end
   end
 
-  always @(posedge clk) begin
-    for (i = 0; i < 16; i = i + 1) begin
-      if (park_allocate & (allocate_entry == i[3:0])) begin
-        entry_record[i] <= stage_record;
+  // Load the record and generation of an allocated entry
+  // The reset opens the gate as well, so the generation clears. The record
+  // then takes a value that no one reads while the entry is free.
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : entry
+      wire       record_clk;
+      reg [35:0] record;
+      reg [7:0]  record_generation;
+
+      ils_clock_gate u_record_gate (
+        .clk(clk),
+        .enable(reset | (park_allocate & (allocate_entry == g))),
+        .test_enable(scan_en),
+        .gated_clk(record_clk)
+      );
+
+      always @(posedge record_clk) begin
+        record <= stage_record;
+        if (reset) begin
+          record_generation <= 8'd0;
+        end else begin
+          record_generation <= generation;
+        end
       end
+
+      assign entry_record[g] = record;
+      assign entry_generation[g] = record_generation;
     end
-  end
+  endgenerate
 
   // One generation count for all entries, so that a stale response misses
   always @(posedge clk) begin
@@ -657,13 +692,24 @@ module ils_miss_unit (
     end
   end
 
+  // Capture the accepted fill
+  wire fill_clk;
+
+  ils_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(response_good),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
+    fill_word <= fill_rsp_data;
+    fill_entry <= response_entry;
+    fill_index <= table_record[35:2];
+    fill_pending_slice <= response_slice;
+  end
+
   always @(posedge clk) begin
-    if (response_good) begin
-      fill_word <= fill_rsp_data;
-      fill_entry <= response_entry;
-      fill_index <= table_record[35:2];
-      fill_pending_slice <= response_slice;
-    end
     if (fill_send) begin
       fill_target[fill_send_slice] <= fill_send_entry;
     end

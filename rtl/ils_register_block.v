@@ -8,11 +8,7 @@ module ils_register_block (
   input             cross_request,
   input             cross_write,
   input      [7:0]  cross_address,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Keep every write data bit on the crossing, though the register map
-  // gives a meaning only to bits 2:0.
   input      [31:0] cross_write_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output reg        cross_acknowledge,
   output reg [31:0] cross_read_data,
   input      [3:0]  accept,
@@ -93,23 +89,31 @@ module ils_register_block (
   reg        fill_id_error_sticky;
 
   always @(posedge clk) begin
-    if (reset || (write && (cross_address == LOOKUPS))) begin
+    if (reset) begin
       lookups <= 32'd0;
+    end else if (write && (cross_address == LOOKUPS)) begin
+      lookups <= cross_write_data;
     end else begin
       lookups <= lookups + {29'd0, count_bits(accept_q)};
     end
-    if (reset || (write && (cross_address == HITS))) begin
+    if (reset) begin
       hits <= 32'd0;
+    end else if (write && (cross_address == HITS)) begin
+      hits <= cross_write_data;
     end else begin
       hits <= hits + {29'd0, count_bits(hit_q)};
     end
-    if (reset || (write && (cross_address == MISSES))) begin
+    if (reset) begin
       misses <= 32'd0;
+    end else if (write && (cross_address == MISSES)) begin
+      misses <= cross_write_data;
     end else begin
       misses <= misses + {29'd0, count_bits(miss_q)};
     end
-    if (reset || (write && (cross_address == CULLS))) begin
+    if (reset) begin
       culls <= 32'd0;
+    end else if (write && (cross_address == CULLS)) begin
+      culls <= cross_write_data;
     end else begin
       culls <= culls + {29'd0, count_bits(cull_q)};
     end

@@ -6,6 +6,7 @@ module miss_unit_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
 
   always #0.4715 clk = ~clk;
 
@@ -358,6 +359,8 @@ module miss_unit_tb;
   // Tests
   int replays_before;
   logic [35:2] hot;
+  logic [134:0] scan_word;
+  logic [255:0] scan_fill;
 
   initial begin
     for (int s = 0; s < 4; s++) begin
@@ -470,6 +473,36 @@ module miss_unit_tb;
     $display("random: %0d slots taken from the free list (%0d forwarded), %0d cycles a miss waited for an entry",
              list_pops, forwarded_pops, entry_waits);
     if (list_pops == 0 || forwarded_pops == 0 || entry_waits == 0) fail("random left a free-list or entry-wait case unexercised");
+
+    // Scan enable opens every clock gate, and the gates stay shut without it
+    // Drive these inputs on the falling edge. Verilator can let a gated flop
+    // see a value that the initial block writes on the same rising edge.
+    $display("test scan_enable");
+    scan_word = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    scan_fill = {8{$urandom}};
+    @(negedge clk);
+    miss_data = {4{scan_word}};
+    fill_rsp_data = scan_fill;
+    scan_en = 1'b1;
+    repeat (3) @(negedge clk);
+    scan_en = 1'b0;
+    miss_data = ~{4{scan_word}};
+    fill_rsp_data = ~scan_fill;
+    repeat (3) @(posedge clk);
+    if (dut.slice_buffer[0].u_buffer.entry[0].stored != scan_word) fail("scan_enable: slice 0 buffer entry 0 not loaded under scan enable");
+    if (dut.slice_buffer[3].u_buffer.entry[2].stored != scan_word) fail("scan_enable: slice 3 buffer entry 2 not loaded under scan enable");
+    if (dut.entry[5].record[35:2] != scan_word[113:80]) fail("scan_enable: entry 5 record not loaded under scan enable");
+    if (dut.walk_record != scan_word[113:80]) fail("scan_enable: walk record not loaded under scan enable");
+    if (fill_data != scan_fill) fail("scan_enable: fill word not loaded under scan enable");
+    if (!idle || open_entries != 0) fail("scan_enable: unit left idle");
+
+    // Normal traffic after the scan cycles
+    $display("test after_scan");
+    requests_seen = 0;
+    set_models(100, 2, 4, 10, 20, 100);
+    add_miss(2, 34'h0_0BAD_5CA0);
+    finish_test("after_scan", 500);
+    if (requests_seen != 1) fail($sformatf("after_scan sent %0d fill requests", requests_seen));
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
