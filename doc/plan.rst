@@ -266,3 +266,30 @@ slice, slice s in the s-th field (for example ``miss_data[135*s +: 135]``).
      - One-cycle pulse when a response names no entry that waits for a fill.
 
 Every output of ``ils_miss_unit`` comes from a flip-flop.
+
+Miss tracking rules
+-------------------
+
+These rules were settled with the protocol models (see the protocol models'
+description in ``protocol/``) and hold for the RTL.
+
+- A lookup takes a miss credit and a return-path slot when it issues. It gives
+  the miss credit back at its tag compare if it hits, and the result slot
+  back if it misses. A replay takes only a result slot.
+- A fill issues its first slot only while some way of its set is unpinned, and
+  the way is chosen in the second slot from the tags read in the first. The
+  fill credit returns after the fill's data has been written.
+- A release clears its pin at once, and never waits behind a fill in the fill
+  register. A release and a later fill of the same entry reach the slice in
+  the order in which they were sent.
+- The invalidate pulse is sent only after the last release has reached the
+  slice, so no invalid line is ever pinned.
+- An entry's count of replays sent but not yet passed must cover the replay
+  buffer and the tag and compare stages (``ILS_REPLAY_DEPTH`` + 2), because
+  the replay credit returns before the pass.
+- A miss waits in its miss buffer for a parked slot even when the entry of its
+  record is open. The entry can therefore close before such a miss reaches
+  it. The miss then opens a new entry and fetches the record again, and the
+  fill rewrites the way that already holds the record.
+- The generation in the fill id only catches a faulty L1, because an entry
+  never closes while its fill request is outstanding.
