@@ -273,7 +273,7 @@ with ``res{p}_data`` unchanged, until the result is taken. Results of port p
 leave in the order in which port p accepted the requests. Results of
 different ports are not ordered with respect to each other.
 
-A hit on an idle unit returns ``res{p}_valid`` 11 cycles after the cycle in
+A hit on an idle unit returns ``res{p}_valid`` 12 cycles after the cycle in
 which the request was accepted. The bound is 14 cycles. Misses return in ray
 order behind earlier requests of their port.
 

@@ -171,20 +171,29 @@ module ils_slice #(
   wire        lookup_hit = compare_lookup & compare_hit;
   wire        lookup_miss = compare_lookup & ~compare_hit;
 
-  ils_slice_issue u_issue (
+  // Size the result queue to the reservation loop. An operation issued in
+  // cycle 0 leaves the cone/LOD unit in cycle 6 and is written at the end
+  // of it, can be sent from the head in cycle 7 and frees its entry for an
+  // issue in cycle 8. Eight entries therefore keep an all-hit stream issuing
+  // every cycle even while the queue holds a result. A result sent straight
+  // from the unit frees its entry one cycle earlier.
+  localparam RESULT_DEPTH = 8;
+
+  wire result_free;
+
+  ils_slice_issue #(
+    .RESULT_DEPTH(RESULT_DEPTH)
+  ) u_issue (
     .clk(clk),
     .reset(reset),
     .fill_busy(fill_first_slot | fill_second_slot),
     .replay_valid(replay_waiting),
-    .replay_port(replay_word[134:133]),
     .lookup_valid(lookup_valid),
-    .lookup_port(lookup_word[134:133]),
     .lookup_hold(hold),
     .miss_credit(miss_credit_now),
-    .return_credit(return_credit_now),
     .hit_done(lookup_hit),
     .miss_done(lookup_miss),
-    .miss_port(compare_word[134:133]),
+    .result_free(result_free),
     .issue_replay(issue_replay),
     .issue_lookup(issue_lookup)
   );
@@ -313,10 +322,12 @@ module ils_slice #(
     .read_data(record_high)
   );
 
-  // Record, band and select stages
+  // Record, difference, band and select stages
   reg        record_valid;
   reg [20:0] record_route;
   reg [15:0] record_select;
+  reg        difference_valid;
+  reg [20:0] difference_route;
   reg        band_valid;
   reg [20:0] band_route;
   reg        select_valid;
@@ -325,11 +336,13 @@ module ils_slice #(
   always @(posedge clk) begin
     if (reset) begin
       record_valid <= 1'b0;
+      difference_valid <= 1'b0;
       band_valid <= 1'b0;
       select_valid <= 1'b0;
     end else begin
       record_valid <= fetch_valid;
-      band_valid <= record_valid;
+      difference_valid <= record_valid;
+      band_valid <= difference_valid;
       select_valid <= band_valid;
     end
   end
@@ -337,11 +350,13 @@ module ils_slice #(
   always @(posedge clk) begin
     record_route <= fetch_route;
     record_select <= fetch_select;
-    band_route <= record_route;
+    difference_route <= record_route;
+    band_route <= difference_route;
     select_route <= band_route;
   end
 
-  // Cone width and LOD
+  // Cone width and LOD, with the distance in the issue cycle, the record in
+  // the record stage and the result in the select stage
   wire [51:0] lod_result;
   wire        lod_culled;
 
@@ -357,8 +372,10 @@ module ils_slice #(
     .culled(lod_culled)
   );
 
-  // Result and miss outputs
-  ils_slice_outputs u_outputs (
+  // Result queue and output register
+  ils_slice_results #(
+    .DEPTH(RESULT_DEPTH)
+  ) u_results (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
@@ -367,6 +384,20 @@ module ils_slice #(
     .result_slot(select_route[18:12]),
     .result_tag(select_route[11:0]),
     .result_fields(lod_result),
+    .return_credit(return_credit_now),
+    .result_free(result_free),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_port(res_port),
+    .res_slot(res_slot)
+  );
+
+  // Miss outputs and pulses
+  ils_slice_outputs u_outputs (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .result_valid(select_valid),
     .result_culled(lod_culled),
     .lookup_hit(lookup_hit),
     .lookup_miss(lookup_miss),
@@ -375,10 +406,6 @@ module ils_slice #(
     .replay_done_entry(compare_word[138:135]),
     .issue_lookup(issue_lookup),
     .issue_replay(issue_replay),
-    .res_valid(res_valid),
-    .res_data(res_data),
-    .res_port(res_port),
-    .res_slot(res_slot),
     .miss_valid(miss_valid),
     .miss_data(miss_data),
     .replay_pass(replay_pass),

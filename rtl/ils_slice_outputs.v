@@ -1,14 +1,10 @@
-// Slice result and miss outputs
+// Slice miss outputs and pulses
 
 module ils_slice_outputs (
   input          clk,
   input          reset,
   input          scan_en,
   input          result_valid,
-  input  [1:0]   result_port,
-  input  [6:0]   result_slot,
-  input  [11:0]  result_tag,
-  input  [51:0]  result_fields,
   input          result_culled,
   input          lookup_hit,
   input          lookup_miss,
@@ -17,10 +13,6 @@ module ils_slice_outputs (
   input  [3:0]   replay_done_entry,
   input          issue_lookup,
   input          issue_replay,
-  output reg         res_valid,
-  output reg [63:0]  res_data,
-  output reg [1:0]   res_port,
-  output reg [6:0]   res_slot,
   output reg         miss_valid,
   output reg [134:0] miss_data,
   output reg         replay_pass,
@@ -32,22 +24,7 @@ module ils_slice_outputs (
   output reg         stat_cull
 );
 
-  wire result_clk;
   wire miss_clk;
-
-  // Register the result
-  ils_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(result_valid),
-    .test_enable(scan_en),
-    .gated_clk(result_clk)
-  );
-
-  always @(posedge result_clk) begin
-    res_data <= {result_tag, result_fields};
-    res_port <= result_port;
-    res_slot <= result_slot;
-  end
 
   // Register the miss word
   ils_clock_gate u_miss_gate (
@@ -64,7 +41,6 @@ module ils_slice_outputs (
   // Register pulses and the replay entry
   always @(posedge clk) begin
     if (reset) begin
-      res_valid <= 1'b0;
       miss_valid <= 1'b0;
       replay_pass <= 1'b0;
       replay_pass_entry <= 4'd0;
@@ -74,7 +50,6 @@ module ils_slice_outputs (
       stat_miss <= 1'b0;
       stat_cull <= 1'b0;
     end else begin
-      res_valid <= result_valid;
       miss_valid <= lookup_miss;
       replay_pass <= replay_done;
       if (replay_done) begin

@@ -20,6 +20,8 @@ module ils_cone_lod (
   reg        culled_4;
   reg [51:0] result_5;
   reg        culled_5;
+  reg [51:0] result_6;
+  reg        culled_6;
 
   always @(posedge clk) begin
     request_1 <= {distance, spread, width};
@@ -36,9 +38,11 @@ module ils_cone_lod (
     result_4 <= cull ? 52'd0 : {record[235:224], root};
     culled_5 <= culled_4;
     result_5 <= result_4;
+    culled_6 <= culled_5;
+    result_6 <= result_5;
   end
 
-  assign result = result_5;
-  assign culled = culled_5;
+  assign result = result_6;
+  assign culled = culled_6;
 
 endmodule

@@ -5,6 +5,11 @@
 module slice_smoke;
 
   parameter DEPTH = `ILS_SLICE_QUEUE_DEPTH;
+  parameter STUB = 0;
+
+  localparam HIT_LATENCY = 8;
+  localparam RESULT_DEPTH = 8;
+  localparam RETURN_CREDITS = `ILS_RETURN_BUFFER_DEPTH;
 
   reg clk = 1'b0;
   always #1 clk = ~clk;
@@ -92,10 +97,19 @@ module slice_smoke;
     .stat_cull(stat_cull)
   );
 
-  // Record contents, a fixed function of the index
+  // Positive normal FP16 with a random fraction
+  function automatic [15:0] half_in(input integer low, input integer high);
+    half_in = {1'b0, 5'($urandom_range(low, high)), 10'($urandom)};
+  endfunction
+
+  // Record contents, a fixed function of the index. The thresholds ascend
+  // and the scale is mostly a positive normal number, so every LOD and both
+  // sides of the band occur.
   function automatic [255:0] record_of(input [33:0] index);
     reg [63:0] hash;
     reg [255:0] record;
+    reg [15:0] threshold [0:2];
+    reg [15:0] swap;
     integer part;
     begin
       hash = {30'd0, index} * 64'h9E37_79B9_7F4A_7C15 + 64'h1234_5678;
@@ -104,20 +118,112 @@ module slice_smoke;
         hash = hash * 64'hBF58_476D_1CE4_E5B9;
         record[part * 64 +: 64] = hash;
       end
+      for (part = 0; part < 3; part = part + 1) begin
+        threshold[part] = {1'b0, 5'd12 + 5'(record[160 + 16 * part +: 16] % 16'd10), record[160 + 16 * part +: 10]};
+      end
+      for (part = 0; part < 2; part = part + 1) begin
+        if (threshold[0] > threshold[1]) begin
+          swap = threshold[0];
+          threshold[0] = threshold[1];
+          threshold[1] = swap;
+        end
+        if (threshold[1] > threshold[2]) begin
+          swap = threshold[1];
+          threshold[1] = threshold[2];
+          threshold[2] = swap;
+        end
+      end
+      record[207:160] = {threshold[2], threshold[1], threshold[0]};
+      case (record[223:221])
+        3'd0: record[223:208] = 16'h0000;
+        3'd1: record[223:208] = 16'h7C00;
+        3'd2: record[223:208] = {1'b1, 5'd15, record[217:208]};
+        default: record[223:208] = {1'b0, 5'd13 + 5'(record[220:208] % 13'd11), record[217:208]};
+      endcase
       record[243:236] = (index[8:6] == 3'd5) ? 8'h00 : (record[243:236] | 8'h01);
       record_of = record;
     end
   endfunction
 
-  // Stand-in cone-width function, the same as the stub's
+  // Request fields in a range where every FP32 operation is exact in double
+  // before its own rounding, so the bench can model the unit with reals
+  function automatic [79:0] request_fields(input [7:0] mask);
+    request_fields = {1'b0, 8'($urandom_range(125, 131)), 23'($urandom), half_in(9, 15), half_in(11, 18), mask, 8'($urandom)};
+  endfunction
+
+  // Widen FP16 and FP32 to double, subnormals read as zero
+  function automatic real half_value(input [15:0] half);
+    begin
+      if (half[14:10] == 5'd0) begin
+        half_value = $bitstoreal({half[15], 63'd0});
+      end else begin
+        half_value = $bitstoreal({half[15], 11'({6'd0, half[14:10]} + 11'd1008), half[9:0], 42'd0});
+      end
+    end
+  endfunction
+
+  function automatic real single_value(input [31:0] single);
+    begin
+      if (single[30:23] == 8'd0) begin
+        single_value = $bitstoreal({single[31], 63'd0});
+      end else begin
+        single_value = $bitstoreal({single[31], 11'({3'd0, single[30:23]} + 11'd896), single[22:0], 29'd0});
+      end
+    end
+  endfunction
+
+  // Round a double to binary32, nearest even, for normal values
+  function automatic real round_single(input real value);
+    reg [63:0] bits;
+    reg [28:0] rest;
+    begin
+      bits = $realtobits(value);
+      rest = bits[28:0];
+      bits[28:0] = 29'd0;
+      if (rest > 29'h1000_0000 || (rest == 29'h1000_0000 && bits[29])) begin
+        bits = bits + (64'd1 << 29);
+      end
+      round_single = $bitstoreal(bits);
+    end
+  endfunction
+
+  // Cone width and LOD select, as the specification gives it
+  function automatic [51:0] lod_fields(input [255:0] record, input [79:0] request);
+    real    cone;
+    real    position;
+    integer level;
+    integer index;
+    reg [15:0] scale;
+    begin
+      cone = round_single(half_value(request[31:16]) + round_single(single_value(request[79:48]) * half_value(request[47:32])));
+      level = 0;
+      for (index = 0; index < 3; index = index + 1) begin
+        if (cone >= half_value(record[160 + 16 * index +: 16])) begin
+          level = level + 1;
+        end
+      end
+      scale = record[223:208];
+      if (level > 0 && !scale[15] && scale[14:10] != 5'd0 && scale[14:10] != 5'd31) begin
+        position = round_single(round_single(cone - half_value(record[160 + 16 * (level - 1) +: 16])) * half_value(scale));
+        if (position < 256.0 && !(real'(request[7:0]) + 1.0 <= position)) begin
+          level = level - 1;
+        end
+      end
+      lod_fields = {record[235:224], record[40 * level +: 40]};
+    end
+  endfunction
+
+  // Expected result fields, from the stub's function or the unit's
   function automatic [51:0] expected_fields(input [255:0] record, input [79:0] request);
     reg [39:0] root;
     begin
       root = record[39:0] ^ {request[79:48], request[23:16]} ^ {request[47:16], request[7:0]};
       if ((request[15:8] & record[243:236]) == 8'd0) begin
         expected_fields = 52'd0;
-      end else begin
+      end else if (STUB != 0) begin
         expected_fields = {record[235:224], root};
+      end else begin
+        expected_fields = lod_fields(record, request);
       end
     end
   endfunction
@@ -125,6 +231,15 @@ module slice_smoke;
   function automatic expected_cull(input [255:0] record, input [79:0] request);
     expected_cull = ((request[15:8] & record[243:236]) == 8'd0);
   endfunction
+
+  // Stream measurement
+  localparam STREAM_LENGTH = 400;
+  localparam STREAM_WARMUP = 21;
+  reg     measuring = 1'b0;
+  integer stream_results = 0;
+  integer stream_first = 0;
+  integer stream_last = 0;
+  real    stream_rate;
 
   // Bench state
   integer cycle = 0;
@@ -151,7 +266,7 @@ module slice_smoke;
   reg         check_latency = 1'b0;
   integer     latency_checks = 0;
   reg [3:0]   hold_return = 4'd0;
-  integer     return_owed [0:3];
+  integer     return_due [0:3][$];
   reg         hold_release = 1'b0;
   reg         hold_replay = 1'b0;
   integer     fill_delay = 4;
@@ -185,8 +300,7 @@ module slice_smoke;
     reg [79:0] fields;
     reg [134:0] word;
     begin
-      fields = {$urandom, $urandom, $urandom};
-      fields[15:8] = mask;
+      fields = request_fields(mask);
       while (state[{port, next_slot[port]}] != 2'd0) begin
         next_slot[port] = next_slot[port] + 7'd1;
       end
@@ -277,11 +391,13 @@ module slice_smoke;
       end
     end
 
-    // Return result credits
+    // Return result credits as the top does, two cycles after the result
     for (port = 0; port < 4; port = port + 1) begin
-      if (!hold_return[port] && return_owed[port] > 0) begin
-        return_credit[port] <= 1'b1;
-        return_owed[port] = return_owed[port] - 1;
+      if (!hold_return[port] && return_due[port].size() != 0) begin
+        if (return_due[port][0] <= cycle) begin
+          return_credit[port] <= 1'b1;
+          void'(return_due[port].pop_front());
+        end
       end
     end
 
@@ -407,8 +523,8 @@ module slice_smoke;
         end
         if (check_latency && state[key] == 2'd1) begin
           latency_checks = latency_checks + 1;
-          if (cycle - sent_cycle[key] != 7) begin
-            fail("hit latency is not 7 cycles from the lane");
+          if (cycle - sent_cycle[key] != HIT_LATENCY) begin
+            fail("hit latency differs from the expected cycles after the lane");
             $display("  slot %0d: %0d cycles", key, cycle - sent_cycle[key]);
           end
         end
@@ -417,7 +533,14 @@ module slice_smoke;
         end
         state[key] = 2'd0;
         results = results + 1;
-        return_owed[res_port] = return_owed[res_port] + 1;
+        return_due[res_port].push_back(cycle + 2);
+        if (measuring) begin
+          stream_results = stream_results + 1;
+          if (stream_results == STREAM_WARMUP) begin
+            stream_first = cycle;
+          end
+          stream_last = cycle;
+        end
       end
 
       if (replay_pass) begin
@@ -520,12 +643,11 @@ module slice_smoke;
     end
     for (index = 0; index < 4; index = index + 1) begin
       next_slot[index] = 7'd0;
-      return_owed[index] = 0;
       port_results[index] = 0;
     end
 
     // Reset and scan ends
-    $display("reset, queue depth %0d", DEPTH);
+    $display("reset, queue depth %0d, %0s cone-width unit", DEPTH, (STUB != 0) ? "stub" : "real");
     wait_cycles(5);
     if (reset_done) begin
       fail("reset_done high during reset");
@@ -638,20 +760,78 @@ module slice_smoke;
       fail("a pinned line was replaced");
     end
 
-    // Return credit exhausted on one port holds the head of the queue
-    $display("return credits of port 1 held back");
+    // Return credit exhausted on one port holds the head of the result queue
+    $display("return credits of port 1 held back, port 2 waits behind them");
     hold_return = 4'b0010;
+    hits_before = hits_counted;
+    earlier = port_results[2];
     for (step = 0; step < 6; step = step + 1) begin
       request(2'd1, 34'h0_0000_0040, 8'hFF);
     end
     request(2'd2, 34'h0_0000_0081, 8'hFF);
     wait_cycles(40);
     if (outstanding() != 3) begin
-      fail("expected two port 1 lookups and the port 2 lookup to wait");
+      fail("expected two port 1 results and the port 2 result to wait");
       $display("  outstanding %0d", outstanding());
+    end
+    if (hits_counted != hits_before + 7 || port_results[2] != earlier) begin
+      fail("the port 2 lookup did not issue or its result passed the port 1 head");
     end
     hold_return = 4'b0000;
     drain(100);
+    if (port_results[2] != earlier + 1) begin
+      fail("the port 2 result did not follow");
+    end
+
+    // A full result queue stops issue, and misses wait with the hits
+    $display("result queue full while port 0 gets no credits");
+    hold_return = 4'b0001;
+    hits_before = hits_counted;
+    misses_before = misses;
+    earlier = results;
+    for (step = 0; step < RETURN_CREDITS + RESULT_DEPTH + 4; step = step + 1) begin
+      request(2'd0, 34'h0_0000_0040, 8'hFF);
+    end
+    request(2'd3, 34'h0_0000_0F81, 8'hFF);
+    wait_cycles(60);
+    $display("  %0d results sent, %0d lookups issued", results - earlier, hits_counted - hits_before + misses - misses_before);
+    if (results - earlier != RETURN_CREDITS) begin
+      fail("results sent without return credits");
+    end
+    if (hits_counted - hits_before != RETURN_CREDITS + RESULT_DEPTH || misses != misses_before) begin
+      fail("issue did not stop at a full result queue");
+    end
+    hold_return = 4'b0000;
+    drain(300);
+    if (misses - misses_before != 1) begin
+      fail("the lookup behind the full queue did not miss after it");
+    end
+
+    // One port streaming hits from the slice with the top's credit loop
+    $display("port 1 streaming %0d hits", STREAM_LENGTH);
+    for (step = 0; step < 4; step = step + 1) begin
+      request(2'd1, {22'd0, 6'd50 + 6'(step), 6'd3}, 8'hFF);
+    end
+    drain(300);
+    hits_before = hits_counted;
+    stream_results = 0;
+    measuring = 1'b1;
+    for (step = 0; step < STREAM_LENGTH; step = step + 1) begin
+      request(2'd1, {22'd0, 6'd50 + 6'(step % 4), 6'd3}, 8'($urandom_range(1, 255)));
+      while (send_queue.size() > 16) begin
+        @(posedge clk);
+      end
+    end
+    drain(STREAM_LENGTH * 4);
+    measuring = 1'b0;
+    stream_rate = real'(stream_results - STREAM_WARMUP) / real'(stream_last - stream_first);
+    $display("  %0d results, %0d to %0d after warm-up in %0d cycles, %.3f per cycle", stream_results, STREAM_WARMUP, stream_results, stream_last - stream_first, stream_rate);
+    if (hits_counted - hits_before != STREAM_LENGTH) begin
+      fail("streamed lookups did not all hit");
+    end
+    if (stream_results != STREAM_LENGTH || stream_rate < 0.95) begin
+      fail("streaming rate below 0.95 results per cycle");
+    end
 
     // Cache disabled: lookups miss and are served by replays
     $display("cache disabled");
@@ -733,6 +913,11 @@ module slice_smoke;
     end
     if (queue_credits != DEPTH || replay_credits != `ILS_REPLAY_DEPTH) begin
       fail("credits did not all return");
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      if (return_due[index].size() != 0) begin
+        fail("return credits still owed");
+      end
     end
 
     if (errors == 0) begin

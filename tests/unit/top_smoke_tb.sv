@@ -414,7 +414,7 @@ module top_smoke_tb;
     $display("  miss returned after %0d cycles", last_latency);
     single_request(0, 36'h123456781);
     $display("  hit returned after %0d cycles", last_latency);
-    if (last_latency != 11) fail($sformatf("hit latency %0d cycles, expected 11", last_latency));
+    if (last_latency != 12) fail($sformatf("hit latency %0d cycles, expected 12", last_latency));
     single_request(2, 36'h123456781);
     $display("  hit on port 2 returned after %0d cycles", last_latency);
 
@@ -462,7 +462,7 @@ module top_smoke_tb;
       stream = 1'b0;
       spread = 0;
       $display("  %0d requests in %0d cycles, %.2f lookups per cycle", accepted - start_accepted,
-               last_result - start_cycle, real'(accepted - start_accepted) / real'(last_result - start_cycle - 11));
+               last_result - start_cycle, real'(accepted - start_accepted) / real'(last_result - start_cycle - 12));
     end
     res_ready_percent = 80;
 
