@@ -1,0 +1,118 @@
+{
+ "top": "lajes_ils",
+ "files": [
+  "rtl/ils_clock_gate.v",
+  "rtl/ils_cone_lod.v",
+  "rtl/ils_data_ram.v",
+  "rtl/ils_drain_control.v",
+  "rtl/ils_fp_align.v",
+  "rtl/ils_fp_csa_tree.v",
+  "rtl/ils_fp_lzc.v",
+  "rtl/ils_fp_prefix_add.v",
+  "rtl/ils_fp_select_add.v",
+  "rtl/ils_fp_width_add.v",
+  "rtl/ils_miss_buffer.v",
+  "rtl/ils_miss_unit.v",
+  "rtl/ils_parked_ram.v",
+  "rtl/ils_port_input.v",
+  "rtl/ils_register_block.v",
+  "rtl/ils_register_port.v",
+  "rtl/ils_reorder.v",
+  "rtl/ils_reorder_ram.v",
+  "rtl/ils_request_crossbar.v",
+  "rtl/ils_reset_control.v",
+  "rtl/ils_reset_sync.v",
+  "rtl/ils_return_buffer.v",
+  "rtl/ils_return_port.v",
+  "rtl/ils_slice.v",
+  "rtl/ils_slice_fill.v",
+  "rtl/ils_slice_issue.v",
+  "rtl/ils_slice_outputs.v",
+  "rtl/ils_slice_pins.v",
+  "rtl/ils_slice_queue.v",
+  "rtl/ils_slice_replay.v",
+  "rtl/ils_slice_results.v",
+  "rtl/ils_slice_tags.v",
+  "rtl/ils_sync2.v",
+  "rtl/ils_tag_ram.v",
+  "rtl/lajes_ils.v"
+ ],
+ "inc": [
+  "rtl"
+ ],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.943,
+   "target_ns": 0.943
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "lajes_ils_tb",
+  "files": [
+   "tb/ils_tb_l1.sv",
+   "tb/ils_tb_register_host.sv",
+   "tb/lajes_ils_tb.sv"
+  ],
+  "inc": [
+   "rtl"
+  ],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=peak",
+   "+test=latency",
+   "+test=conflicts",
+   "+test=merge",
+   "+test=race",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=registers",
+   "+test=fp_edges",
+   "+test=reorder",
+   "+test=credits"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/ils_model.py",
+ "macros": [
+  "fakeram7_64x28",
+  "fakeram_256x128",
+  "fakeregfile_128x64",
+  "fakeram_256x64",
+  "ils_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/lajes_ils.func.sdc",
+   "constraints/lajes_ils.shift.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
