@@ -1,0 +1,99 @@
+# Physical flow
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+CLOCK_PERIOD_PS := 943
+RTL_FILES ?= $(wildcard rtl/*.v)
+SLICE_DIR ?= build/ils_slice
+TOP_DIR ?= build/lajes_ils
+OPENROAD := openroad -no_init -exit
+PICTURE := $(PYTHON) flow/layout_image.py
+export FLOW_HOME PLATFORM_DIR
+export FLOW_DIR := flow
+
+# Keep the full log and show the flow's own lines, warnings and errors
+# Each stage exits non-zero on an unconstrained endpoint, an SDC name that matches
+# nothing, an illegal macro or an unconnected supply pin.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "== $(2)"
+	@set -o pipefail; $(1) 2>&1 | tee $(2) | { grep -v -E '^\[INFO (ODB|PPL-0070|GPL-0[01]|DPL-00)|^ +[0-9]+ \|' || true; } || \
+	  { $(if $(3),tail -n 20 $(3);) echo "FAILED, see $(2)"; exit 1; }
+endef
+
+slice_env := DESIGN=ils_slice LEVEL_DIR=$(SLICE_DIR) SETTINGS=flow/ils_slice.settings.tcl
+top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.settings.tcl \
+  BLOCK_LEFS=$(SLICE_DIR)/ils_slice.lef BLOCK_LIBS=$(SLICE_DIR)/ils_slice.slow.lib \
+  BLOCK_LIBS_TT=$(SLICE_DIR)/ils_slice.typical.lib BLOCK_LIBS_FF=$(SLICE_DIR)/ils_slice.fast.lib
+
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-abstract slice-check \
+  top-synth top-scan top-floorplan top-pdn top-place top-check flow-ci
+
+slice-synth: $(SLICE_DIR)/synth.v
+slice-scan: $(SLICE_DIR)/scan.odb
+slice-floorplan: $(SLICE_DIR)/floorplan.odb
+slice-pdn: $(SLICE_DIR)/pdn.odb
+slice-place: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
+slice-abstract: $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib $(SLICE_DIR)/ils_slice.typical.lib \
+  $(SLICE_DIR)/ils_slice.fast.lib
+top-synth: $(TOP_DIR)/synth.v
+top-scan: $(TOP_DIR)/scan.odb
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+
+# The flow that CI runs: the partition through placement and its floorplan check
+flow-ci: slice-place slice-check
+
+# Synthesis
+# The top reads the partition as a black box, since the partition is hardened.
+$(SLICE_DIR)/synth.v: $(RTL_FILES) rtl/ils_config.vh flow/synth.tcl
+	$(call logged,$(slice_env) BLACKBOXES= RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" \
+	  CLOCK_PERIOD=$(CLOCK_PERIOD_PS) yosys -q -l $(SLICE_DIR)/logs/yosys.log -c flow/synth.tcl,$(SLICE_DIR)/logs/synth.log,$(SLICE_DIR)/logs/yosys.log)
+$(TOP_DIR)/synth.v: $(RTL_FILES) rtl/ils_config.vh flow/synth.tcl
+	$(call logged,$(top_env) BLACKBOXES=ils_slice RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" \
+	  CLOCK_PERIOD=$(CLOCK_PERIOD_PS) yosys -q -l $(TOP_DIR)/logs/yosys.log -c flow/synth.tcl,$(TOP_DIR)/logs/synth.log,$(TOP_DIR)/logs/yosys.log)
+
+# Scan swap, then both modes' constraints on the scan netlist
+$(SLICE_DIR)/scan.odb: $(SLICE_DIR)/synth.v flow/scan_swap.tcl flow/platform.tcl constraints/ils_slice.func.sdc constraints/ils_slice.shift.sdc
+	$(call logged,$(slice_env) $(OPENROAD) flow/scan_swap.tcl,$(SLICE_DIR)/logs/scan.log)
+	$(call logged,$(slice_env) SDC=constraints/ils_slice.func.sdc $(OPENROAD) flow/check_sdc.tcl,$(SLICE_DIR)/logs/sdc_func.log)
+	$(call logged,$(slice_env) SDC=constraints/ils_slice.shift.sdc $(OPENROAD) flow/check_sdc.tcl,$(SLICE_DIR)/logs/sdc_shift.log)
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/synth.v $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib flow/scan_swap.tcl flow/platform.tcl constraints/lajes_ils.func.sdc constraints/lajes_ils.shift.sdc
+	$(call logged,$(top_env) $(OPENROAD) flow/scan_swap.tcl,$(TOP_DIR)/logs/scan.log)
+	$(call logged,$(top_env) SDC=constraints/lajes_ils.func.sdc $(OPENROAD) flow/check_sdc.tcl,$(TOP_DIR)/logs/sdc_func.log)
+	$(call logged,$(top_env) SDC=constraints/lajes_ils.shift.sdc $(OPENROAD) flow/check_sdc.tcl,$(TOP_DIR)/logs/sdc_shift.log)
+
+# Floorplan and power grid
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/scan.odb flow/floorplan_slice.tcl flow/ils_slice.settings.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/floorplan_slice.tcl,$(SLICE_DIR)/logs/floorplan.log)
+$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/floorplan.odb flow/pdn_slice.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/pdn_slice.tcl,$(SLICE_DIR)/logs/pdn.log)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/scan.odb flow/floorplan_top.tcl flow/lajes_ils.settings.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/floorplan_top.tcl,$(TOP_DIR)/logs/floorplan.log)
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/pdn_top.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/pdn_top.tcl,$(TOP_DIR)/logs/pdn.log)
+
+# Placement and its picture
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/pdn.odb flow/place.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/place.tcl,$(SLICE_DIR)/logs/place.log)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/place.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/place.tcl,$(TOP_DIR)/logs/place.log)
+%/place.png: %/place.odb flow/layout_image.py
+	$(PICTURE) $*/place.shapes $@
+
+# Partition abstract, one corner a session
+$(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
+	$(call logged,$(slice_env) CORNER=SS $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_slow.log)
+$(SLICE_DIR)/ils_slice.typical.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
+	$(call logged,$(slice_env) CORNER=TT $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_typical.log)
+$(SLICE_DIR)/ils_slice.fast.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
+	$(call logged,$(slice_env) CORNER=FF $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_fast.log)
+
+# Floorplan and scan check
+slice-check: $(SLICE_DIR)/place.odb
+	$(call logged,LEVEL=ils_slice DB=$(SLICE_DIR)/place.odb SETTINGS=flow/ils_slice.settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl,$(SLICE_DIR)/logs/check_floorplan.log)
+top-check: $(TOP_DIR)/place.odb
+	$(call logged,LEVEL=lajes_ils DB=$(TOP_DIR)/place.odb SETTINGS=flow/lajes_ils.settings.tcl \
+	  $(top_env) $(OPENROAD) scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)

@@ -1,0 +1,34 @@
+# lajes_ils settings
+
+# Synthesis and timing
+set clock_period 943
+set func_sdc constraints/lajes_ils.func.sdc
+set shift_sdc constraints/lajes_ils.shift.sdc
+
+# Outline
+# The die holds two columns of partitions around the spine, with one channel between rows.
+set spine_width 60.0
+set channel_height 12.0
+set partition_places {SW R0 SE MY NW MX NE R180}
+
+# Macros in the spine
+set macro_halo 2.0
+set macro_edge_gap 6.0
+set reorder_north_distance 16.0
+set reorder_gap 4.32
+set parked_centre_distance 12.0
+
+# Pins
+set north_pin_layer M7
+set south_pin_layer M7
+set east_pin_layer M6
+
+# Routing and supply
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_layers {M8 M9}
+set tap_distance 25.0
+set min_row_width 6.0
+
+# Placement
+set place_density 0.55
