@@ -16,7 +16,7 @@ test-function:
 	scripts/run_steps.sh model-tests unit-tests bench mutants
 
 test-flow:
-	scripts/run_steps.sh flow-ci early-slice top-synth early-top
+	scripts/run_steps.sh flow-ci early-slice top-scan early-top
 
 # Unit benches
 unit-tests:
@@ -51,8 +51,8 @@ coverage:
 early-slice: build/ils_slice/place.odb
 	signoff run signoff/ils_slice.toml --early build/ils_slice/place.odb --out build/signoff/early_slice -j $(THREADS)
 
-early-top: build/lajes_ils/synth.v
-	signoff run signoff/lajes_ils.toml --early build/lajes_ils/synth.v --out build/signoff/early_top -j $(THREADS)
+early-top: build/lajes_ils/scan.odb
+	signoff run signoff/lajes_ils.toml --early build/lajes_ils/scan.v --out build/signoff/early_top -j $(THREADS)
 
 clean:
 	rm -rf build/*

@@ -106,8 +106,7 @@
  "flow": {
   "config": "flow/flow.mk",
   "sdc": [
-   "constraints/lajes_ils.func.sdc",
-   "constraints/lajes_ils.shift.sdc"
+   "constraints/lajes_ils.func.sdc"
   ]
  },
  "goal": null,

@@ -81,8 +81,7 @@
  "flow": {
   "config": "flow/flow.mk",
   "sdc": [
-   "constraints/ils_slice.func.sdc",
-   "constraints/ils_slice.shift.sdc"
+   "constraints/ils_slice.func.sdc"
   ]
  },
  "goal": null,

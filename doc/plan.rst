@@ -270,8 +270,8 @@ Every output of ``ils_miss_unit`` comes from a flip-flop.
 Miss tracking rules
 -------------------
 
-These rules were settled with the protocol models (see the protocol models'
-description in ``protocol/``) and hold for the RTL.
+These rules were settled with the protocol models (see "Lajes-ILS protocol
+models") and hold for the RTL.
 
 - A lookup takes a miss credit and a return-path slot when it issues. It gives
   the miss credit back at its tag compare if it hits, and the result slot

@@ -3,9 +3,9 @@ design = "designs/ils_slice.json"
 patience = 2
 
 [files]
-synth = "build/ils_slice/synth/ils_slice.v"
-odb = "build/ils_slice/final/ils_slice.odb"
-gds = "build/ils_slice/final/ils_slice.gds"
+synth = "build/ils_slice/synth.v"
+odb = "build/ils_slice/final.odb"
+gds = "build/ils_slice/final.gds"
 
 # Modes
 [[mode]]
@@ -30,3 +30,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Port budgets, from the top's split of each boundary path
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"

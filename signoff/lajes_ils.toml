@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lajes_ils/synth/lajes_ils.v"
-odb = "build/lajes_ils/final/lajes_ils.odb"
-gds = "build/lajes_ils/final/lajes_ils.gds"
+synth = "build/lajes_ils/synth.v"
+odb = "build/lajes_ils/final.odb"
+gds = "build/lajes_ils/final.gds"
 
 # Modes
 [[mode]]
@@ -37,12 +37,29 @@ model = ["sim/macros/fakeram_256x128.v"]
 # Hardened partition
 [[macro]]
 name = "ils_slice"
-lef = "build/ils_slice/views/ils_slice.lef"
-gds = "build/ils_slice/views/ils_slice.gds"
-lib = { slow = "build/ils_slice/views/ils_slice_ss.lib", typical = "build/ils_slice/views/ils_slice_tt.lib", fast = "build/ils_slice/views/ils_slice_ff.lib" }
+lef = "build/ils_slice/ils_slice.lef"
+gds = "build/ils_slice/final.gds"
+lib = { slow = "build/ils_slice/ils_slice.slow.lib", typical = "build/ils_slice/ils_slice.typical.lib", fast = "build/ils_slice/ils_slice.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Drivers and loads of every port, and the scan ports' budgets
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -2,14 +2,15 @@
 # Build and run the Lajes-ILS top-level testbench
 #
 # Usage: tb/run_bench.sh [run ...]    (no run names: all twelve)
-# PERIOD_NS sets the clk period (default 0.943), BUILD_ONLY=1 stops after the build.
+# PERIOD_NS sets the clk period (default 0.943), BUILD the output folder (default build/bench),
+# BUILD_ONLY=1 stops after the build.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 RUNS=(workload peak latency conflicts merge race reset_core reset_reg registers fp_edges reorder credits)
 PERIOD_NS=${PERIOD_NS:-0.943}
-BUILD=build/bench
+BUILD=${BUILD:-build/bench}
 mkdir -p "$BUILD"
 
 # Build with Verilator, four threads at most
