@@ -111,22 +111,21 @@ module ils_miss_unit (
     end
   endfunction
 
-  // Registered slice and L1 inputs
+  // Registered slice and L1 inputs. The fill credits are used as they
+  // arrive from the slice flip-flops, because each one also frees a response
+  // credit and both are in use most of the time at the workload's fill rate.
   reg [3:0]  sampled_pass_valid;
   reg [15:0] sampled_pass_entry;
-  reg [3:0]  sampled_fill_credit;
   reg [3:0]  sampled_replay_credit;
   reg        sampled_request_credit;
 
   always @(posedge clk) begin
     if (reset) begin
       sampled_pass_valid <= 4'd0;
-      sampled_fill_credit <= 4'd0;
       sampled_replay_credit <= 4'd0;
       sampled_request_credit <= 1'b0;
     end else begin
       sampled_pass_valid <= replay_pass;
-      sampled_fill_credit <= fill_credit;
       sampled_replay_credit <= replay_credit;
       sampled_request_credit <= fill_req_credit;
     end
@@ -555,7 +554,7 @@ module ils_miss_unit (
   always @* begin
     filled_vector = 16'd0;
     for (s = 0; s < 4; s = s + 1) begin
-      if (sampled_fill_credit[s]) begin
+      if (fill_credit[s]) begin
         filled_vector[fill_target[s]] = 1'b1;
       end
     end
@@ -685,7 +684,7 @@ module ils_miss_unit (
         fill_valid[s] <= fill_send & (fill_send_slice == s[1:0]);
         if (fill_send & (fill_send_slice == s[1:0])) begin
           fill_held[s] <= 1'b0;
-        end else if (sampled_fill_credit[s]) begin
+        end else if (fill_credit[s]) begin
           fill_held[s] <= 1'b1;
         end
       end
@@ -723,7 +722,7 @@ module ils_miss_unit (
   always @* begin
     credits_owed_total = credits_owed + {2'd0, response_bad};
     for (s = 0; s < 4; s = s + 1) begin
-      credits_owed_total = credits_owed_total + {2'd0, sampled_fill_credit[s]};
+      credits_owed_total = credits_owed_total + {2'd0, fill_credit[s]};
     end
   end
 

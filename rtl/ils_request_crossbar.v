@@ -25,8 +25,11 @@ module ils_request_crossbar (
     for (s = 0; s < 4; s = s + 1) begin : g_slice
       reg  [1:0]   priority_port;
       reg  [4:0]   credits;
-      reg          credit_one;
-      reg          credit_two;
+      reg          held_one;
+      reg          held_two;
+      reg          held_single;
+      wire         credit_one;
+      wire         credit_two;
       reg          lane0_valid_q;
       reg          lane1_valid_q;
       reg  [134:0] lane0_word;
@@ -87,14 +90,23 @@ module ils_request_crossbar (
       always @(posedge clk) begin
         if (reset) begin
           credits <= QUEUE_CREDITS;
-          credit_one <= 1'b1;
-          credit_two <= QUEUE_CREDITS >= 5'd2;
+          held_one <= 1'b1;
+          held_two <= QUEUE_CREDITS >= 5'd2;
+          held_single <= QUEUE_CREDITS == 5'd1;
         end else begin
           credits <= credits_next;
-          credit_one <= credits_next >= 5'd1;
-          credit_two <= credits_next >= 5'd2;
+          held_one <= credits_next >= 5'd1;
+          held_two <= credits_next >= 5'd2;
+          held_single <= credits_next == 5'd1;
         end
       end
+
+      // Grant a returning credit in the cycle it arrives. Each credit then
+      // comes back one cycle sooner, which the queue needs to keep a slice
+      // busy under conflicts. The credit comes from a slice flip-flop beside
+      // the crossbar and gates only the last term of the grant.
+      assign credit_one = held_one | queue_credit[s];
+      assign credit_two = held_two | (held_single & queue_credit[s]);
 
       // Register the lanes at the spine center
       wire [134:0] lane0_select;
