@@ -24,7 +24,7 @@ Sizes that both levels must agree on are defines in ``rtl/ils_config.vh``:
      - Value
      - Meaning
    * - ``ILS_SLICE_QUEUE_DEPTH``
-     - 8
+     - 12
      - request queue entries per slice, default of ``SLICE_QUEUE_DEPTH``
    * - ``ILS_MISS_BUFFER_DEPTH``
      - 4

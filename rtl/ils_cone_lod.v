@@ -66,26 +66,62 @@ module ils_cone_lod (
   wire [34:0] low_carry = {((product_sum[33:0] & product_carry[33:0]) | ((product_sum[33:0] | product_carry[33:0]) & half_low[33:0])), 1'b0};
   wire [34:0] high_sum = product_sum ^ product_carry ^ half_high;
   wire [34:0] high_carry = {((product_sum[33:0] & product_carry[33:0]) | ((product_sum[33:0] | product_carry[33:0]) & half_high[33:0])), 1'b0};
-  wire [34:0] rounded_low;
-  wire [34:0] rounded_high;
 
-  ils_fp_select_add #(
-    .WIDTH (35),
-    .SPLIT (18)
+  // The two rounded sums differ only below bit 12, so the bits above are added once for each carry into each
+  // 6-bit block. The carry select is left to the next cycle.
+  wire [12:0] block_low;
+  wire [12:0] block_high;
+  wire [22:0] upper_plain;
+  wire [22:0] upper_plus;
+  wire [3:0]  upper_carry_plain;
+  wire [3:0]  upper_carry_plus;
+
+  ils_fp_prefix_add #(
+    .WIDTH (12)
   ) u_round_low (
-    .a   (low_sum),
-    .b   (low_carry),
-    .sum (rounded_low)
+    .a         (low_sum[11:0]),
+    .b         (low_carry[11:0]),
+    .carry_in  (1'b0),
+    .sum       (block_low[11:0]),
+    .carry_out (block_low[12])
   );
 
-  ils_fp_select_add #(
-    .WIDTH (35),
-    .SPLIT (18)
+  ils_fp_prefix_add #(
+    .WIDTH (12)
   ) u_round_high (
-    .a   (high_sum),
-    .b   (high_carry),
-    .sum (rounded_high)
+    .a         (high_sum[11:0]),
+    .b         (high_carry[11:0]),
+    .carry_in  (1'b0),
+    .sum       (block_high[11:0]),
+    .carry_out (block_high[12])
   );
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : upper_block
+      localparam LOW = 12 + 6 * index;
+      localparam SIZE = (index == 3) ? 5 : 6;
+
+      ils_fp_prefix_add #(
+        .WIDTH (SIZE)
+      ) u_plain (
+        .a         (low_sum[LOW +: SIZE]),
+        .b         (low_carry[LOW +: SIZE]),
+        .carry_in  (1'b0),
+        .sum       (upper_plain[LOW-12 +: SIZE]),
+        .carry_out (upper_carry_plain[index])
+      );
+
+      ils_fp_prefix_add #(
+        .WIDTH (SIZE)
+      ) u_plus (
+        .a         (low_sum[LOW +: SIZE]),
+        .b         (low_carry[LOW +: SIZE]),
+        .carry_in  (1'b1),
+        .sum       (upper_plus[LOW-12 +: SIZE]),
+        .carry_out (upper_carry_plus[index])
+      );
+    end
+  endgenerate
 
   // biased product exponent for a significand product below 2, and one above it
   wire [9:0]  product_exponent = {2'b00, distance_exponent} + {5'd0, spread_exponent} - 10'd15;
@@ -105,11 +141,12 @@ module ils_cone_lod (
     end
   endfunction
 
-  reg          stage1_product_high;
-  reg  [32:10] stage1_rounded_low;
-  reg          stage1_tie_low;
-  reg  [34:11] stage1_rounded_high;
-  reg          stage1_tie_high;
+  reg  [12:0]  stage1_block_low;
+  reg  [12:0]  stage1_block_high;
+  reg  [22:0]  stage1_upper_plain;
+  reg  [22:0]  stage1_upper_plus;
+  reg  [2:0]   stage1_upper_carry_plain;
+  reg  [2:0]   stage1_upper_carry_plus;
   reg  [9:0]   stage1_product_exponent;
   reg  [9:0]   stage1_product_exponent_up;
   reg          stage1_exponent_zero;
@@ -122,11 +159,12 @@ module ils_cone_lod (
   reg  [15:0]  stage1_width;
 
   always @(posedge clk) begin
-    stage1_product_high <= rounded_low[34];
-    stage1_rounded_low <= rounded_low[32:10];
-    stage1_tie_low <= rounded_low[9:0] == 10'd0;
-    stage1_rounded_high <= rounded_high[34:11];
-    stage1_tie_high <= rounded_high[10:0] == 11'd0;
+    stage1_block_low <= block_low;
+    stage1_block_high <= block_high;
+    stage1_upper_plain <= upper_plain;
+    stage1_upper_plus <= upper_plus;
+    stage1_upper_carry_plain <= upper_carry_plain[2:0];
+    stage1_upper_carry_plus <= upper_carry_plus[2:0];
     stage1_product_exponent <= product_exponent;
     stage1_product_exponent_up <= product_exponent_up;
     stage1_exponent_zero <= product_exponent == 10'd0;
@@ -140,17 +178,42 @@ module ils_cone_lod (
   end
 
   // ------------------------------------------------------------------------
-  // cycle A+1: product, width operand alignment, near differences
+  // cycle A+1: rounded product, width operand alignment, near differences
   // ------------------------------------------------------------------------
 
+  // finish both rounded products: carries into the blocks above bit 12, then the blocks
+  function [22:0] upper_select;
+    input        carry;
+    input [22:0] plain;
+    input [22:0] plus;
+    input [2:0]  carry_plain;
+    input [2:0]  carry_plus;
+    reg   [3:0]  block_carry;
+    integer      block;
+    begin
+      block_carry[0] = carry;
+      for (block = 0; block < 3; block = block + 1) begin
+        block_carry[block + 1] = carry_plain[block] | (block_carry[block] & carry_plus[block]);
+      end
+      for (block = 0; block < 23; block = block + 1) begin
+        upper_select[block] = block_carry[block / 6] ? plus[block] : plain[block];
+      end
+    end
+  endfunction
+
+  wire [34:0] rounded_low = {upper_select(stage1_block_low[12], stage1_upper_plain, stage1_upper_plus, stage1_upper_carry_plain, stage1_upper_carry_plus), stage1_block_low[11:0]};
+  wire [34:0] rounded_high = {upper_select(stage1_block_high[12], stage1_upper_plain, stage1_upper_plus, stage1_upper_carry_plain, stage1_upper_carry_plus), stage1_block_high[11:0]};
+
   // choose by the leading bit after rounding, and clear the last bit on a tie to round to even
-  wire        product_high = stage1_product_high;
-  wire [22:0] fraction_low = {stage1_rounded_low[32:11], stage1_rounded_low[10] & ~stage1_tie_low};
-  wire [22:0] fraction_high = {stage1_rounded_high[33:12], stage1_rounded_high[11] & ~stage1_tie_high};
+  wire        product_high = rounded_low[34];
+  wire        tie_low = rounded_low[9:0] == 10'd0;
+  wire        tie_high = rounded_high[10:0] == 11'd0;
+  wire [22:0] fraction_low = {rounded_low[32:11], rounded_low[10] & ~tie_low};
+  wire [22:0] fraction_high = {rounded_high[33:12], rounded_high[11] & ~tie_high};
 
   // A product below the smallest normal number is kept when gradual underflow, one place coarser than the low
   // rounding, rounds it up to that number. The high rounding then reaches 2^34 and gives exactly that result.
-  wire        product_keep_smallest = stage1_exponent_zero & stage1_rounded_high[34];
+  wire        product_keep_smallest = stage1_exponent_zero & rounded_high[34];
   wire        exponent_step = product_high | product_keep_smallest;
   wire [9:0]  product_exponent_final = exponent_step ? stage1_product_exponent_up : stage1_product_exponent;
   wire [22:0] product_fraction = exponent_step ? fraction_high : fraction_low;
@@ -164,50 +227,113 @@ module ils_cone_lod (
   wire [5:0]  order = exponent_step ? stage1_order_up : stage1_order;
   wire        product_larger = order[5];
   wire [4:0]  order_shift = order[4:0];
-  wire [23:0] product_significand = {1'b1, product_fraction};
   wire [23:0] width_significand = {1'b1, stage1_width[9:0], 13'd0};
   wire [7:0]  width_exponent32 = {stage1_width[14], {3{~stage1_width[14]}}, stage1_width[13:10]};
   wire        width_subtract = stage1_product_sign ^ stage1_width[15];
 
+  // Operands and near differences for both places of the leading bit are formed side by side, and the leading
+  // bit, which comes late out of the carry select, only picks between them.
+  wire [23:0] significand_low = {1'b1, fraction_low};
+  wire [23:0] significand_high = {1'b1, fraction_high};
+  wire        larger_low = stage1_order[5];
+  wire        larger_high = stage1_order_up[5];
+  wire [4:0]  shift_low = stage1_order[4:0];
+  wire [4:0]  shift_high = stage1_order_up[4:0];
+
   // align the smaller operand, two guard bits and a sticky bit
-  wire [26:0] aligned;
+  wire [26:0] aligned_low;
+  wire [26:0] aligned_high;
 
   ils_fp_align #(
     .VALUE_WIDTH (24),
     .GUARD_BITS  (2),
     .SHIFT_BITS  (5)
-  ) u_width_align (
-    .value   (product_larger ? width_significand : product_significand),
-    .amount  (order_shift),
-    .aligned (aligned)
+  ) u_align_low (
+    .value   (larger_low ? width_significand : significand_low),
+    .amount  (shift_low),
+    .aligned (aligned_low)
   );
+
+  ils_fp_align #(
+    .VALUE_WIDTH (24),
+    .GUARD_BITS  (2),
+    .SHIFT_BITS  (5)
+  ) u_align_high (
+    .value   (larger_high ? width_significand : significand_high),
+    .amount  (shift_high),
+    .aligned (aligned_high)
+  );
+
+  wire [26:0] aligned = exponent_step ? aligned_high : aligned_low;
+  wire [23:0] far_larger = exponent_step ? (larger_high ? significand_high : width_significand) : (larger_low ? significand_low : width_significand);
+
+  // Start the far sums: frame bits 28:0 hold places 25 to -3, with the aligned operand inverted for a subtraction.
+  // Each far sum gets half a unit in the last place for one place of the leading bit: places 0 and -1 for an
+  // addition, places -1 and -2 for a subtraction.
+  wire [28:0] frame_larger = {2'b00, far_larger, 3'b000};
+  wire [28:0] frame_smaller = {{2{width_subtract}}, aligned ^ {27{width_subtract}}};
+  wire [28:0] half_upper = width_subtract ? 29'd4 : 29'd8;
+  wire [28:0] half_lower = width_subtract ? 29'd2 : 29'd4;
+  wire [28:0] upper_sum = frame_larger ^ frame_smaller ^ half_upper;
+  wire [28:0] upper_carry = {((frame_larger[27:0] & frame_smaller[27:0]) | ((frame_larger[27:0] | frame_smaller[27:0]) & half_upper[27:0])), 1'b0};
+  wire [28:0] lower_sum = frame_larger ^ frame_smaller ^ half_lower;
+  wire [28:0] lower_carry = {((frame_larger[27:0] & frame_smaller[27:0]) | ((frame_larger[27:0] | frame_smaller[27:0]) & half_lower[27:0])), 1'b0};
 
   // subtract both ways for exponents at most one apart, where the sum can cancel
-  wire [24:0] near_first = product_larger ? {product_significand, 1'b0} : {1'b0, product_significand};
-  wire [24:0] near_second = (product_larger & order_shift[0]) ? {1'b0, width_significand} : {width_significand, 1'b0};
-  wire [24:0] near_forward;
-  wire [24:0] near_backward;
-  wire        near_first_larger;
+  wire [24:0] near_first_low = larger_low ? {significand_low, 1'b0} : {1'b0, significand_low};
+  wire [24:0] near_first_high = larger_high ? {significand_high, 1'b0} : {1'b0, significand_high};
+  wire [24:0] near_second_low = (larger_low & shift_low[0]) ? {1'b0, width_significand} : {width_significand, 1'b0};
+  wire [24:0] near_second_high = (larger_high & shift_high[0]) ? {1'b0, width_significand} : {width_significand, 1'b0};
+  wire [24:0] near_forward_low;
+  wire [24:0] near_forward_high;
+  wire [24:0] near_backward_low;
+  wire [24:0] near_backward_high;
+  wire        near_first_larger_low;
+  wire        near_first_larger_high;
 
   ils_fp_prefix_add #(
     .WIDTH (25)
-  ) u_near_forward (
-    .a         (near_first),
-    .b         (~near_second),
+  ) u_near_forward_low (
+    .a         (near_first_low),
+    .b         (~near_second_low),
     .carry_in  (1'b1),
-    .sum       (near_forward),
-    .carry_out (near_first_larger)
+    .sum       (near_forward_low),
+    .carry_out (near_first_larger_low)
   );
 
   ils_fp_prefix_add #(
     .WIDTH (25)
-  ) u_near_backward (
-    .a         (near_second),
-    .b         (~near_first),
+  ) u_near_forward_high (
+    .a         (near_first_high),
+    .b         (~near_second_high),
     .carry_in  (1'b1),
-    .sum       (near_backward),
+    .sum       (near_forward_high),
+    .carry_out (near_first_larger_high)
+  );
+
+  ils_fp_prefix_add #(
+    .WIDTH (25)
+  ) u_near_backward_low (
+    .a         (near_second_low),
+    .b         (~near_first_low),
+    .carry_in  (1'b1),
+    .sum       (near_backward_low),
     .carry_out ()
   );
+
+  ils_fp_prefix_add #(
+    .WIDTH (25)
+  ) u_near_backward_high (
+    .a         (near_second_high),
+    .b         (~near_first_high),
+    .carry_in  (1'b1),
+    .sum       (near_backward_high),
+    .carry_out ()
+  );
+
+  wire [24:0] near_forward = exponent_step ? near_forward_high : near_forward_low;
+  wire [24:0] near_backward = exponent_step ? near_backward_high : near_backward_low;
+  wire        near_first_larger = exponent_step ? near_first_larger_high : near_first_larger_low;
 
   reg         stage2_product_sign;
   reg  [7:0]  stage2_product_exponent;
@@ -218,10 +344,12 @@ module ils_cone_lod (
   reg  [15:0] stage2_width;
   reg         stage2_product_larger;
   reg  [4:0]  stage2_shift;
-  reg  [23:0] stage2_larger;
   reg  [7:0]  stage2_larger_exponent;
   reg         stage2_subtract;
-  reg  [26:0] stage2_aligned;
+  reg  [28:0] stage2_upper_sum;
+  reg  [28:0] stage2_upper_carry;
+  reg  [28:0] stage2_lower_sum;
+  reg  [28:0] stage2_lower_carry;
   reg  [24:0] stage2_near_forward;
   reg  [24:0] stage2_near_backward;
   reg         stage2_near_product_larger;
@@ -236,10 +364,12 @@ module ils_cone_lod (
     stage2_width <= stage1_width;
     stage2_product_larger <= product_larger;
     stage2_shift <= order_shift;
-    stage2_larger <= product_larger ? product_significand : width_significand;
     stage2_larger_exponent <= product_larger ? product_exponent_final[7:0] : width_exponent32;
     stage2_subtract <= width_subtract;
-    stage2_aligned <= aligned ^ {27{width_subtract}};
+    stage2_upper_sum <= upper_sum;
+    stage2_upper_carry <= upper_carry;
+    stage2_lower_sum <= lower_sum;
+    stage2_lower_carry <= lower_carry;
     stage2_near_forward <= near_forward;
     stage2_near_backward <= near_backward;
     stage2_near_product_larger <= near_first_larger;
@@ -261,11 +391,13 @@ module ils_cone_lod (
     .product_nan         (stage2_product_nan),
     .width               (stage2_width),
     .product_larger      (stage2_product_larger),
-    .larger              (stage2_larger),
     .larger_exponent     (stage2_larger_exponent),
     .shift               (stage2_shift),
     .subtract            (stage2_subtract),
-    .aligned             (stage2_aligned),
+    .upper_sum           (stage2_upper_sum),
+    .upper_carry         (stage2_upper_carry),
+    .lower_sum           (stage2_lower_sum),
+    .lower_carry         (stage2_lower_carry),
     .near_forward        (stage2_near_forward),
     .near_backward       (stage2_near_backward),
     .near_product_larger (stage2_near_product_larger),
@@ -282,7 +414,7 @@ module ils_cone_lod (
   end
 
   // ------------------------------------------------------------------------
-  // cycle A+3: record arrives late; cull, threshold compares, LOD count
+  // cycle A+3: record arrives late; cull and threshold compares
   // ------------------------------------------------------------------------
 
   wire        cone_sign = stage3_cone_sign;
@@ -362,17 +494,10 @@ module ils_cone_lod (
     end
   endgenerate
 
-  // LOD count, and a one-hot pick of the threshold below it; the threshold itself is picked in the next cycle,
-  // to keep the logic after the record short
-  wire        reached_one = (reached == 3'b001) | (reached == 3'b010) | (reached == 3'b100);
-  wire        reached_two = (reached == 3'b011) | (reached == 3'b101) | (reached == 3'b110);
-  wire        reached_three = reached == 3'b111;
-
   reg  [23:0]  stage4_cone_significand;
   reg  [7:0]   stage4_cone_exponent;
   reg          stage4_cone_sign;
-  reg  [1:0]   stage4_level;
-  reg  [2:0]   stage4_pick;
+  reg  [2:0]   stage4_reached;
   reg  [47:0]  stage4_thresholds;
   reg  [2:0]   stage4_cone_larger;
   reg  [14:0]  stage4_shift;
@@ -389,8 +514,7 @@ module ils_cone_lod (
     stage4_cone_significand <= {~cone_zero, stage3_cone_magnitude[22:0]};
     stage4_cone_exponent <= cone_exponent;
     stage4_cone_sign <= cone_sign;
-    stage4_level <= {reached_two | reached_three, reached_one | reached_three};
-    stage4_pick <= {reached_three, reached_two, reached_one};
+    stage4_reached <= reached;
     stage4_thresholds <= record[207:160];
     stage4_cone_larger <= cone_larger;
     stage4_shift <= shift;
@@ -405,19 +529,23 @@ module ils_cone_lod (
   end
 
   // ------------------------------------------------------------------------
-  // cycle A+4: threshold pick, difference w - thr, band limit
+  // cycle A+4: LOD count, difference w - thr, band limit
   // ------------------------------------------------------------------------
 
+  // LOD count, and a one-hot pick of the threshold below it
+  wire        reached_one = (stage4_reached == 3'b001) | (stage4_reached == 3'b010) | (stage4_reached == 3'b100);
+  wire        reached_two = (stage4_reached == 3'b011) | (stage4_reached == 3'b101) | (stage4_reached == 3'b110);
+  wire        reached_three = stage4_reached == 3'b111;
+  wire [1:0]  level = {reached_two | reached_three, reached_one | reached_three};
+  wire [2:0]  pick_vector = {~reached_one & ~reached_two, reached_two, reached_one};
+  wire [1:0]  pick = reached_one ? 2'd0 : reached_two ? 2'd1 : 2'd2;
+
   // threshold below the LOD count
-  wire [1:0]  level = stage4_level;
-  wire [1:0]  pick = stage4_pick[0] ? 2'd0 : stage4_pick[1] ? 2'd1 : 2'd2;
   wire [15:0] threshold = stage4_thresholds[16*pick +: 16];
-  wire        threshold_zero = threshold[14:10] == 5'd0;
   wire        threshold_top = threshold[14:10] == 5'd31;
   wire        threshold_infinite = threshold_top & (threshold[9:0] == 10'd0);
   wire        threshold_nan = threshold_top & (threshold[9:0] != 10'd0);
   wire        threshold_cone_larger = stage4_cone_larger[pick];
-  wire [4:0]  difference_shift = stage4_shift[5*pick +: 5];
   wire        difference_subtract = stage4_cone_sign == threshold[15];
 
   // special differences: inf - inf and NaN give NaN, an infinity takes its sign from the larger operand
@@ -428,43 +556,73 @@ module ils_cone_lod (
   wire        difference_infinite = cone_infinite | threshold_infinite;
   wire        difference_negative = stage4_cone_sign ^ (difference_subtract & ~threshold_cone_larger);
 
-  // align both operands and let the order pick one, two guard bits and a sticky bit
-  wire [23:0] threshold_significand = {~threshold_zero, threshold_zero ? 10'd0 : threshold[9:0], 13'd0};
-  wire [26:0] cone_aligned;
-  wire [26:0] threshold_aligned;
+  // Align the smaller operand against each threshold, from registers only, and let the pick choose afterwards.
+  // Two guard bits and a sticky bit.
+  wire [23:0] difference_larger [0:2];
+  wire [27:0] difference_operand [0:2];
+  wire [2:0]  subtract_each;
 
-  ils_fp_align #(
-    .VALUE_WIDTH (24),
-    .GUARD_BITS  (2),
-    .SHIFT_BITS  (5)
-  ) u_cone_align (
-    .value   (stage4_cone_significand),
-    .amount  (difference_shift),
-    .aligned (cone_aligned)
-  );
+  generate
+    for (index = 0; index < 3; index = index + 1) begin : difference_operands
+      wire [15:0] value = stage4_thresholds[16*index +: 16];
+      wire        zero = value[14:10] == 5'd0;
+      wire [23:0] significand = {~zero, zero ? 10'd0 : value[9:0], 13'd0};
+      wire        cone_larger = stage4_cone_larger[index];
+      wire [26:0] smaller_aligned;
 
-  ils_fp_align #(
-    .VALUE_WIDTH (24),
-    .GUARD_BITS  (2),
-    .SHIFT_BITS  (5)
-  ) u_threshold_align (
-    .value   (threshold_significand),
-    .amount  (difference_shift),
-    .aligned (threshold_aligned)
-  );
+      ils_fp_align #(
+        .VALUE_WIDTH (24),
+        .GUARD_BITS  (2),
+        .SHIFT_BITS  (5)
+      ) u_align (
+        .value   (cone_larger ? significand : stage4_cone_significand),
+        .amount  (stage4_shift[5*index +: 5]),
+        .aligned (smaller_aligned)
+      );
 
-  // exact difference in the frame of the larger operand, places 24 to -3
-  wire [23:0] larger = threshold_cone_larger ? stage4_cone_significand : threshold_significand;
-  wire [26:0] smaller_aligned = threshold_cone_larger ? threshold_aligned : cone_aligned;
-  wire [27:0] difference;
+      assign subtract_each[index] = stage4_cone_sign == value[15];
+      assign difference_larger[index] = cone_larger ? stage4_cone_significand : significand;
+      assign difference_operand[index] = {subtract_each[index], smaller_aligned ^ {27{subtract_each[index]}}};
+    end
+  endgenerate
+
+  wire [23:0] larger = ({24{pick_vector[0]}} & difference_larger[0]) | ({24{pick_vector[1]}} & difference_larger[1]) | ({24{pick_vector[2]}} & difference_larger[2]);
+  wire [27:0] operand = ({28{pick_vector[0]}} & difference_operand[0]) | ({28{pick_vector[1]}} & difference_operand[1]) | ({28{pick_vector[2]}} & difference_operand[2]);
+  wire        operand_subtract = |(pick_vector & subtract_each);
+
+  // Exact difference in the frame of the larger operand, places 24 to -3. The upper half is added for both
+  // carries, and the carry select is left to the next cycle.
+  wire [14:0] difference_low;
+  wire [13:0] difference_plain;
+  wire [13:0] difference_plus;
 
   ils_fp_prefix_add #(
-    .WIDTH (28)
-  ) u_difference_add (
-    .a         ({1'b0, larger, 3'b000}),
-    .b         ({difference_subtract, smaller_aligned ^ {27{difference_subtract}}}),
-    .carry_in  (difference_subtract),
-    .sum       (difference),
+    .WIDTH (14)
+  ) u_difference_low (
+    .a         ({larger[10:0], 3'b000}),
+    .b         (operand[13:0]),
+    .carry_in  (operand_subtract),
+    .sum       (difference_low[13:0]),
+    .carry_out (difference_low[14])
+  );
+
+  ils_fp_prefix_add #(
+    .WIDTH (14)
+  ) u_difference_plain (
+    .a         ({1'b0, larger[23:11]}),
+    .b         (operand[27:14]),
+    .carry_in  (1'b0),
+    .sum       (difference_plain),
+    .carry_out ()
+  );
+
+  ils_fp_prefix_add #(
+    .WIDTH (14)
+  ) u_difference_plus (
+    .a         ({1'b0, larger[23:11]}),
+    .b         (operand[27:14]),
+    .carry_in  (1'b1),
+    .sum       (difference_plus),
     .carry_out ()
   );
 
@@ -520,7 +678,9 @@ module ils_cone_lod (
   wire [39:0] root_coarse = stage4_culled ? 40'd0 : stage4_roots[40*level +: 40];
   wire [39:0] root_fine = stage4_culled ? 40'd0 : stage4_roots[40*fine_level +: 40];
 
-  reg  [27:0] stage5_difference;
+  reg  [14:0] stage5_difference_low;
+  reg  [13:0] stage5_difference_plain;
+  reg  [13:0] stage5_difference_plus;
   reg  [17:0] stage5_scale_digits;
   reg  [9:0]  stage5_scale_fraction;
   reg  [36:0] stage5_limit;
@@ -533,7 +693,9 @@ module ils_cone_lod (
   reg         stage5_culled;
 
   always @(posedge clk) begin
-    stage5_difference <= difference;
+    stage5_difference_low <= difference_low;
+    stage5_difference_plain <= difference_plain;
+    stage5_difference_plus <= difference_plus;
     stage5_scale_digits <= scale_digits;
     stage5_scale_fraction <= stage4_scale_fraction;
     stage5_limit <= limit_floor;
@@ -547,17 +709,19 @@ module ils_cone_lod (
   end
 
   // ------------------------------------------------------------------------
-  // cycle A+5: band product against the limit
+  // cycle A+5: band product against the limit, in carry-save form
   // ------------------------------------------------------------------------
 
+  wire [27:0] difference = {stage5_difference_low[14] ? stage5_difference_plus : stage5_difference_plain, stage5_difference_low[13:0]};
+
   // The difference is rounded to 24 bits by a correction row in the band product, so it needs no normalization.
-  wire        difference_high = stage5_difference[27];
-  wire        difference_middle = ~stage5_difference[27] & stage5_difference[26];
-  wire        difference_last = difference_high ? stage5_difference[4] : difference_middle ? stage5_difference[3] : stage5_difference[2];
-  wire        difference_guard = difference_high ? stage5_difference[3] : difference_middle ? stage5_difference[2] : stage5_difference[1];
-  wire        difference_sticky = difference_high ? |stage5_difference[2:0] : difference_middle ? |stage5_difference[1:0] : stage5_difference[0];
+  wire        difference_high = difference[27];
+  wire        difference_middle = ~difference[27] & difference[26];
+  wire        difference_last = difference_high ? difference[4] : difference_middle ? difference[3] : difference[2];
+  wire        difference_guard = difference_high ? difference[3] : difference_middle ? difference[2] : difference[1];
+  wire        difference_sticky = difference_high ? |difference[2:0] : difference_middle ? |difference[1:0] : difference[0];
   wire        difference_round_up = difference_guard & (difference_sticky | difference_last);
-  wire [25:0] difference_kept = {stage5_difference[27:4], stage5_difference[3] & ~difference_high, stage5_difference[2] & ~difference_high & ~difference_middle};
+  wire [25:0] difference_kept = {difference[27:4], difference[3] & ~difference_high, difference[2] & ~difference_high & ~difference_middle};
 
   // Booth rows of the kept difference, sign-extended; each negative row's +1 sits in the next row's free places
   wire [8*39-1:0] band_rows;
@@ -596,30 +760,22 @@ module ils_cone_lod (
     .carry (band_carry)
   );
 
-  // Bit 38 of the total is set when the product reaches the limit. The carry in completes the negation of the
-  // limit and is dropped when the scaled limit was rounded up.
-  wire [38:0] band_total;
-
-  ils_fp_prefix_add #(
-    .WIDTH (39)
-  ) u_band_add (
-    .a         (band_sum),
-    .b         (band_carry),
-    .carry_in  (~stage5_limit_sticky),
-    .sum       (band_total),
-    .carry_out ()
-  );
-
-  wire        coarse = stage5_force_coarse | (~stage5_force_fine & band_total[38]);
-
-  reg         stage6_coarse;
+  reg  [38:0] stage6_band_sum;
+  reg  [38:0] stage6_band_carry;
+  reg         stage6_limit_sticky;
+  reg         stage6_force_coarse;
+  reg         stage6_force_fine;
   reg  [39:0] stage6_root_coarse;
   reg  [39:0] stage6_root_fine;
   reg  [11:0] stage6_transform;
   reg         stage6_culled;
 
   always @(posedge clk) begin
-    stage6_coarse <= coarse;
+    stage6_band_sum <= band_sum;
+    stage6_band_carry <= band_carry;
+    stage6_limit_sticky <= stage5_limit_sticky;
+    stage6_force_coarse <= stage5_force_coarse;
+    stage6_force_fine <= stage5_force_fine;
     stage6_root_coarse <= stage5_root_coarse;
     stage6_root_fine <= stage5_root_fine;
     stage6_transform <= stage5_transform;
@@ -627,10 +783,26 @@ module ils_cone_lod (
   end
 
   // ------------------------------------------------------------------------
-  // cycle A+6: LOD select
+  // cycle A+6: random compare and LOD select
   // ------------------------------------------------------------------------
 
-  assign result = {stage6_transform, stage6_coarse ? stage6_root_coarse : stage6_root_fine};
+  // Bit 38 of the total is set when the product reaches the limit. The carry in completes the negation of the
+  // limit and is dropped when the scaled limit was rounded up.
+  wire [38:0] band_total;
+
+  ils_fp_prefix_add #(
+    .WIDTH (39)
+  ) u_band_add (
+    .a         (stage6_band_sum),
+    .b         (stage6_band_carry),
+    .carry_in  (~stage6_limit_sticky),
+    .sum       (band_total),
+    .carry_out ()
+  );
+
+  wire        coarse = stage6_force_coarse | (~stage6_force_fine & band_total[38]);
+
+  assign result = {stage6_transform, coarse ? stage6_root_coarse : stage6_root_fine};
   assign culled = stage6_culled;
 
 endmodule

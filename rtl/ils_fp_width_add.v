@@ -9,11 +9,13 @@ module ils_fp_width_add (
   input         product_nan,
   input  [15:0] width,
   input         product_larger,
-  input  [23:0] larger,
   input  [7:0]  larger_exponent,
   input  [4:0]  shift,
   input         subtract,
-  input  [26:0] aligned,
+  input  [28:0] upper_sum,
+  input  [28:0] upper_carry,
+  input  [28:0] lower_sum,
+  input  [28:0] lower_carry,
   input  [24:0] near_forward,
   input  [24:0] near_backward,
   input         near_product_larger,
@@ -35,17 +37,7 @@ module ils_fp_width_add (
   wire [7:0]  exponent_up = larger_exponent + 8'd1;
   wire [7:0]  exponent_up_two = larger_exponent + 8'd2;
 
-  // Frame bits 28:0 hold places 25 to -3, and the aligned operand arrives inverted for a subtraction. Each far sum
-  // gets half a unit in the last place for one place of the leading bit: places 0 and -1 for an addition,
-  // places -1 and -2 for a subtraction.
-  wire [28:0] frame_larger = {2'b00, larger, 3'b000};
-  wire [28:0] frame_smaller = {{2{subtract}}, aligned};
-  wire [28:0] half_upper = subtract ? 29'd4 : 29'd8;
-  wire [28:0] half_lower = subtract ? 29'd2 : 29'd4;
-  wire [28:0] upper_sum = frame_larger ^ frame_smaller ^ half_upper;
-  wire [28:0] upper_carry = {((frame_larger[27:0] & frame_smaller[27:0]) | ((frame_larger[27:0] | frame_smaller[27:0]) & half_upper[27:0])), 1'b0};
-  wire [28:0] lower_sum = frame_larger ^ frame_smaller ^ half_lower;
-  wire [28:0] lower_carry = {((frame_larger[27:0] & frame_smaller[27:0]) | ((frame_larger[27:0] | frame_smaller[27:0]) & half_lower[27:0])), 1'b0};
+  // Finish the far sums, started in carry-save form with their rounding half
   wire [28:0] upper;
   wire [28:0] lower;
 

@@ -90,7 +90,8 @@ module ils_slice #(
   // Request queue
   wire         lookup_valid;
   wire [134:0] lookup_word;
-  wire         issue_lookup;
+  wire         issue_head;
+  wire         issue_lane;
   wire         issue_replay;
 
   ils_slice_queue #(
@@ -103,7 +104,8 @@ module ils_slice #(
     .lane0_data(lane0_data),
     .lane1_valid(lane1_valid),
     .lane1_data(lane1_data),
-    .pop(issue_lookup),
+    .lane_taken(issue_lane),
+    .pop(issue_head),
     .head_valid(lookup_valid),
     .head_word(lookup_word)
   );
@@ -132,6 +134,8 @@ module ils_slice #(
   wire [3:0]   fill_held_entry;
   wire [33:0]  fill_held_index;
   wire [255:0] fill_held_data;
+  wire         fill_tag_written;
+  wire [1:0]   fill_tag_written_way;
   wire         fill_data_write;
   wire [1:0]   fill_data_way;
   wire         tag_fill_write;
@@ -155,6 +159,8 @@ module ils_slice #(
     .held_entry(fill_held_entry),
     .held_index(fill_held_index),
     .held_data(fill_held_data),
+    .tag_written(fill_tag_written),
+    .tag_written_way(fill_tag_written_way),
     .data_write(fill_data_write),
     .data_way(fill_data_way),
     .fill_credit(fill_credit)
@@ -170,14 +176,18 @@ module ils_slice #(
   wire        compare_hit = (|match) & cache_enabled;
   wire        lookup_hit = compare_lookup & compare_hit;
   wire        lookup_miss = compare_lookup & ~compare_hit;
+  wire        issued_lookup;
+  wire        issued_replay;
+  wire        fill_slot = fill_first_slot | fill_second_slot;
 
-  // Size the result queue to the reservation loop. An operation issued in
-  // cycle 0 leaves the cone/LOD unit in cycle 6 and is written at the end
-  // of it, can be sent from the head in cycle 7 and frees its entry for an
-  // issue in cycle 8. Eight entries therefore keep an all-hit stream issuing
-  // every cycle even while the queue holds a result. A result sent straight
-  // from the unit frees its entry one cycle earlier.
-  localparam RESULT_DEPTH = 8;
+  // Size the result queue to the reservation loop. An operation chosen in
+  // cycle 0 reads the tags in cycle 1, leaves the cone/LOD unit in cycle 7
+  // and is written at the end of it, can be sent from the head in cycle 8
+  // and frees its entry for a choice in cycle 9. Nine entries therefore keep
+  // an all-hit stream issuing every cycle even while the queue holds a
+  // result. A result sent straight from the unit frees its entry one cycle
+  // earlier.
+  localparam RESULT_DEPTH = 9;
 
   wire result_free;
 
@@ -186,23 +196,45 @@ module ils_slice #(
   ) u_issue (
     .clk(clk),
     .reset(reset),
-    .fill_busy(fill_first_slot | fill_second_slot),
+    .fill_busy(fill_slot),
     .replay_valid(replay_waiting),
     .lookup_valid(lookup_valid),
+    .lane_valid(lane0_valid),
     .lookup_hold(hold),
     .miss_credit(miss_credit_now),
     .hit_done(lookup_hit),
     .miss_done(lookup_miss),
     .result_free(result_free),
     .issue_replay(issue_replay),
-    .issue_lookup(issue_lookup)
+    .issue_head(issue_head),
+    .issue_lane(issue_lane),
+    .issued_replay(issued_replay),
+    .issued_lookup(issued_lookup)
   );
 
-  // Select the issued request and its set
-  wire [134:0] issue_word = replay_waiting ? replay_word : lookup_word;
-  wire         fill_slot = fill_first_slot | fill_second_slot;
+  // Choose the issued request, with selects from flip-flops only: a waiting
+  // replay, else the queue head, else lane 0 straight from the port
+  wire [138:0] chosen_word = replay_waiting ? {replay_word_entry, replay_word} : {4'd0, lookup_valid ? lookup_word : lane0_data};
+  wire         issue_lookup = issue_head | issue_lane;
+  wire         issue_any = issue_replay | issue_lookup;
+
+  // Issue register, read in the tag stage by the tag macros and the
+  // cone-width unit. The fill's two slots take the tag macros from it.
+  reg  [138:0] issue_word;
+  wire         issue_clk;
+  wire         issue_read = (issued_lookup | issued_replay) & ~fill_slot;
   wire [33:0]  access_index = fill_slot ? fill_held_index : issue_word[113:80];
-  wire         issue_read = issue_lookup | issue_replay;
+
+  ils_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_any),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
+    issue_word <= chosen_word;
+  end
 
   // Tag compare stage
   wire compare_clk;
@@ -215,7 +247,7 @@ module ils_slice #(
   );
 
   always @(posedge compare_clk) begin
-    compare_word <= {replay_word_entry, issue_word};
+    compare_word <= issue_word;
   end
 
   always @(posedge clk) begin
@@ -227,8 +259,8 @@ module ils_slice #(
       compare_lookup <= 1'b0;
       compare_replay <= 1'b0;
     end else begin
-      compare_lookup <= issue_lookup;
-      compare_replay <= issue_replay;
+      compare_lookup <= issued_lookup & ~fill_slot;
+      compare_replay <= issued_replay & ~fill_slot;
     end
   end
 
@@ -262,10 +294,10 @@ module ils_slice #(
   ils_slice_pins u_pins (
     .clk(clk),
     .reset(reset),
-    .pin_write(tag_fill_write),
+    .pin_write(fill_tag_written),
     .pin_entry(fill_held_entry),
     .pin_set(fill_held_index[5:0]),
-    .pin_way(tag_fill_way),
+    .pin_way(fill_tag_written_way),
     .release_apply(release_now),
     .release_entry(release_entry_now),
     .query_set(fill_held_index[5:0]),
@@ -355,7 +387,7 @@ module ils_slice #(
     select_route <= band_route;
   end
 
-  // Cone width and LOD, with the distance in the issue cycle, the record in
+  // Cone width and LOD, with the distance in the tag stage, the record in
   // the record stage and the result in the select stage
   wire [51:0] lod_result;
   wire        lod_culled;

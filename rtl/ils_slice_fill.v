@@ -17,6 +17,8 @@ module ils_slice_fill (
   output reg [3:0]   held_entry,
   output reg [33:0]  held_index,
   output reg [255:0] held_data,
+  output reg     tag_written,
+  output reg [1:0]   tag_written_way,
   output reg     data_write,
   output reg [1:0]   data_way,
   output reg     fill_credit
@@ -24,8 +26,6 @@ module ils_slice_fill (
 
   reg       pending;
   reg       armed;
-  reg       tag_written;
-  reg [1:0] tag_written_way;
   wire      fill_clk;
 
   // Register the fill on entry

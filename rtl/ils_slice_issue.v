@@ -3,20 +3,24 @@
 `include "ils_config.vh"
 
 module ils_slice_issue #(
-  parameter RESULT_DEPTH = 8
+  parameter RESULT_DEPTH = 9
 ) (
-  input  clk,
-  input  reset,
-  input  fill_busy,
-  input  replay_valid,
-  input  lookup_valid,
-  input  lookup_hold,
-  input  miss_credit,
-  input  hit_done,
-  input  miss_done,
-  input  result_free,
-  output issue_replay,
-  output issue_lookup
+  input      clk,
+  input      reset,
+  input      fill_busy,
+  input      replay_valid,
+  input      lookup_valid,
+  input      lane_valid,
+  input      lookup_hold,
+  input      miss_credit,
+  input      hit_done,
+  input      miss_done,
+  input      result_free,
+  output     issue_replay,
+  output     issue_head,
+  output     issue_lane,
+  output reg issued_replay,
+  output reg issued_lookup
 );
 
   localparam MISS_CREDITS = `ILS_MISS_BUFFER_DEPTH;
@@ -27,26 +31,57 @@ module ils_slice_issue #(
 
   reg [MISS_WIDTH-1:0]  miss_count;
   reg [SPACE_WIDTH-1:0] space;
+  reg                   hit_seen;
+  reg                   miss_seen;
+  reg                   chosen_replay;
+  reg                   chosen_lookup;
+
+  // The counts take the last choice off a cycle late, so only flip-flops
+  // decide the next issue
+  wire chosen_any = chosen_replay | chosen_lookup;
+  wire miss_ready = chosen_lookup ? (miss_count > {{(MISS_WIDTH-1){1'b0}}, 1'b1}) : (miss_count != {MISS_WIDTH{1'b0}});
+  wire space_ready = chosen_any ? (space > {{(SPACE_WIDTH-1){1'b0}}, 1'b1}) : (space != {SPACE_WIDTH{1'b0}});
 
   // Grant fill slots first, then a replay, then a lookup. A waiting replay
-  // holds back lookups, which keeps the issue mux select on a flip-flop.
-  wire miss_ready = (miss_count != {MISS_WIDTH{1'b0}});
-  wire space_ready = (space != {SPACE_WIDTH{1'b0}});
+  // holds back lookups, which keeps the issue mux select on a flip-flop. A
+  // lane takes the slot straight from the port only when nothing older waits.
+  wire lookup_open = ~fill_busy & ~replay_valid & ~lookup_hold & miss_ready & space_ready;
 
   assign issue_replay = ~fill_busy & replay_valid & space_ready;
-  assign issue_lookup = ~fill_busy & ~replay_valid & lookup_valid & ~lookup_hold & miss_ready & space_ready;
+  assign issue_head = lookup_open & lookup_valid;
+  assign issue_lane = lookup_open & ~lookup_valid & lane_valid;
 
-  // Reserve a miss credit and a result queue entry at issue and return the
-  // one the outcome leaves unused
-  wire issue_any = issue_replay | issue_lookup;
-
+  // Register the issued operation. It waits in the issue register while a
+  // fill holds the tag macros, which its own choice could not foresee.
   always @(posedge clk) begin
     if (reset) begin
+      chosen_replay <= 1'b0;
+      chosen_lookup <= 1'b0;
+      issued_replay <= 1'b0;
+      issued_lookup <= 1'b0;
+    end else begin
+      chosen_replay <= issue_replay;
+      chosen_lookup <= issue_head | issue_lane;
+      if (!fill_busy) begin
+        issued_replay <= issue_replay;
+        issued_lookup <= issue_head | issue_lane;
+      end
+    end
+  end
+
+  // Reserve a miss credit and a result queue entry at issue and return the
+  // one the outcome leaves unused, a cycle after the tag compare
+  always @(posedge clk) begin
+    if (reset) begin
+      hit_seen <= 1'b0;
+      miss_seen <= 1'b0;
       miss_count <= MISS_CREDITS;
       space <= SPACE_FULL;
     end else begin
-      miss_count <= miss_count - {{(MISS_WIDTH-1){1'b0}}, issue_lookup} + {{(MISS_WIDTH-1){1'b0}}, miss_credit} + {{(MISS_WIDTH-1){1'b0}}, hit_done};
-      space <= space - {{(SPACE_WIDTH-1){1'b0}}, issue_any} + {{(SPACE_WIDTH-1){1'b0}}, miss_done} + {{(SPACE_WIDTH-1){1'b0}}, result_free};
+      hit_seen <= hit_done;
+      miss_seen <= miss_done;
+      miss_count <= miss_count - {{(MISS_WIDTH-1){1'b0}}, chosen_lookup} + {{(MISS_WIDTH-1){1'b0}}, miss_credit} + {{(MISS_WIDTH-1){1'b0}}, hit_seen};
+      space <= space - {{(SPACE_WIDTH-1){1'b0}}, chosen_any} + {{(SPACE_WIDTH-1){1'b0}}, miss_seen} + {{(SPACE_WIDTH-1){1'b0}}, result_free};
     end
   end
 

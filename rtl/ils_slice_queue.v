@@ -12,6 +12,7 @@ module ils_slice_queue #(
   input  [134:0] lane0_data,
   input          lane1_valid,
   input  [134:0] lane1_data,
+  input          lane_taken,
   input          pop,
   output         head_valid,
   output [134:0] head_word
@@ -19,6 +20,7 @@ module ils_slice_queue #(
 
   // The front register holds the oldest lookup and the ring holds the rest,
   // so the issue mux sees flip-flops only and the ring read is off that path.
+  // A lane word that issues straight from the port is not kept.
   localparam ENTRIES = DEPTH - 1;
   localparam POINTER_WIDTH = (ENTRIES > 8) ? 4 : ((ENTRIES > 4) ? 3 : 2);
   localparam COUNT_WIDTH = (ENTRIES > 7) ? 4 : ((ENTRIES > 3) ? 3 : 2);
@@ -69,7 +71,7 @@ module ils_slice_queue #(
       lane0_present <= 1'b0;
       lane1_present <= 1'b0;
     end else begin
-      lane0_present <= lane0_valid;
+      lane0_present <= lane0_valid & ~lane_taken;
       lane1_present <= lane1_valid;
     end
   end

@@ -40,10 +40,44 @@ module ils_slice_tags (
     end
   endgenerate
 
-  // Compare the tags of the set
-  wire [3:0] valid_row = valid_bits[{compare_set, 2'b00} +: 4];
-  wire [2:0] lru_row = lru_bits[compare_set * 3 +: 3];
+  // Register the way used by a hit or a fill, with the set's pseudo-LRU
+  // row, and apply valid and pseudo-LRU updates in the next cycle
+  reg        update_touch;
+  reg        update_fill;
+  reg  [5:0] update_set;
+  reg  [1:0] update_way;
+  reg  [2:0] update_row;
 
+  // Point the pseudo-LRU tree away from the way just used
+  wire [2:0] new_row = update_way[1] ? {~update_way[0], update_row[1], 1'b0} : {update_row[2], ~update_way[0], 1'b1};
+  wire       update_any = update_touch | update_fill;
+
+  // Read the set's valid bits and pseudo-LRU row with the tags, including
+  // the update that lands at the end of the read cycle, so the compare
+  // starts from registers
+  reg  [3:0] valid_read;
+  reg  [2:0] lru_read;
+  wire       update_here = update_any & (update_set == access_set);
+  wire [3:0] update_mask = {4{update_fill & update_here}} & (4'b0001 << update_way);
+
+  always @(posedge clk) begin
+    if (reset | invalidate) begin
+      valid_read <= 4'd0;
+    end else begin
+      valid_read <= valid_bits[{access_set, 2'b00} +: 4] | update_mask;
+    end
+  end
+
+  always @(posedge clk) begin
+    lru_read <= update_here ? new_row : lru_bits[access_set * 3 +: 3];
+  end
+
+  // Forward the update of the previous compare to a fill on the same set
+  wire       forward = update_any & (update_set == compare_set);
+  wire [3:0] valid_row = valid_read;
+  wire [2:0] lru_row = forward ? new_row : lru_read;
+
+  // Compare the tags of the set
   assign match[0] = valid_row[0] & (stored_tag[0] == compare_tag);
   assign match[1] = valid_row[1] & (stored_tag[1] == compare_tag);
   assign match[2] = valid_row[2] & (stored_tag[2] == compare_tag);
@@ -68,24 +102,37 @@ module ils_slice_tags (
   assign fill_write = fill_slot & (any_match | any_open);
   assign fill_abort = fill_slot & ~(any_match | any_open);
 
-  // Point the pseudo-LRU tree away from the way just used
-  wire [1:0] used_way = fill_write ? fill_way : match_way;
-  wire [2:0] used_row = used_way[1] ? {~used_way[0], lru_row[1], 1'b0} : {lru_row[2], ~used_way[0], 1'b1};
+  always @(posedge clk) begin
+    if (reset) begin
+      update_touch <= 1'b0;
+      update_fill <= 1'b0;
+    end else begin
+      update_touch <= touch;
+      update_fill <= fill_write;
+    end
+  end
 
-  // Keep valid bits and pseudo-LRU state
+  always @(posedge clk) begin
+    update_set <= compare_set;
+    update_way <= fill_slot ? fill_way : match_way;
+    update_row <= lru_row;
+  end
+
+  // Keep valid bits and pseudo-LRU state. The fill's tag write slot holds
+  // back the next tag read, so no compare needs its valid bit forwarded.
   always @(posedge clk) begin
     if (reset | invalidate) begin
       valid_bits <= 256'd0;
-    end else if (fill_write) begin
-      valid_bits[{compare_set, fill_way}] <= 1'b1;
+    end else if (update_fill) begin
+      valid_bits[{update_set, update_way}] <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
       lru_bits <= 192'd0;
-    end else if (touch | fill_write) begin
-      lru_bits[compare_set * 3 +: 3] <= used_row;
+    end else if (update_any) begin
+      lru_bits[update_set * 3 +: 3] <= new_row;
     end
   end
 

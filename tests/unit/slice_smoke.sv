@@ -8,7 +8,7 @@ module slice_smoke;
   parameter STUB = 0;
 
   localparam HIT_LATENCY = 8;
-  localparam RESULT_DEPTH = 8;
+  localparam RESULT_DEPTH = 9;
   localparam RETURN_CREDITS = `ILS_RETURN_BUFFER_DEPTH;
 
   reg clk = 1'b0;
@@ -570,6 +570,47 @@ module slice_smoke;
     cycle = cycle + 1;
   end
 
+  // Shadow valid bits and pseudo-LRU state, updated at the tag compare, must
+  // agree with what the tag array compares against, updates still in flight
+  // included
+  reg [3:0] shadow_valid [0:63];
+  reg [2:0] shadow_lru [0:63];
+  integer   shadow_checks = 0;
+  integer   shadow_set;
+  reg [1:0] shadow_way;
+
+  always @(negedge clk) begin
+    if (!dut.reset && dut.u_tags.compare_valid) begin
+      shadow_set = dut.u_tags.compare_set;
+      shadow_checks = shadow_checks + 1;
+      if (dut.u_tags.valid_row != shadow_valid[shadow_set]) begin
+        fail("valid bits at the tag compare differ from the shadow copy");
+      end
+      if (dut.u_tags.lru_row != shadow_lru[shadow_set]) begin
+        fail("pseudo-LRU row at the tag compare differs from the shadow copy");
+      end
+      if (dut.u_tags.touch | dut.u_tags.fill_write) begin
+        shadow_way = dut.u_tags.fill_write ? dut.u_tags.fill_way : dut.u_tags.match_way;
+        if (dut.u_tags.fill_write) begin
+          shadow_valid[shadow_set][shadow_way] = 1'b1;
+        end
+        if (shadow_way[1]) begin
+          shadow_lru[shadow_set] = {~shadow_way[0], shadow_lru[shadow_set][1], 1'b0};
+        end else begin
+          shadow_lru[shadow_set] = {shadow_lru[shadow_set][2], ~shadow_way[0], 1'b1};
+        end
+      end
+    end
+    if (dut.reset | dut.invalidate_now) begin
+      for (shadow_set = 0; shadow_set < 64; shadow_set = shadow_set + 1) begin
+        shadow_valid[shadow_set] = 4'd0;
+        if (dut.reset) begin
+          shadow_lru[shadow_set] = 3'd0;
+        end
+      end
+    end
+  end
+
   // Mark a lane word as issued once it is in the slice
   always @(posedge clk) begin
     if (lane0_valid) begin
@@ -898,6 +939,12 @@ module slice_smoke;
     wait_cycles(2);
     hold_return = 4'd0;
     drain(5000);
+
+    // Tag state checks
+    $display("tag state checked at %0d compares", shadow_checks);
+    if (shadow_checks == 0) begin
+      fail("tag state never checked");
+    end
 
     // Statistics against the bench's own count
     $display("sent %0d, results %0d, misses %0d, replays %0d, fills %0d, waiting fills %0d, culls %0d", sent, results, misses, replays_sent, fills_sent, blocked_fills, culls);
