@@ -8,9 +8,13 @@ module lajes_ils_tb;
   localparam int MAX_LINES = 16384;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_REPORTED = 8;
+  localparam int MAX_SECTIONS = 64;
   localparam int READY_LIMIT = 16;
   localparam int OUTSTANDING_LIMIT = 128;
+  localparam int HIT_LATENCY = 12;
   localparam int HIT_LATENCY_BOUND = 14;
+  localparam int STARVATION_LIMIT = 16;
+  localparam real PEAK_RATE = 4.0;
   localparam int NO_PROGRESS_LIMIT = 5000;
   localparam int PROGRESS_INTERVAL = 2000;
   localparam int IDLE_LIMIT = 20000;
@@ -137,6 +141,8 @@ module lajes_ils_tb;
   string        test;
   string        cases;
   logic [31:0]  count_words [4];
+  logic [31:0]  section_words [MAX_SECTIONS];
+  int           section_count;
   logic [263:0] line_words [MAX_LINES];
   logic [291:0] record_words [MAX_RECORDS];
   logic [291:0] changed_words [MAX_RECORDS];
@@ -177,6 +183,11 @@ module lajes_ils_tb;
   longint total_accepted;
   longint total_taken;
   longint last_progress;
+  int     accepted_line [PORTS];
+  int     recent_line [PORTS][2];
+  int     starved_by [PORTS];
+  int     starved_worst;
+  bit     starved_reported [PORTS];
 
   // Counts since the last core reset or counter clear
   longint lookups_expected;
@@ -251,6 +262,20 @@ module lajes_ils_tb;
 
   function automatic logic [63:0] line_expected_b(int line);
     return line_words[line][63:0];
+  endfunction
+
+  function automatic int line_slice(int line);
+    return int'(line_index(line)[1:0]);
+  endfunction
+
+  // Section of a line, from sections.hex
+  function automatic int section_of(int line);
+    int section;
+    section = 0;
+    while (section + 1 < section_count && line >= int'(section_words[section + 1])) begin
+      section++;
+    end
+    return section;
   endfunction
 
   function automatic int total_expected();
@@ -362,6 +387,18 @@ module lajes_ils_tb;
       record_words[i] = '1;
     end
     $readmemh({folder, "/requests.hex"}, line_words);
+    foreach (section_words[i]) begin
+      section_words[i] = '1;
+    end
+    $readmemh({folder, "/sections.hex"}, section_words);
+    section_count = 0;
+    while (section_count < MAX_SECTIONS && section_words[section_count] !== '1) begin
+      if (section_count > 0 && section_words[section_count] <= section_words[section_count - 1]
+          || section_words[section_count] >= line_count) begin
+        fail($sformatf("sections.hex line %0d does not start a later section", section_count));
+      end
+      section_count++;
+    end
     $readmemh({folder, "/records.hex"}, record_words);
     if (changed_count > 0) begin
       foreach (changed_words[i]) begin
@@ -480,12 +517,19 @@ module lajes_ils_tb;
       int line;
       bit present;
 
+      // A port with fewer than two requests outstanding has room in its input buffer
+      if (ready_seen && rst_n && expected[p].size() < 2 && !req_ready[p]) begin
+        fail($sformatf("req%0d_ready low with %0d requests outstanding", p, expected[p].size()));
+      end
+
       // Request handshake
+      accepted_line[p] = -1;
       if (req_valid[p] && req_ready[p]) begin
         if (position[p] >= port_lines[p].size()) begin
           fail($sformatf("port %0d accepted a request that the bench did not present", p));
         end else begin
           line = port_lines[p][position[p]];
+          accepted_line[p] = line;
           expected[p].push_back(line);
           accept_edge[p].push_back(cycle);
           accept_fills[p].push_back(u_l1.fill_count);
@@ -541,6 +585,38 @@ module lajes_ils_tb;
         req_data[p] <= line_request(port_lines[p][position[p]]);
       end
       res_ready[p] <= !ready_hold[p] && (ready_percent[p] >= 100 || int'($urandom_range(99)) < ready_percent[p]);
+    end
+
+    // Round robin: a port whose input buffer is full of requests for one slice waits
+    // while the other ports are granted that slice only a few times
+    for (int p = 0; p < PORTS; p++) begin
+      int slice;
+      slice = recent_line[p][0] >= 0 && recent_line[p][1] >= 0 && line_slice(recent_line[p][0])
+              == line_slice(recent_line[p][1]) ? line_slice(recent_line[p][0]) : -1;
+      if (ready_seen && rst_n && req_valid[p] && !req_ready[p] && accepted_line[p] < 0 && slice >= 0
+          && expected[p].size() < OUTSTANDING_LIMIT - 2) begin
+        for (int q = 0; q < PORTS; q++) begin
+          if (q != p && accepted_line[q] >= 0 && line_slice(accepted_line[q]) == slice) begin
+            starved_by[p]++;
+          end
+        end
+        if (starved_by[p] > starved_worst) begin
+          starved_worst = starved_by[p];
+        end
+        if (starved_by[p] > STARVATION_LIMIT && !starved_reported[p]) begin
+          fail($sformatf("port %0d waits for slice %0d while the other ports were accepted %0d requests to it", p,
+                         slice, starved_by[p]));
+          starved_reported[p] = 1;
+        end
+      end else begin
+        starved_by[p] = 0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (accepted_line[p] >= 0) begin
+        recent_line[p][1] = recent_line[p][0];
+        recent_line[p][0] = accepted_line[p];
+      end
     end
 
     // Progress
@@ -654,6 +730,9 @@ module lajes_ils_tb;
         accept_fills[p].delete();
         result_waiting[p] = 0;
         valid_seen[p] = 0;
+        recent_line[p][0] = -1;
+        recent_line[p][1] = -1;
+        starved_by[p] = 0;
       end
       ready_seen = 0;
       ready_late_reported = 0;
@@ -714,6 +793,8 @@ module lajes_ils_tb;
     end
     $display("SUMMARY L1: %0d fill requests, %0d responses, %0d injected; register host: %0d accesses", u_l1.fill_count,
              u_l1.response_count, u_l1.injected_count, u_host.access_count);
+    $display("SUMMARY round robin: worst %0d requests of other ports to the slice that a waiting port needs (limit %0d)",
+             starved_worst, STARVATION_LIMIT);
     $display("SUMMARY errors: bench %0d, L1 model %0d, register host %0d; core resets %0d, worst ready %0d cycles",
              error_count, u_l1.error_count, u_host.error_count, core_resets, ready_latency_worst);
     foreach (figures[i]) begin
@@ -1024,6 +1105,11 @@ module lajes_ils_tb;
         for (int p = 0; p < PORTS; p++) begin
           ready_percent[p] = 70;
         end
+        u_l1.latency_min = 8;
+        u_l1.latency_max = 16;
+        u_l1.credit_delay_min = 1;
+        u_l1.credit_delay_max = 4;
+        cycle_limit = 100000;
       end
       "reorder": begin
         u_l1.latency_min = 60;
@@ -1064,7 +1150,13 @@ module lajes_ils_tb;
     int run_start;
     bit distinct [logic [35:0]];
     case (test)
-      "workload", "conflicts": begin
+      "conflicts", "fp_edges", "reorder": begin
+        for (int line = 0; line < line_count; line++) begin
+          line_segment[line] = section_of(line);
+        end
+        $display("SEGMENTS %0d sections, played one after another", section_count);
+      end
+      "workload": begin
         warm_end = warm_up_lines();
         set_segment_from(warm_end, 1);
         $display("SEGMENTS warm-up lines 0-%0d, then %0d lines", warm_end - 1, line_count - warm_end);
@@ -1164,7 +1256,8 @@ module lajes_ils_tb;
       "workload": run_workload();
       "peak": run_peak();
       "latency": run_latency();
-      "conflicts": run_warm_then_rest();
+      "conflicts": run_conflicts();
+      "fp_edges": run_sections();
       "merge": run_merge();
       "race": run_race();
       "reset_core": run_reset_core();
@@ -1182,12 +1275,29 @@ module lajes_ils_tb;
     wait_idle("traffic");
   endtask
 
-  // Bring the cache in with the leading first touches, then play the rest
-  task automatic run_warm_then_rest();
-    open_segment = 0;
-    wait_idle("warm-up");
-    open_segment = 1;
-    wait_idle("traffic");
+  // Play the sections of sections.hex one after another
+  task automatic run_sections();
+    for (int section = 0; section < section_count; section++) begin
+      open_segment = section;
+      wait_idle($sformatf("section %0d", section));
+    end
+  endtask
+
+  // Conflicts: warm-up, four sections with random backpressure, a return backlog for every pair of port and
+  // slice, then one sparse port
+  task automatic run_conflicts();
+    if (section_count != 22) begin
+      fail($sformatf("conflicts vectors hold %0d sections, the bench plays 22", section_count));
+      return;
+    end
+    for (int section = 0; section < section_count; section++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ready_percent[p] = section >= 1 && section <= 4 ? 50 : 100;
+        valid_percent[p] = section == section_count - 1 && p == 0 ? 12 : 100;
+      end
+      open_segment = section;
+      wait_idle($sformatf("section %0d", section));
+    end
   endtask
 
   task automatic window_registers(output logic [31:0] hits, output logic [31:0] misses);
@@ -1252,7 +1362,7 @@ module lajes_ils_tb;
     for (int segment = 1; segment <= 2; segment++) begin
       open_segment = segment;
       measure_segment(segment, rate[segment - 1], window_cycles, fills_start, fills_end);
-      $display("WINDOW peak %s: %0.3f lookups per cycle over %0d cycles, %0d fills", choose(segment == 1, "fixed",
+      $display("WINDOW peak %s: %0.4f lookups per cycle over %0d cycles, %0d fills", choose(segment == 1, "fixed",
                "rotating"), rate[segment - 1], window_cycles, fills_end - fills_start);
       wait_idle("window");
     end
@@ -1266,7 +1376,56 @@ module lajes_ils_tb;
       end
     end
     add_figure($sformatf("FIGURE peak_lookups_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]));
+    if (rate[0] < PEAK_RATE || rate[1] < PEAK_RATE) begin
+      fail($sformatf("peak rate %0.4f lookups per cycle, below the required %0.1f", rate[0] < rate[1] ? rate[0] : rate[1],
+                     PEAK_RATE));
+    end
   endtask
+
+  // Cache model for isolated lookups: four ways per set, free ways first, else the
+  // binary-tree pseudo-LRU way (root bit 1 points right, leaf bits point to the odd way)
+  logic [35:0] model_tag [4][64][4];
+  bit          model_valid [4][64][4];
+  bit [2:0]    model_tree [4][64];
+
+  function automatic bit model_lookup(logic [35:0] index);
+    int slice;
+    int set;
+    int way;
+    bit hit;
+    slice = int'(index[1:0]);
+    set = int'(index[7:2]);
+    hit = 0;
+    way = -1;
+    for (int w = 0; w < 4; w++) begin
+      if (model_valid[slice][set][w] && model_tag[slice][set][w] == index) begin
+        hit = 1;
+        way = w;
+      end
+    end
+    if (!hit) begin
+      for (int w = 3; w >= 0; w--) begin
+        if (!model_valid[slice][set][w]) begin
+          way = w;
+        end
+      end
+      if (way < 0) begin
+        way = model_tree[slice][set][0] ? (model_tree[slice][set][2] ? 3 : 2) : (model_tree[slice][set][1] ? 1 : 0);
+      end
+      model_tag[slice][set][way] = index;
+      model_valid[slice][set][way] = 1;
+    end
+
+    // Point the tree away from the way just used
+    if (way >= 2) begin
+      model_tree[slice][set][0] = 0;
+      model_tree[slice][set][2] = way == 2;
+    end else begin
+      model_tree[slice][set][0] = 1;
+      model_tree[slice][set][1] = way == 0;
+    end
+    return hit;
+  endfunction
 
   task automatic run_latency();
     int worst;
@@ -1274,21 +1433,38 @@ module lajes_ils_tb;
     int hits;
     int misses;
     int worst_line;
+    int model_hits;
+    int model_misses;
+    int off_latency;
+    logic [31:0] hits_read;
+    logic [31:0] misses_read;
 
-    // One request at a time on an idle unit
+    // One request at a time on an idle unit, each hit or miss as the cache model predicts
+    model_hits = 0;
+    model_misses = 0;
     for (int line = 0; line < line_count; line++) begin
       int p;
+      bit predicted;
       p = line_port(line);
+      predicted = model_lookup(line_index(line));
+      model_hits += predicted;
+      model_misses += !predicted;
       release_limit[p] = position[p] + 1;
       wait (result_edge[line] != 0);
       wait_idle("isolated request");
       wait_cycles(32);
+      if (line_hit[line] != predicted) begin
+        fail($sformatf("isolated line %0d (record %09h, slice %0d set %0d) %s, the pseudo-LRU model predicts a %s", line,
+                       line_index(line), line_slice(line), int'(line_index(line)[7:2]), choose(line_hit[line], "hit",
+                       "missed"), choose(predicted, "hit", "miss")));
+      end
     end
     worst = 0;
     best = 1 << 30;
     hits = 0;
     misses = 0;
     worst_line = -1;
+    off_latency = 0;
     for (int line = 0; line < line_count; line++) begin
       if (line_hit[line]) begin
         hits++;
@@ -1297,6 +1473,7 @@ module lajes_ils_tb;
           worst_line = line;
         end
         best = line_latency[line] < best ? line_latency[line] : best;
+        off_latency += line_latency[line] != HIT_LATENCY;
       end else begin
         misses++;
       end
@@ -1306,9 +1483,22 @@ module lajes_ils_tb;
       return;
     end
     $display("LATENCY %0d isolated hits from %0d to %0d cycles (worst line %0d, port %0d, slice %0d), %0d misses", hits,
-             best, worst, worst_line, line_port(worst_line), int'(line_index(worst_line)[1:0]), misses);
+             best, worst, worst_line, line_port(worst_line), line_slice(worst_line), misses);
     if (worst > HIT_LATENCY_BOUND) begin
       fail($sformatf("hit latency %0d cycles exceeds the bound of %0d", worst, HIT_LATENCY_BOUND));
+    end
+    if (off_latency != 0) begin
+      fail($sformatf("%0d isolated hits did not return in exactly %0d cycles", off_latency, HIT_LATENCY));
+    end
+
+    // Every lookup was isolated, so the counters are exact
+    register_read(HITS, hits_read);
+    register_read(MISSES, misses_read);
+    $display("LATENCY cache model: %0d hits and %0d misses, HITS %0d and MISSES %0d", model_hits, model_misses, hits_read,
+             misses_read);
+    if (hits_read != 32'(model_hits) || misses_read != 32'(model_misses)) begin
+      fail($sformatf("HITS %0d and MISSES %0d, the cache model counts %0d and %0d", hits_read, misses_read, model_hits,
+                     model_misses));
     end
     add_figure($sformatf("FIGURE hit_latency_cycles %0d", worst));
   endtask
@@ -1352,15 +1542,71 @@ module lajes_ils_tb;
   endtask
 
   task automatic run_reorder();
-    open_segment = 0;
+    int first [PORTS];
+    int last [PORTS];
+    int next [PORTS];
+    longint start;
+
+    if (section_count != 3) begin
+      fail($sformatf("reorder vectors hold %0d sections, the bench plays 3", section_count));
+      return;
+    end
 
     // Hold the results back until the port stops at its outstanding limit
-    wait_accepted(line_count * 3 / 10);
+    open_segment = 0;
+    wait_accepted(lines_in_segment(0) * 3 / 10);
     ready_hold[0] = 1;
     wait_cycles(400);
     $display("HOLD results held for 400 cycles: port 0 reached %0d outstanding", outstanding_peak[0]);
+    if (outstanding_peak[0] != OUTSTANDING_LIMIT) begin
+      fail($sformatf("port 0 stopped at %0d outstanding requests, not at %0d", outstanding_peak[0], OUTSTANDING_LIMIT));
+    end
     ready_hold[0] = 0;
     wait_idle("reorder traffic");
+
+    // Reset the core, bring the records in and hold the results of an all-hit stream on every port
+    core_reset(0.5, 6, 0);
+    wait_ready();
+    open_segment = 1;
+    wait_idle("records for the held window");
+    for (int p = 0; p < PORTS; p++) begin
+      ready_hold[p] = 1;
+    end
+    open_segment = 2;
+    start = cycle;
+    while (total_expected() < PORTS * OUTSTANDING_LIMIT && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    wait_cycles(64);
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      count = 0;
+      while (line_segment[port_lines[p][count]] < 2) begin
+        count++;
+      end
+      first[p] = port_lines[p][count];
+      last[p] = port_lines[p][count + OUTSTANDING_LIMIT - 1];
+      next[p] = port_lines[p][count + OUTSTANDING_LIMIT];
+      $display("HOLD after the reset: port %0d holds %0d outstanding, the first 128 accepted from cycle %0d to %0d", p,
+               expected[p].size(), line_accept_edge[first[p]], line_accept_edge[last[p]]);
+      if (expected[p].size() != OUTSTANDING_LIMIT) begin
+        fail($sformatf("port %0d holds %0d outstanding requests after the reset, not %0d", p, expected[p].size(),
+                       OUTSTANDING_LIMIT));
+      end
+
+      // One lookup per cycle on each port of an all-hit stream, so the 128 come in consecutive cycles
+      if (line_accept_edge[last[p]] - line_accept_edge[first[p]] != OUTSTANDING_LIMIT - 1) begin
+        fail($sformatf("port %0d took %0d cycles to accept 128 hits", p, line_accept_edge[last[p]]
+                       - line_accept_edge[first[p]] + 1));
+      end
+      ready_hold[p] = 0;
+    end
+    wait_idle("held window");
+    for (int p = 0; p < PORTS; p++) begin
+      if (line_accept_edge[next[p]] <= result_edge[first[p]]) begin
+        fail($sformatf("port %0d accepted its 129th request before a result left", p));
+      end
+    end
   endtask
 
   task automatic check_credit_registers();
@@ -1844,6 +2090,14 @@ module lajes_ils_tb;
     register_expect(STATUS, 32'h1, "STATUS after clearing FILL_ID_ERROR");
   endtask
 
+  // Release the register-port reset of time zero on its own clock
+  initial begin
+    #0.2;
+    repeat (4) @(posedge reg_clk);
+    #(0.3 * REG_PERIOD_NS);
+    reg_rst_n = 1;
+  end
+
   // Run
   initial begin
     int seed;
@@ -1888,7 +2142,13 @@ module lajes_ils_tb;
       valid_seen[p] = 0;
       result_waiting[p] = 0;
       result_held[p] = '0;
+      accepted_line[p] = -1;
+      recent_line[p][0] = -1;
+      recent_line[p][1] = -1;
+      starved_by[p] = 0;
+      starved_reported[p] = 0;
     end
+    starved_worst = 0;
     rst_n = 1;
     reg_rst_n = 1;
     l1_reset_n = 1;
@@ -1917,20 +2177,12 @@ module lajes_ils_tb;
     l1_reset_n = 0;
     #0.001;
     checks_armed = 1;
-    fork
-      begin
-        repeat (10) @(posedge clk);
-        #(0.3 * period_ns);
-        rst_n = 1;
-        l1_reset_n = 1;
-      end
-      begin
-        repeat (4) @(posedge reg_clk);
-        #(0.3 * REG_PERIOD_NS);
-        reg_rst_n = 1;
-      end
-    join
+    repeat (10) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+    l1_reset_n = 1;
     wait_ready();
+    wait (reg_rst_n);
     $display("START %s: period %0.3f ns, ready %0d cycles after rst_n release", test, period_ns, ready_latency_worst);
 
     run_program();

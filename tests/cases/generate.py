@@ -54,6 +54,7 @@ F32_SPECIAL = ([0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7F7FFFFF, 0xFF
 class Shape:
     thresholds: list
     scale: float
+    kind: str = "aimed"
 
 
 @dataclass
@@ -183,6 +184,71 @@ def aimed_vector(rng, shape, record, cull_rate=0.06):
     distance, spread, width = split_width(rng, target_width(rng, shape))
     return Vector(distance, spread, width, request_mask(rng, record.mask, cull_rate),
                   rng.randrange(256), record, "aimed")
+
+
+def place_random_byte(rng, vector, record):
+    """Set the random byte next to floor(p), so that a change of p by one flips the LOD."""
+    trace = model.trace_selection(vector.distance, vector.spread, vector.width,
+                                  vector.mask, vector.random, record)
+    if trace.culled or not trace.band or not np.isfinite(trace.position):
+        return
+    floor_position = math.floor(float(trace.position))
+    if floor_position < 1 or floor_position > 255:
+        return
+    vector.random = floor_position - rng.randrange(2)
+
+
+# Records and requests whose result follows every bit of the cone width
+
+SENSITIVE_KINDS = ("positive", "negative", "cancel")
+
+
+def sensitive_shape(rng, kind):
+    """Ascending thresholds and a power-of-two scale that makes the band a few ulps of w wide.
+
+    positive: thresholds from 256 up, and one FP32 ulp of threshold 0 counts one unit of p.
+    negative: the same thresholds negated, so w lies below the threshold in magnitude.
+    cancel: thresholds from 2^-6 up, for cone widths that cancel in width + t * spread.
+    """
+    low = 256.0 if kind != "cancel" else 2.0 ** -6
+    high = 2047.0 if kind != "cancel" else 256.0
+    first = h_value(h(log_uniform(rng, low, high)))
+    values = [first, first * rng.uniform(1.5, 4.0)]
+    values.append(values[1] * rng.uniform(1.5, 4.0))
+    values = [h_value(h(value)) for value in values]
+    exponent = math.floor(math.log2(values[0]))
+    if kind == "cancel":
+        scale = 2.0 ** max(min(17 - exponent, 15), -14)
+    else:
+        scale = 2.0 ** min(23 - exponent, 15)
+    if kind == "negative":
+        values = [-value for value in reversed(values)]
+    return Shape(thresholds=values, scale=scale, kind=kind)
+
+
+def sensitive_vector(rng, shape, record):
+    """Aim w a few ulps above a threshold, with the random byte at floor(p).
+
+    The band position then follows the low-order bits of w, so a wrong bit of the
+    distance, spread or width, or a wrong alignment or normalization, moves p and
+    changes the LOD. Cancel vectors take w as the small difference of a large
+    width and a product of the other sign.
+    """
+    level = rng.randrange(3)
+    target = shape.thresholds[level] + rng.uniform(0.5, 255.5) / shape.scale
+    if shape.kind == "cancel":
+        big = min(abs(target) * 2.0 ** rng.randrange(1, 15) * rng.uniform(1.0, 2.0), 60000.0)
+        width_bits = h(math.copysign(big, rng.random() - 0.5))
+        spread = math.copysign(log_uniform(rng, 2.0 ** -6, 64.0), rng.random() - 0.5)
+    else:
+        width_bits = h(target * rng.uniform(0.15, 0.85))
+        spread = log_uniform(rng, 2.0 ** -6, 64.0)
+    spread_bits = h(spread)
+    distance_bits = f((target - h_value(width_bits)) / h_value(spread_bits))
+    vector = Vector(distance_bits, spread_bits, width_bits, request_mask(rng, record.mask, 0.02),
+                    rng.randrange(256), record, "sensitive_" + shape.kind)
+    place_random_byte(rng, vector, record)
+    return vector
 
 
 # Edge classes
@@ -525,6 +591,9 @@ def perturbed_vector(rng):
     return vector
 
 
+RANDOM_LABELS = ("aimed", "random_bits", "perturbed")
+
+
 def trace_vector(vector):
     return model.trace_selection(vector.distance, vector.spread, vector.width,
                                  vector.mask, vector.random, vector.record)
@@ -544,14 +613,10 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def generate_cone_lod():
+def cone_lod_vectors():
+    """Edge classes checked against their outcome, then the random fill, and the generator state."""
     rng = random.Random(0x1C0E)
-    folder = CASES / "cone_lod"
-    folder.mkdir(exist_ok=True)
-
-    # Collect edge classes, then random fill
     vectors = edge_vectors(rng)
-    labels = Counter(vector.label for vector in vectors)
     for vector in vectors:
         trace = trace_vector(vector)
         if vector.check is not None and not vector.check(trace):
@@ -564,6 +629,14 @@ def generate_cone_lod():
         vectors.append(random_bits_vector(rng))
     for index in range(6000):
         vectors.append(perturbed_vector(rng))
+    return rng, vectors
+
+
+def generate_cone_lod():
+    folder = CASES / "cone_lod"
+    folder.mkdir(exist_ok=True)
+    rng, vectors = cone_lod_vectors()
+    labels = Counter(vector.label for vector in vectors if vector.label not in RANDOM_LABELS)
 
     lines = []
     traces = []
@@ -648,6 +721,8 @@ class Run:
                 vector = Vector(f(1.0), h(1.0), h(0.0), record.mask, self.rng.randrange(256), record)
             else:
                 vector = aimed_vector(self.rng, shape, record, cull_rate)
+                if self.rng.random() < 0.5:
+                    place_random_byte(self.rng, vector, record)
         self.lines.append(Line(phase, port, index, vector))
 
     def write(self):
@@ -696,6 +771,7 @@ class Run:
             (folder / "records_1.hex").unlink()
         write_lines(folder / "counts.hex", [f"{len(self.lines):08x}", f"{len(self.records):08x}",
                                             f"{len(self.records_1):08x}"])
+        write_lines(folder / "sections.hex", [f"{start:08x}" for start, _ in self.sections])
 
         # Count first touches and the records that share a set
         seen = set()
@@ -785,6 +861,19 @@ def build_latency():
         for slice_ in range(SLICES):
             for slot in range(4):
                 run.request(records[slice_][slot], port)
+
+    run.section("replacement: six records in set 48 of every slice, isolated, recent ones favoured")
+    rng = run.rng
+    for slice_ in range(SLICES):
+        crowded = [run.new_record(slice_, 48) for _ in range(6)]
+        recent = []
+        for step in range(28):
+            if recent and rng.random() < 0.5:
+                index = rng.choice(recent[-3:])
+            else:
+                index = rng.choice(crowded)
+            recent.append(index)
+            run.request(index, rng.randrange(4))
     return run
 
 
@@ -812,6 +901,31 @@ def build_conflicts():
     run.section("port 0 only, slices 0 to 3 in turn")
     for step in range(128):
         run.request(rng.choice(by_slice[step % 4]), 0)
+
+    run.section("all ports on slice 3, one line in eight a first-time record")
+    for step in range(80):
+        for port in range(4):
+            if rng.random() < 0.125:
+                run.request(run.new_record(3, 32 + rng.randrange(32)), port)
+            else:
+                run.request(rng.choice(by_slice[3]), port)
+
+    for port in range(4):
+        for slice_ in range(SLICES):
+            other = (slice_ + 1) % 4
+            run.section(f"return backlog: port {port} parks 16 misses in slice {other}, then hits slice {slice_}")
+            parked = run.new_record(other, 32 + port * 4 + slice_)
+            for step in range(16):
+                run.request(parked, port)
+            for step in range(120):
+                run.request(rng.choice(by_slice[slice_]), port)
+
+    run.section("sparse port 0 among ports 1 to 3, all on slice 0")
+    for step in range(200):
+        for port in range(1, 4):
+            run.request(rng.choice(by_slice[0]), port)
+        if step % 8 == 0:
+            run.request(rng.choice(by_slice[0]), 0)
     return run
 
 
@@ -839,6 +953,11 @@ def build_merge():
     pinned = [run.new_record(2, 50) for _ in range(6)]
     for number in range(12):
         run.request(pinned[number % 6], number % 4)
+
+    run.section("set pressure: eight records in set 55 of every slice, random ports")
+    crowded = [run.new_record(slice_, 55) for slice_ in range(SLICES) for _ in range(8)]
+    for number in range(480):
+        run.request(rng.choice(crowded), rng.randrange(4))
 
     run.section("300 requests to three records (slow L1)")
     three = [run.new_record(3, 60), run.new_record(1, 60), run.new_record(3, 61)]
@@ -938,6 +1057,33 @@ def build_fp_edges():
             vector.record = run.records[index]
             run.request(index, number % 4, vector=vector)
             number += 1
+
+    # Unit vectors through the whole unit, each with its own record
+    run.section("cone/LOD unit vectors: aimed, random bits and perturbed, one record each")
+    _, pool = cone_lod_vectors()
+    picks = []
+    for label, count in (("aimed", 500), ("random_bits", 1400), ("perturbed", 1400)):
+        picks += rng.sample([vector for vector in pool if vector.label == label], count)
+    rng.shuffle(picks)
+    for number, vector in enumerate(picks):
+        index = run.new_record(number % SLICES, number // SLICES % SETS, record=vector.record)
+        run.shapes[index] = None
+        run.request(index, rng.randrange(4), vector=replace(vector, record=run.records[index]))
+
+    run.section("sensitive records, one per set of every slice")
+    sensitive = [run.new_record(slice_, set_, shape=sensitive_shape(rng, SENSITIVE_KINDS[set_ % 3]))
+                 for slice_ in range(SLICES) for set_ in range(SETS)]
+    order = sensitive[:]
+    rng.shuffle(order)
+    for number, index in enumerate(order):
+        run.request(index, number % 4,
+                    vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
+
+    run.section("sensitive hits, every port, random slices")
+    for number in range(4000):
+        index = rng.choice(sensitive)
+        run.request(index, number % 4,
+                    vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
     return run
 
 
@@ -954,6 +1100,17 @@ def build_reorder():
         else:
             index = rng.choice(touched)
         run.request(index, 0)
+
+    run.section("after a core reset: four records per slice for the held window, first touches")
+    held = [[run.new_record(slice_) for _ in range(4)] for slice_ in range(SLICES)]
+    for slice_ in range(SLICES):
+        for index in held[slice_]:
+            run.request(index, slice_)
+
+    run.section("held window: 136 hits on each port p, all on slice p, with results held back")
+    for number in range(136):
+        for port in range(4):
+            run.request(rng.choice(held[port]), port)
     return run
 
 
