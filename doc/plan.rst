@@ -1,8 +1,171 @@
 Lajes-ILS implementation plan
 =============================
 
-.. Sections on floorplan, clocking, power and the size derivation follow the
-   partition interface below.
+Lajes-ILS is built as four identical hardened partitions ``ils_slice`` around
+a top level ``lajes_ils`` in ASAP7, for a 943 ps clock at the slow corner
+(SS, 0.63 V, 100 C). Each partition is a 64-set, 4-way slice of the record
+cache with its cone-width and LOD pipeline. The top holds the port input
+buffers, the request crossbar, the return and reorder buffers, miss tracking,
+the register block and reset control. The user-visible behaviour is in
+"Lajes-ILS interface". This page gives the floorplan, the clocks and modes,
+the power grid, and the derivation of the sizes and margins, followed by the
+interfaces between the units.
+
+Floorplan
+---------
+
+The die holds two columns of partitions with the top's spine between them.
+The partitions are placed SW R0, SE MY, NW MX and NE R180, so that the pin
+edge of each faces the spine and the lane and result pins lie next to the die
+centre. In the R0 view the partition's signal pins are on its east edge on M4,
+lanes and results at the north end, and the clock pin at mid height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Trial placement
+   * - Partition outline
+     - 53% starting utilization of scan-netlist cells and macros, height over
+       width 1.3
+     - 103.2 x 134.5 um (run "ils_slice: first placement")
+   * - Spine
+     - about 60 um, north edge to south edge
+     - 60.0 um
+   * - Channel between north and south partitions
+     - at most 12 um
+     - 10.8 um
+   * - Die
+     - two partition widths and the spine, two partition heights and the channel
+     - 266.5 x 279.7 um (run "lajes_ils: first placement")
+   * - Routing layers
+     - M1 to M5 in a partition, M1 to M7 at the top, supplies on M8 and M9
+     - as the rule
+
+Inside a partition the two data macros stand in the west half with their pin
+edges facing east, 20 um apart, and the strip between them holds the first
+macro's read and write registers. The four tag macros stand near the pin edge.
+In the spine the four reorder-buffer macros and the request and result
+registers are at the north end, the crossbar, miss tracking and register
+block at the centre, the parked-request macros just south of the centre, and
+the fill registers and fill buffer at the south end. The outline is recomputed
+from the scan netlist at every run, so it follows the RTL. The flow's settings
+(``flow/ils_slice.settings.tcl``, ``flow/lajes_ils.settings.tcl``) hold each
+figure once, and ``scripts/check_floorplan.tcl`` holds the placed design to
+them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``clk``
+     - 943 ps (``func``), 10 ns (``shift``)
+     - north edge at the spine centre
+     - every register of the core, through the top's H-tree to the four
+       partition taps and the top's own taps
+   * - ``reg_clk``
+     - 5.0 ns (``func``), 10 ns (``shift``)
+     - east edge, central channel
+     - the register port's own side, with a small local tree
+
+The two clocks are asynchronous. Every path between them crosses a two-flop
+synchronizer or is held stable while a synchronized request or acknowledge
+crosses, so those paths are bounded to one core period and carry no hold
+check.
+
+The H-tree runs on M6 and M7 from a root at the die centre, with two branch
+points on the spine's centre line half a partition height above and below the
+root. Each branch point drives the clock pins of the two partitions beside it
+and one top tap for the top's own logic in its half. The targets are a tap
+spread of at most 15 ps, an insertion delay from ``clk`` to any register of at
+most 595 ps, a skew through the hierarchy of at most 100 ps, and north and
+south port registers within 30 ps of their mean.
+
+In ``func`` the scan enable is held at 0. In ``shift`` every clock runs at
+10 ns and the scan chains shift, four at the top and four in each partition
+(20 in all, on ``scan_in[19:0]`` and ``scan_out[19:0]``). Clock gates are the
+kit's ICG cells behind ``ils_clock_gate``, with their test enable on
+``scan_en``.
+
+Power
+-----
+
+Partitions route signals and supplies on M1 to M5 and have their supply pins
+on M5 straps. The top adds a grid on M8 and M9, joined to the partitions' M5
+straps by via stacks that use M6 and M7 only at the crossings, and is fed at
+source points on the M9 straps under each bump. Static IR drop is shared out
+as 1% of the supply inside a partition and 2% at the top.
+
+The top's drop must be computed with the current of the whole design. Its
+SRAMs are counted at 1.5 mW per ``fakeregfile_128x64`` and 2.0 mW per
+``fakeram_256x64``. Each ``ils_slice`` instance is counted at the total power
+of the partition's own workload power run (logic and its six SRAMs, at least
+2 x 3.0 + 4 x 0.5 = 8 mW of SRAM alone), drawn at the partition's M5 supply
+pins. This is the default of the sign-off configuration for a hardened block,
+so the top's IR run is valid only after the partition's power run has been
+made in the same build.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derivation
+   * - Slice request queue (``SLICE_QUEUE_DEPTH``)
+     - 12
+     - The depth nearest 24,000 cells per partition. Synthesized slice cells
+       were about 17,100, 18,800 and 20,800 at depths 4, 8 and 12. Depth 12
+       is the largest accepted value and still below the estimate, so the
+       corrected partition size is reported and no function is added.
+   * - Return buffer per slice and port
+     - 4 entries
+     - A credit goes round in four cycles: the slice takes it at its output
+       register, the result enters the buffer a cycle later and drains in the
+       next, and the registered credit is usable in the slice one cycle after
+       that. Four entries cover the round trip, so one slice can return one
+       result to one port every cycle.
+   * - L1 request credits (``L1_REQUEST_CREDITS``)
+     - 4
+     - At 3.2 lookups per cycle and 5% misses the unit sends 0.16 fill
+       requests per cycle. The L1 returns a credit when a request leaves its
+       input queue, so four credits carry that rate while the L1 returns each
+       credit within 4 / 0.16 = 25 cycles.
+   * - Fill buffer (``FILL_BUFFER_DEPTH``)
+     - 2
+     - One response is sent to its slice while the next is written.
+   * - Miss-tracking entries
+     - 16
+     - 0.16 fills per cycle over the 60-cycle fill latency keep about 10
+       entries busy, and an entry stays open for its replays after the fill.
+   * - Reorder slots per port
+     - 128
+     - One port at 0.8 lookups per cycle, behind a miss of 60 cycles and its
+       replays, has fewer than 128 requests outstanding.
+   * - Miss buffer per slice
+     - 4 entries
+     - The slice's miss credits. A slice issues a lookup only while it holds
+       one, so a miss is never refused inside the slice.
+
+Timing is judged at the slow corner with 5% on-chip variation on cells and
+wires, 10% on the SRAMs (whose views are typical only), 30 ps of setup and
+8 ps of hold uncertainty. Placed timing must be within 5% of the period
+(WNS no worse than -47 ps) before the clock trees are built. Every partition
+port is registered on both sides. The top side of a partition path gets 60% of
+the cycle (566 ps), because it can cross the die, and the partition keeps 40%
+for one buffered wire to or from a register beside its pin edge. The split is
+the same on every edge, so it holds in all four orientations. The top's port
+budgets are the specification's (613 ps for requests, 425 ps for results,
+470 ps for the fill ports, 2.0 ns against ``reg_clk`` for the register port).
 
 Partition interface
 -------------------
