@@ -131,6 +131,7 @@ module ils_slice #(
   // Fill register
   wire         fill_first_slot;
   wire         fill_second_slot;
+  wire         fill_slot;
   wire [3:0]   fill_held_entry;
   wire [33:0]  fill_held_index;
   wire [255:0] fill_held_data;
@@ -155,6 +156,7 @@ module ils_slice #(
     .tag_abort(tag_fill_abort),
     .tag_way(tag_fill_way),
     .first_slot(fill_first_slot),
+    .slot_busy(fill_slot),
     .second_slot(fill_second_slot),
     .held_entry(fill_held_entry),
     .held_index(fill_held_index),
@@ -178,7 +180,6 @@ module ils_slice #(
   wire        lookup_miss = compare_lookup & ~compare_hit;
   wire        issued_lookup;
   wire        issued_replay;
-  wire        fill_slot = fill_first_slot | fill_second_slot;
 
   // Size the result queue to the reservation loop. An operation chosen in
   // cycle 0 reads the tags in cycle 1, leaves the cone/LOD unit in cycle 7
@@ -272,7 +273,9 @@ module ils_slice #(
     .reset(reset),
     .invalidate(invalidate_now),
     .read_enable(fill_first_slot | issue_read),
-    .access_set(access_index[5:0]),
+    .fill_access(fill_slot),
+    .fill_set(fill_held_index[5:0]),
+    .lookup_set(issue_word[85:80]),
     .compare_valid(compare_lookup | compare_replay | fill_second_slot),
     .compare_set(compare_index[5:0]),
     .compare_tag(compare_index[33:6]),

@@ -14,6 +14,7 @@ module ils_slice_fill (
   input  [1:0]   tag_way,
   output         first_slot,
   output reg     second_slot,
+  output reg     slot_busy,
   output reg [3:0]   held_entry,
   output reg [33:0]  held_index,
   output reg [255:0] held_data,
@@ -47,6 +48,19 @@ module ils_slice_fill (
 
   // Sequence tag write and data write
   wire idle_waiting = pending & ~armed & ~second_slot & ~tag_written & ~data_write;
+  wire rearm = (tag_abort | idle_waiting) & release_apply;
+  wire pending_next = fill_valid | (pending & ~data_write);
+  wire armed_next = ~first_slot & (rearm | fill_valid | armed);
+
+  // Register either slot in a flop of its own, because the slot select fans
+  // out to the tag access, the issue stage and the queue
+  always @(posedge clk) begin
+    if (reset) begin
+      slot_busy <= 1'b0;
+    end else begin
+      slot_busy <= (pending_next & armed_next) | first_slot;
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -87,6 +101,7 @@ module ils_slice_fill (
       assert (!(fill_valid & pending));
       assert (!((tag_write | tag_abort) & ~second_slot));
       assert (!(tag_write & tag_abort));
+      assert (slot_busy == (first_slot | second_slot));
     end
   end
 

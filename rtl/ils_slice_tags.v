@@ -5,7 +5,9 @@ module ils_slice_tags (
   input         reset,
   input         invalidate,
   input         read_enable,
-  input  [5:0]  access_set,
+  input         fill_access,
+  input  [5:0]  fill_set,
+  input  [5:0]  lookup_set,
   input         compare_valid,
   input  [5:0]  compare_set,
   input  [27:0] compare_tag,
@@ -22,6 +24,7 @@ module ils_slice_tags (
   reg  [255:0] valid_bits;
   reg  [191:0] lru_bits;
   wire [27:0]  stored_tag [0:3];
+  wire [5:0]   access_set = fill_access ? fill_set : lookup_set;
 
   // Read or write the four ways
   genvar way;
@@ -57,19 +60,26 @@ module ils_slice_tags (
   // starts from registers
   reg  [3:0] valid_read;
   reg  [2:0] lru_read;
-  wire       update_here = update_any & (update_set == access_set);
-  wire [3:0] update_mask = {4{update_fill & update_here}} & (4'b0001 << update_way);
+  // Read the state at both candidate sets and select late, because the fill's
+  // slot select reaches the set through a wide buffer tree
+  wire       update_at_fill = update_any & (update_set == fill_set);
+  wire       update_at_lookup = update_any & (update_set == lookup_set);
+  wire [3:0] update_way_mask = {4{update_fill}} & (4'b0001 << update_way);
+  wire [3:0] valid_at_fill = valid_bits[{fill_set, 2'b00} +: 4] | ({4{update_at_fill}} & update_way_mask);
+  wire [3:0] valid_at_lookup = valid_bits[{lookup_set, 2'b00} +: 4] | ({4{update_at_lookup}} & update_way_mask);
+  wire [2:0] lru_at_fill = update_at_fill ? new_row : lru_bits[fill_set * 3 +: 3];
+  wire [2:0] lru_at_lookup = update_at_lookup ? new_row : lru_bits[lookup_set * 3 +: 3];
 
   always @(posedge clk) begin
     if (reset | invalidate) begin
       valid_read <= 4'd0;
     end else begin
-      valid_read <= valid_bits[{access_set, 2'b00} +: 4] | update_mask;
+      valid_read <= fill_access ? valid_at_fill : valid_at_lookup;
     end
   end
 
   always @(posedge clk) begin
-    lru_read <= update_here ? new_row : lru_bits[access_set * 3 +: 3];
+    lru_read <= fill_access ? lru_at_fill : lru_at_lookup;
   end
 
   // Forward the update of the previous compare to a fill on the same set

@@ -1388,6 +1388,16 @@ module lajes_ils_tb;
   bit          model_valid [4][64][4];
   bit [2:0]    model_tree [4][64];
 
+  // Start the model empty, as the cache is after reset
+  initial begin
+    foreach (model_valid[slice, set, way]) begin
+      model_valid[slice][set][way] = 0;
+    end
+    foreach (model_tree[slice, set]) begin
+      model_tree[slice][set] = 3'd0;
+    end
+  end
+
   function automatic bit model_lookup(logic [35:0] index);
     int slice;
     int set;
