@@ -16,3 +16,10 @@ targets: $(TARGET_DB)
 	done; \
 	$(MAKE) --no-print-directory slice-check THREADS=$(THREADS) || failed=1; \
 	exit $$failed
+
+# Clock taps on a database after the tree
+CTS_DB ?= $(SLICE_DIR)/cts.odb
+.PHONY: targets-clock
+targets-clock: $(CTS_DB)
+	DATABASE=$(CTS_DB) FLOW_DIR=flow SETTINGS=flow/ils_slice.settings.tcl \
+	  $(TARGET_RUN) scripts/targets/clock_taps.tcl | grep -E '^(PASS|FAIL|INFO [0-9])'; exit $${PIPESTATUS[0]}
