@@ -58,3 +58,4 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include scripts/targets/targets.mk

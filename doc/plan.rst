@@ -122,11 +122,14 @@ Sizes and margins
      - Value
      - Derivation
    * - Slice request queue (``SLICE_QUEUE_DEPTH``)
-     - 12
-     - The depth nearest 24,000 cells per partition. Synthesized slice cells
-       were about 17,100, 18,800 and 20,800 at depths 4, 8 and 12. Depth 12
-       is the largest accepted value and still below the estimate, so the
-       corrected partition size is reported and no function is added.
+     - 4
+     - The depth nearest the estimate of 24,000 cells per partition. The
+       scan netlist of the slice has 27,378, 30,228 and 33,357 cells at
+       depths 4, 8 and 12, so every accepted depth is above the estimate and
+       the corrected partition size is about 27,400 cells before placement.
+       The workload rate is 2.687, 2.954 (depth 8 not run on this RTL) and
+       2.954 lookups per cycle at depths 4 and 12, below the required 3.2 at
+       every depth (see "Open items" in the README).
    * - Return buffer per slice and port
      - 4 entries
      - A credit goes round in four cycles: the slice takes it at its output
@@ -187,7 +190,7 @@ Sizes that both levels must agree on are defines in ``rtl/ils_config.vh``:
      - Value
      - Meaning
    * - ``ILS_SLICE_QUEUE_DEPTH``
-     - 12
+     - 4
      - request queue entries per slice, default of ``SLICE_QUEUE_DEPTH``
    * - ``ILS_MISS_BUFFER_DEPTH``
      - 4

@@ -8,7 +8,7 @@ SLICE_DIR ?= build/ils_slice
 TOP_DIR ?= build/lajes_ils
 OPENROAD := openroad -no_init -exit
 PICTURE := $(PYTHON) flow/layout_image.py
-export FLOW_HOME PLATFORM_DIR
+export FLOW_HOME PLATFORM_DIR THREADS
 export FLOW_DIR := flow
 
 # Keep the full log and show the flow's own lines, warnings and errors

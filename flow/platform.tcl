@@ -4,7 +4,12 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_64x28 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set vt_tags {L R SL}
-set_thread_count 6
+# Pin the thread count, because placement and repair repeat exactly only at a fixed count
+set threads 6
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
 suppress_message STA 1212
 
 # Read the technology, cells, macros and hardened blocks

@@ -26,6 +26,10 @@ module ils_slice_tags (
   wire [27:0]  stored_tag [0:3];
   wire [5:0]   access_set = fill_access ? fill_set : lookup_set;
 
+  // Give the pseudo-LRU row offsets (set times three) an explicit 8-bit width
+  wire [7:0]   fill_row = {1'b0, fill_set, 1'b0} + {2'b00, fill_set};
+  wire [7:0]   lookup_row = {1'b0, lookup_set, 1'b0} + {2'b00, lookup_set};
+
   // Read or write the four ways
   genvar way;
   generate
@@ -48,6 +52,7 @@ module ils_slice_tags (
   reg        update_touch;
   reg        update_fill;
   reg  [5:0] update_set;
+  wire [7:0] update_row_base = {1'b0, update_set, 1'b0} + {2'b00, update_set};
   reg  [1:0] update_way;
   reg  [2:0] update_row;
 
@@ -67,8 +72,8 @@ module ils_slice_tags (
   wire [3:0] update_way_mask = {4{update_fill}} & (4'b0001 << update_way);
   wire [3:0] valid_at_fill = valid_bits[{fill_set, 2'b00} +: 4] | ({4{update_at_fill}} & update_way_mask);
   wire [3:0] valid_at_lookup = valid_bits[{lookup_set, 2'b00} +: 4] | ({4{update_at_lookup}} & update_way_mask);
-  wire [2:0] lru_at_fill = update_at_fill ? new_row : lru_bits[fill_set * 3 +: 3];
-  wire [2:0] lru_at_lookup = update_at_lookup ? new_row : lru_bits[lookup_set * 3 +: 3];
+  wire [2:0] lru_at_fill = update_at_fill ? new_row : lru_bits[fill_row +: 3];
+  wire [2:0] lru_at_lookup = update_at_lookup ? new_row : lru_bits[lookup_row +: 3];
 
   always @(posedge clk) begin
     if (reset | invalidate) begin
@@ -142,7 +147,7 @@ module ils_slice_tags (
     if (reset) begin
       lru_bits <= 192'd0;
     end else if (update_any) begin
-      lru_bits[update_set * 3 +: 3] <= new_row;
+      lru_bits[update_row_base +: 3] <= new_row;
     end
   end
 

@@ -35,6 +35,38 @@ ideal clocks. The layout is in ``lajes_ils-place.png``.
    * - Placement stage run time
      - 114 s (6 threads); 7.3 minutes for both levels from a clean build
 
+.. list-table:: Rerun on the retimed slice, queue depth 4
+   :header-rows: 1
+
+   * - Figure
+     - First placement (commit 4c5861b)
+     - This run
+   * - Cells of the top's own logic (scan netlist)
+     - 44,757 (7,588.0 um2)
+     - 44,903 (7,607.7 um2), all LVT
+   * - Die
+     - 266.544 x 279.720 um
+     - 266.544 x 279.720 um
+   * - WNS, TNS at global placement
+     - -1,692.0 ps, -1,227,997 ps
+     - -1,428.6 ps, -1,286,300 ps
+   * - WNS, TNS after repair and detailed placement
+     - -630.9 ps, -553,648 ps
+     - -787.7 ps, -546,066 ps
+   * - Worst hold
+     - +11.5 ps
+     - +12.9 ps
+
+The top's RTL did not change between the two runs apart from the slice queue
+credits, and the worst path is the same single-cycle miss stage. It now ends
+at ``u_miss/release_valid[3]`` and at the parked RAM's inputs: from
+``u_miss/stage_select[2]`` through the miss buffer's read multiplexer
+(574 ps), the 16-entry match and allocation (1,259 ps) to the release and
+parked write logic (1,576 ps against a required time of about 790 ps). The
+change of slack comes from placement, since the path was 200 ps over the
+cycle before repair in both runs. The fix is the RTL change given under
+"Worst paths".
+
 The top holds 44,757 cells of its own against the 17,000 of the estimate. At 53%
 its cells and macros fill the 60 um spine and the channel arms between the
 partitions, and global placement reported a minimum feasible density of 0.65 on
