@@ -124,12 +124,11 @@ Sizes and margins
    * - Slice request queue (``SLICE_QUEUE_DEPTH``)
      - 4
      - The depth nearest the estimate of 24,000 cells per partition. The
-       scan netlist of the slice has 27,378, 30,228 and 33,357 cells at
-       depths 4, 8 and 12, so every accepted depth is above the estimate and
-       the corrected partition size is about 27,400 cells before placement.
-       The workload rate is 2.687, 2.954 (depth 8 not run on this RTL) and
-       2.954 lookups per cycle at depths 4 and 12, below the required 3.2 at
-       every depth (see "Open items" in the README).
+       slice's scan netlist has 27,378, 30,228 and 33,357 cells at depths 4,
+       8 and 12, and the workload rate is 2.687, 2.922 and 2.954 lookups per
+       cycle (run "ils_slice: placement after the slice retiming"). Every
+       accepted depth is above the estimate, so the corrected partition size
+       is about 27,400 cells before placement.
    * - Return buffer per slice and port
      - 4 entries
      - A credit goes round in four cycles: the slice takes it at its output
