@@ -51,7 +51,7 @@ coverage:
 early-slice: build/ils_slice/place.odb
 	signoff run signoff/ils_slice.toml --early build/ils_slice/place.odb --out build/signoff/early_slice -j $(THREADS)
 
-early-top: build/lajes_ils/scan.odb
+early-top: build/lajes_ils/scan.odb build/ils_slice/ils_slice.typical.lib build/ils_slice/ils_slice.fast.lib
 	signoff run signoff/lajes_ils.toml --early build/lajes_ils/scan.v --out build/signoff/early_top -j $(THREADS)
 
 clean:
