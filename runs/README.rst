@@ -54,7 +54,7 @@ DRC count yet.
      - not run
      - 108.9 x 141.5 um, 33,357 cells
      - ``ils_slice-place.rst``
-   * - ``ils_slice``, bdb87d4 (depth 4)
+   * - ``ils_slice``, 6543265 with depth 4
      - placement
      - +14.6
      - 0
@@ -63,7 +63,16 @@ DRC count yet.
      - not run
      - 103.2 x 134.5 um, 27,378 cells
      - ``ils_slice-place.rst``
-   * - ``lajes_ils``, bdb87d4
+   * - ``ils_slice``, 053e51a (CI flow run)
+     - placement
+     - +9.9
+     - 0
+     - +11.6
+     - not read
+     - not run
+     - 104.5 x 136.1 um, 28,978 cells
+     - ``ils_slice-place.rst``
+   * - ``lajes_ils``, 6543265 with depth 4
      - placement
      - -787.7
      - -546,066

@@ -13,7 +13,7 @@ estimated parasitics, ideal clocks, 30 ps setup uncertainty and 5% derates
 
    * - Figure
      - First placement (commit 4c5861b, depth 8)
-     - This run (depth 4)
+     - This run (6543265 with depth 4)
    * - Cells of the scan netlist
      - 26,592 (3,897.0 um2)
      - 27,378 (3,910.9 um2), all LVT
@@ -79,6 +79,10 @@ Depth 4 comes nearest the estimate of 24,000 cells and is the one chosen. All
 three depths are above the estimate, so the corrected partition size is about
 27,400 cells before placement. The rate is below the required 3.2 at every
 depth.
+
+At commit 053e51a, which gives the pseudo-LRU row offsets an explicit
+width, the CI flow run gave 28,978 cells and +9.9 ps (hold +11.6 ps) on a
+104.5 x 136.1 um outline.
 
 Not checked
 -----------
