@@ -128,7 +128,8 @@ Sizes and margins
        8 and 12, and the workload rate is 2.687, 2.922 and 2.954 lookups per
        cycle (run "ils_slice: placement after the slice retiming"). Every
        accepted depth is above the estimate, so the corrected partition size
-       is about 27,400 cells before placement.
+       is about 29,000 cells before placement (28,978 in the CI flow run at commit
+       053e51a).
    * - Return buffer per slice and port
      - 4 entries
      - A credit goes round in four cycles: the slice takes it at its output
