@@ -76,3 +76,21 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "RESULT mode %s corner %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" \
   $mode $corner $setup $total $hold $hold_total]
+
+# Measure the clock at every register across both levels, in ps
+# Skew through the hierarchy is the spread of clk arrivals over every top and partition
+# register, and insertion delay is the latest of them.
+if {$mode eq "func"} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      puts "FAIL no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    lappend times [sta::time_sta_ui $value]
+  }
+  set times [lsort -real $times]
+  puts [format "RESULT clk registers %d insertion %.1f ps earliest %.1f ps skew %.1f ps" \
+    [llength $times] [lindex $times end] [lindex $times 0] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
