@@ -143,11 +143,14 @@ module ils_slice_tags (
     end
   end
 
+  // Write the row through a shifted mask. Yosys turns a part-select write at
+  // a computed offset into a select with a negative start, which Verilator
+  // reads as zero, so the netlist it reads would lose every update.
   always @(posedge clk) begin
     if (reset) begin
       lru_bits <= 192'd0;
     end else if (update_any) begin
-      lru_bits[update_row_base +: 3] <= new_row;
+      lru_bits <= (lru_bits & ~(192'd7 << update_row_base)) | ({189'd0, new_row} << update_row_base);
     end
   end
 
