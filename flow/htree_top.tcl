@@ -22,45 +22,59 @@ set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 set branch_offset [expr {$slice_height / 2.0}]
 
-# Collect the clock's loads
-# The partitions' clock pins are taps of the H-tree. The SRAMs come off the tree and are hung
-# on a nearby leaf later, because the tree builder would balance them against the partitions.
+# Take the partitions and SRAMs off the clock
+# The partitions' clock pins become taps of the H-tree. The SRAMs are hung on a nearby leaf
+# later, because the tree builder would balance them against the registers.
 set clock_net [[$block findBTerm clk] getNet]
-set reg_clock_net [[$block findBTerm reg_clk] getNet]
 set partition_pins {}
 set sram_pins {}
-set north_sinks {}
-set south_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} continue
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
+  set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "ils_slice"} {
     lappend partition_pins $iterm
   } elseif {[$master isBlock]} {
     lappend sram_pins $iterm
-  } else {
-    lassign [$inst getLocation] x y
-    if {[ord::dbu_to_microns $y] >= $centre_y} {
-      lappend north_sinks $iterm
-    } else {
-      lappend south_sinks $iterm
-    }
   }
 }
-puts [format "Clock loads: %d partition pins, %d SRAM pins, %d north and %d south sinks" \
-  [llength $partition_pins] [llength $sram_pins] [llength $north_sinks] [llength $south_sinks]]
+puts [format "Clock loads taken off: %d partition pins, %d SRAM pins" [llength $partition_pins] [llength $sram_pins]]
 if {[llength $partition_pins] != 4} {
   error "expected 4 partition clock pins, found [llength $partition_pins]"
 }
-foreach iterm [concat $partition_pins $sram_pins $north_sinks $south_sinks] {
+foreach iterm [concat $partition_pins $sram_pins] {
   $iterm disconnect
+}
+
+# Build the top's own trees from the clock ports
+# The builder balances the branches behind the clock gates only when it traces through them
+# from the root itself. Clock wires go on M5, whose resistance the platform's clock estimate
+# overstates.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# Take the builder's roots off the clock port
+# The builder traces through the clock gates and balances their branches only from a root
+# of its own, so its roots (one for the registers and one for the gates) hang together on
+# the top's tap.
+set top_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend top_roots [$iterm getInst]
+  }
+}
+if {[llength $top_roots] == 0} {
+  error "the tree builder left no root on the clock port"
+}
+foreach inst $top_roots {
+  [$inst findITerm A] disconnect
 }
 
 # Place the H-tree buffers on the spine's centre line
 # The trunk runs from the north pin to the root at the die centre. The root drives two
-# branch points half a partition height above and below it, and each branch drives the two
-# partitions beside it and one top tap for its half of the spine.
+# branch points half a partition height above and below it, each driving the two
+# partitions beside it, and a third branch beside it that drives the top's own tree, so
+# that every tap sits two buffers below the root.
 set buffer_master [$db findMaster $htree_buffer]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 proc add_buffer {name x y input_net} {
@@ -88,25 +102,20 @@ set root_net [add_buffer htree_root $centre_x $centre_y $trunk_net]
 set branch_nets {}
 foreach half {north south} sign {1 -1} {
   set y [expr {$centre_y + $sign * $branch_offset}]
-  set branch_net [add_buffer htree_$half $centre_x $y $root_net]
-  dict set branch_nets $half $branch_net
-  set tap_net [add_buffer htree_${half}_tap [expr {$centre_x + $htree_tap_offset}] $y $branch_net]
-  dict set tap_nets $half $tap_net
+  dict set branch_nets $half [add_buffer htree_$half $centre_x $y $root_net]
 }
+set top_net [add_buffer htree_top $centre_x [expr {$centre_y - 1.08}] $root_net]
 
-# Join the partitions to their branch and the top's sinks to their half's tap
+# Join the partitions to their branch and the builder's roots to the top branch
 foreach iterm $partition_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set half [expr {[ord::dbu_to_microns $y] >= $centre_y ? "north" : "south"}]
-  $iterm connect [dict get $branch_nets $half]
+  set box [[$iterm getInst] getBBox]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $iterm connect [dict get $branch_nets [expr {$y >= $centre_y ? "north" : "south"}]]
 }
-foreach iterm $north_sinks {
-  $iterm connect [dict get $tap_nets north]
+foreach inst $top_roots {
+  [$inst findITerm A] connect $top_net
 }
-foreach iterm $south_sinks {
-  $iterm connect [dict get $tap_nets south]
-}
-puts "H-tree: $trunk_index trunk buffers, root, two branches and two top taps"
+puts "H-tree: $trunk_index trunk buffers, root, three branches, top roots [lmap inst $top_roots {$inst getName}]"
 
 # Legalize the new buffers, then hold them
 detailed_placement
@@ -116,30 +125,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the top's own trees below its taps, on the register port clock and behind each gate
-# Clock wires go on M5, whose resistance the platform's clock estimate overstates.
-set tree_nets [list [[dict get $tap_nets north] getName] [[dict get $tap_nets south] getName] \
-  [$reg_clock_net getName]]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend tree_nets [$gated getName]
-  }
-}
-puts "Tree nets: [llength $tree_nets]"
-set_wire_rc -clock -layer M5
-# The tree builder splits its net list at spaces, so the names go in unquoted.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -apply_ndr none
-
 # Hang each SRAM on the nearest leaf buffer of the top's tree
+# A leaf is a tree buffer that drives a register's clock pin directly.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL"} {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
       lappend leaves $inst
+      break
     }
   }
 }
@@ -170,8 +166,8 @@ file mkdir $reports
 sta::redirect_file_begin $reports/htree.taps.rpt
 puts "H-tree taps, slow corner (SS), estimated parasitics"
 foreach pin [concat [lmap iterm $partition_pins {format "%s/clk" [[$iterm getInst] getName]}] \
-    htree_north_tap/A htree_south_tap/A] {
-  puts [format "%-24s %.1f ps" $pin [sta::time_sta_ui [get_property [get_pins $pin] arrival_max_rise]]]
+    [lmap inst $top_roots {format "%s/A" [$inst getName]}]] {
+  puts [format "%-24s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
 report_clock_skew
 report_clock_min_period

@@ -37,6 +37,5 @@ set place_density 0.55
 # The H-tree's trunk buffers stand about 70 um apart on the spine's centre line.
 set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_trunk_step 70.0
-set htree_tap_offset 3.0
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

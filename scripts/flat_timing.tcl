@@ -88,7 +88,7 @@ if {$mode eq "func"} {
       puts "FAIL no clock arrival at [get_full_name $pin]"
       exit 1
     }
-    lappend times [sta::time_sta_ui $value]
+    lappend times $value
   }
   set times [lsort -real $times]
   puts [format "RESULT clk registers %d insertion %.1f ps earliest %.1f ps skew %.1f ps" \

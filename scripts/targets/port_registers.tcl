@@ -55,7 +55,7 @@ foreach edge {north south} {
       incr failures
       continue
     }
-    lappend times [sta::time_sta_ui $value]
+    lappend times $value
   }
   if {[llength $times] == 0} {
     puts "FAIL $edge: no port registers found"
