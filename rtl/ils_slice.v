@@ -129,19 +129,15 @@ module ils_slice #(
   );
 
   // Fill register
-  wire         fill_first_slot;
-  wire         fill_second_slot;
   wire         fill_slot;
+  wire         fill_compare;
   wire [3:0]   fill_held_entry;
   wire [33:0]  fill_held_index;
   wire [255:0] fill_held_data;
-  wire         fill_tag_written;
-  wire [1:0]   fill_tag_written_way;
   wire         fill_data_write;
   wire [1:0]   fill_data_way;
-  wire         tag_fill_write;
-  wire         tag_fill_abort;
-  wire [1:0]   tag_fill_way;
+  wire         fill_open;
+  wire [1:0]   fill_way;
 
   ils_slice_fill u_fill (
     .clk(clk),
@@ -151,18 +147,13 @@ module ils_slice #(
     .fill_entry(fill_entry),
     .fill_index(fill_index),
     .fill_data(fill_data),
-    .release_apply(release_now),
-    .tag_write(tag_fill_write),
-    .tag_abort(tag_fill_abort),
-    .tag_way(tag_fill_way),
-    .first_slot(fill_first_slot),
-    .slot_busy(fill_slot),
-    .second_slot(fill_second_slot),
+    .way_open(fill_open),
+    .final_way(fill_way),
+    .tag_slot(fill_slot),
+    .compare_slot(fill_compare),
     .held_entry(fill_held_entry),
     .held_index(fill_held_index),
     .held_data(fill_held_data),
-    .tag_written(fill_tag_written),
-    .tag_written_way(fill_tag_written_way),
     .data_write(fill_data_write),
     .data_way(fill_data_way),
     .fill_credit(fill_credit)
@@ -220,7 +211,7 @@ module ils_slice #(
   wire         issue_any = issue_replay | issue_lookup;
 
   // Issue register, read in the tag stage by the tag macros and the
-  // cone-width unit. The fill's two slots take the tag macros from it.
+  // cone-width unit. The fill's slot takes the tag macros from it.
   reg  [138:0] issue_word;
   wire         issue_clk;
   wire         issue_read = (issued_lookup | issued_replay) & ~fill_slot;
@@ -272,21 +263,21 @@ module ils_slice #(
     .clk(clk),
     .reset(reset),
     .invalidate(invalidate_now),
-    .read_enable(fill_first_slot | issue_read),
-    .fill_access(fill_slot),
+    .read_enable(fill_slot | issue_read),
+    .fill_slot(fill_slot),
     .fill_set(fill_held_index[5:0]),
+    .fill_tag(fill_held_index[33:6]),
     .lookup_set(issue_word[85:80]),
-    .compare_valid(compare_lookup | compare_replay | fill_second_slot),
+    .compare_valid(compare_lookup | compare_replay | fill_compare),
     .compare_set(compare_index[5:0]),
     .compare_tag(compare_index[33:6]),
     .touch(lookup_hit),
-    .fill_slot(fill_second_slot),
+    .fill_compare(fill_compare),
     .fill_pinned(fill_pinned),
     .match(match),
     .match_way(match_way),
-    .fill_write(tag_fill_write),
-    .fill_abort(tag_fill_abort),
-    .fill_way(tag_fill_way)
+    .fill_open(fill_open),
+    .fill_way(fill_way)
   );
 
   // Pin table
@@ -297,10 +288,10 @@ module ils_slice #(
   ils_slice_pins u_pins (
     .clk(clk),
     .reset(reset),
-    .pin_write(fill_tag_written),
+    .pin_write(fill_data_write),
     .pin_entry(fill_held_entry),
     .pin_set(fill_held_index[5:0]),
-    .pin_way(fill_tag_written_way),
+    .pin_way(fill_data_way),
     .release_apply(release_now),
     .release_entry(release_entry_now),
     .query_set(fill_held_index[5:0]),
@@ -457,6 +448,7 @@ module ils_slice #(
     if (!reset) begin
       assert (!(compare_replay & ~((|match) & pin_valid & (pin_set == compare_index[5:0]) & (pin_way == match_way))));
       assert (!(fetch_valid & fill_data_write));
+      assert (!(fill_slot & issue_read));
     end
   end
 

@@ -37,9 +37,11 @@ module ils_slice_issue #(
   reg                   chosen_lookup;
 
   // The counts take the last choice off a cycle late, so only flip-flops
-  // decide the next issue
+  // decide the next issue. Miss credits freed by a hit or returned by the
+  // top count at once, which keeps the credit loop of a hit at three cycles.
   wire chosen_any = chosen_replay | chosen_lookup;
-  wire miss_ready = chosen_lookup ? (miss_count > {{(MISS_WIDTH-1){1'b0}}, 1'b1}) : (miss_count != {MISS_WIDTH{1'b0}});
+  wire [MISS_WIDTH-1:0] miss_free = miss_count + {{(MISS_WIDTH-1){1'b0}}, hit_seen} + {{(MISS_WIDTH-1){1'b0}}, miss_credit};
+  wire miss_ready = chosen_lookup ? (miss_free > {{(MISS_WIDTH-1){1'b0}}, 1'b1}) : (miss_free != {MISS_WIDTH{1'b0}});
   wire space_ready = chosen_any ? (space > {{(SPACE_WIDTH-1){1'b0}}, 1'b1}) : (space != {SPACE_WIDTH{1'b0}});
 
   // Grant fill slots first, then a replay, then a lookup. A waiting replay

@@ -10,7 +10,7 @@ module ils_slice_pins (
   input        release_apply,
   input  [3:0] release_entry,
   input  [5:0] query_set,
-  output reg [3:0] query_pinned,
+  output [3:0] query_pinned,
   input  [3:0] check_entry,
   output       check_valid,
   output [5:0] check_set,
@@ -25,9 +25,8 @@ module ils_slice_pins (
   reg  [1:0]  line_way [0:15];
   wire [3:0]  entry_pinned [0:15];
 
-  // Record and release lines, and collect the pinned ways of the queried set
-  // from the table as it will be after this cycle. The set's pins are then
-  // registered, which keeps the table off the fill's way choice.
+  // Record and release lines, and collect the pinned ways of the queried set.
+  // A line released in this cycle still counts as pinned.
   genvar index;
   generate
     for (index = 0; index < 16; index = index + 1) begin : lines
@@ -35,9 +34,7 @@ module ils_slice_pins (
       wire write = pin_write & (pin_entry == index);
       wire release_line = release_apply & (release_entry == index);
       wire held_next = write | (held & ~release_line);
-      wire [5:0] set_next = write ? pin_set : line_set[index];
-      wire [1:0] way_next = write ? pin_way : line_way[index];
-      wire hit = held_next & (set_next == query_set);
+      wire hit = held & (line_set[index] == query_set);
 
       always @(posedge clk) begin
         if (reset) begin
@@ -55,16 +52,14 @@ module ils_slice_pins (
       end
 
       assign line_valid[index] = held;
-      assign entry_pinned[index] = {4{hit}} & (4'b0001 << way_next);
+      assign entry_pinned[index] = {4{hit}} & (4'b0001 << line_way[index]);
     end
   endgenerate
 
-  always @(posedge clk) begin
-    query_pinned <= entry_pinned[0] | entry_pinned[1] | entry_pinned[2] | entry_pinned[3]
-                  | entry_pinned[4] | entry_pinned[5] | entry_pinned[6] | entry_pinned[7]
-                  | entry_pinned[8] | entry_pinned[9] | entry_pinned[10] | entry_pinned[11]
-                  | entry_pinned[12] | entry_pinned[13] | entry_pinned[14] | entry_pinned[15];
-  end
+  assign query_pinned = entry_pinned[0] | entry_pinned[1] | entry_pinned[2] | entry_pinned[3]
+                      | entry_pinned[4] | entry_pinned[5] | entry_pinned[6] | entry_pinned[7]
+                      | entry_pinned[8] | entry_pinned[9] | entry_pinned[10] | entry_pinned[11]
+                      | entry_pinned[12] | entry_pinned[13] | entry_pinned[14] | entry_pinned[15];
 
   // Look up one entry's line
   assign check_valid = line_valid[check_entry];

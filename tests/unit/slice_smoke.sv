@@ -572,12 +572,16 @@ module slice_smoke;
 
   // Shadow valid bits and pseudo-LRU state, updated at the tag compare, must
   // agree with what the tag array compares against, updates still in flight
-  // included
+  // included. A fill clears the valid bit of the way it writes in its slot and
+  // sets the valid bit of the way it keeps one cycle after its compare.
   reg [3:0] shadow_valid [0:63];
   reg [2:0] shadow_lru [0:63];
   integer   shadow_checks = 0;
   integer   shadow_set;
   reg [1:0] shadow_way;
+  reg       shadow_fill = 1'b0;
+  reg [5:0] shadow_fill_set;
+  reg [1:0] shadow_fill_way;
 
   always @(negedge clk) begin
     if (!dut.reset && dut.u_tags.compare_valid) begin
@@ -589,10 +593,18 @@ module slice_smoke;
       if (dut.u_tags.lru_row != shadow_lru[shadow_set]) begin
         fail("pseudo-LRU row at the tag compare differs from the shadow copy");
       end
-      if (dut.u_tags.touch | dut.u_tags.fill_write) begin
-        shadow_way = dut.u_tags.fill_write ? dut.u_tags.fill_way : dut.u_tags.match_way;
-        if (dut.u_tags.fill_write) begin
-          shadow_valid[shadow_set][shadow_way] = 1'b1;
+    end
+    if (shadow_fill) begin
+      shadow_valid[shadow_fill_set][shadow_fill_way] = 1'b1;
+    end
+    shadow_fill = 1'b0;
+    if (!dut.reset && dut.u_tags.compare_valid) begin
+      if (dut.u_tags.touch | dut.u_tags.fill_compare) begin
+        shadow_way = dut.u_tags.fill_compare ? dut.u_tags.fill_way : dut.u_tags.match_way;
+        if (dut.u_tags.fill_compare) begin
+          shadow_fill = 1'b1;
+          shadow_fill_set = shadow_set;
+          shadow_fill_way = shadow_way;
         end
         if (shadow_way[1]) begin
           shadow_lru[shadow_set] = {~shadow_way[0], shadow_lru[shadow_set][1], 1'b0};
@@ -601,7 +613,11 @@ module slice_smoke;
         end
       end
     end
+    if (!dut.reset && dut.u_tags.fill_slot) begin
+      shadow_valid[dut.u_tags.fill_set][dut.u_tags.chosen_way] = 1'b0;
+    end
     if (dut.reset | dut.invalidate_now) begin
+      shadow_fill = 1'b0;
       for (shadow_set = 0; shadow_set < 64; shadow_set = shadow_set + 1) begin
         shadow_valid[shadow_set] = 4'd0;
         if (dut.reset) begin
