@@ -11,10 +11,9 @@ module ils_port_input #(
   output         req_ready,
   input  [127:0] req_data,
   output reg     accepted,
-  output         head_valid,
-  output [1:0]   head_slice,
-  output [134:0] head_word,
-  input          pop,
+  output [3:0]   head_valid,
+  output [539:0] head_word,
+  input  [3:0]   pop,
   input          retire
 );
 
@@ -24,6 +23,7 @@ module ils_port_input #(
   reg          ready_q;
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
+  reg  [3:0]   slice_valid;
   wire [134:0] entry_word [0:1];
 
   wire accept;
@@ -68,13 +68,55 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Select the head entry
-  wire [134:0] head_entry;
+  // Offer the oldest entry to its slice while that slice's register is
+  // empty. It leaves the buffer in that cycle, to the crossbar if granted
+  // and into the slice register if not. The grant only sets the register's
+  // valid bit, so it reaches neither a clock enable nor ready.
+  wire [134:0] oldest;
+  wire [1:0]   oldest_slice;
+  wire         oldest_valid;
+  wire         move;
 
-  assign head_entry = entry_word[read_pointer];
-  assign head_valid = entry_valid[read_pointer];
-  assign head_slice = head_entry[81:80];
-  assign head_word = {PORT, head_entry[134:128], head_entry[127:82], head_entry[79:0]};
+  assign oldest = entry_word[read_pointer];
+  assign oldest_valid = entry_valid[read_pointer];
+  assign oldest_slice = oldest[81:80];
+  assign move = oldest_valid & !slice_valid[oldest_slice];
+
+  // Hold one request per slice, offered to the crossbar out of order
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slice
+      wire        load;
+      wire        slice_clk;
+      reg [132:0] word;
+
+      assign load = move && (oldest_slice == s);
+
+      ils_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(slice_clk)
+      );
+
+      always @(posedge slice_clk) begin
+        word <= {oldest[134:128], oldest[127:82], oldest[79:0]};
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          slice_valid[s] <= 1'b0;
+        end else if (load) begin
+          slice_valid[s] <= !pop[s];
+        end else if (pop[s]) begin
+          slice_valid[s] <= 1'b0;
+        end
+      end
+
+      assign head_valid[s] = slice_valid[s] | load;
+      assign head_word[135 * s +: 135] = slice_valid[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
+    end
+  endgenerate
 
   // Track entries and pointers
   always @(posedge clk) begin
@@ -87,7 +129,7 @@ module ils_port_input #(
         entry_valid[write_pointer] <= 1'b1;
         write_pointer <= !write_pointer;
       end
-      if (pop) begin
+      if (move) begin
         entry_valid[read_pointer] <= 1'b0;
         read_pointer <= !read_pointer;
       end
@@ -104,46 +146,35 @@ module ils_port_input #(
   end
 
   // Count outstanding requests
-  // Both late inputs, the request valid and the result ready, only select
-  // among values computed from flip-flops.
-  wire [7:0] outstanding_up;
-  wire [7:0] outstanding_down;
-  wire       room_stay;
-  wire       room_accept;
-
-  assign outstanding_up = outstanding + 8'd1;
-  assign outstanding_down = outstanding - 8'd1;
-  assign room_stay = retire ? (outstanding <= 8'd128) : (outstanding < 8'd128);
-  assign room_accept = retire ? (outstanding <= 8'd127) : (outstanding < 8'd127);
-
   always @(posedge clk) begin
     if (reset) begin
       outstanding <= 8'd0;
     end else if (accept && !retire) begin
-      outstanding <= outstanding_up;
+      outstanding <= outstanding + 8'd1;
     end else if (retire && !accept) begin
-      outstanding <= outstanding_down;
+      outstanding <= outstanding - 8'd1;
     end
   end
 
-  // Compute next ready
-  wire buffer_empty;
-  wire buffer_one;
-  wire buffer_free_stay;
-  wire buffer_free_accept;
+  // Compute next ready from registers alone
+  // Ready counts as a transfer whether or not the request was valid, so
+  // req_valid never reaches this register. An idle port can therefore see
+  // ready low for a cycle with one entry still free or at 127 outstanding.
+  wire [8:0] outstanding_claimed;
+  wire [1:0] entries_claimed;
+  wire       room;
+  wire       buffer_free;
 
-  assign buffer_empty = entry_valid == 2'b00;
-  assign buffer_one = entry_valid[0] ^ entry_valid[1];
-  assign buffer_free_stay = buffer_empty || buffer_one || pop;
-  assign buffer_free_accept = buffer_empty || pop;
+  assign outstanding_claimed = {1'b0, outstanding} + {8'd0, ready_q};
+  assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
+  assign entries_claimed = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, ready_q} - {1'b0, move};
+  assign buffer_free = entries_claimed <= 2'd1;
 
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b1;
-    end else if (accept) begin
-      ready_q <= buffer_free_accept && room_accept;
     end else begin
-      ready_q <= buffer_free_stay && room_stay;
+      ready_q <= buffer_free && room;
     end
   end
 

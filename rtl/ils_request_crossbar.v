@@ -3,17 +3,16 @@
 `include "ils_config.vh"
 
 module ils_request_crossbar (
-  input          clk,
-  input          reset,
-  input  [3:0]   head_valid,
-  input  [7:0]   head_slice,
-  input  [539:0] head_word,
-  output [3:0]   pop,
-  input  [3:0]   queue_credit,
-  output [3:0]   lane0_valid,
-  output [539:0] lane0_data,
-  output [3:0]   lane1_valid,
-  output [539:0] lane1_data
+  input           clk,
+  input           reset,
+  input  [15:0]   head_valid,
+  input  [2159:0] head_word,
+  output [15:0]   pop,
+  input  [3:0]    queue_credit,
+  output [3:0]    lane0_valid,
+  output [539:0]  lane0_data,
+  output [3:0]    lane1_valid,
+  output [539:0]  lane1_data
 );
 
   localparam [4:0] QUEUE_CREDITS = `ILS_SLICE_QUEUE_DEPTH;
@@ -38,11 +37,11 @@ module ils_request_crossbar (
       reg  [3:0]   grant_lane1;
       wire [3:0]   request;
 
-      // Find the ports whose head entry targets this slice
-      assign request[0] = head_valid[0] && (head_slice[1:0] == s);
-      assign request[1] = head_valid[1] && (head_slice[3:2] == s);
-      assign request[2] = head_valid[2] && (head_slice[5:4] == s);
-      assign request[3] = head_valid[3] && (head_slice[7:6] == s);
+      // Find the ports that hold a request for this slice
+      assign request[0] = head_valid[s];
+      assign request[1] = head_valid[4 + s];
+      assign request[2] = head_valid[8 + s];
+      assign request[3] = head_valid[12 + s];
 
       // Grant the first two requests from the priority port on
       integer   offset;
@@ -70,6 +69,10 @@ module ils_request_crossbar (
       end
 
       assign grant[4 * s +: 4] = grant_lane0 | grant_lane1;
+      assign pop[s] = grant[4 * s];
+      assign pop[4 + s] = grant[4 * s + 1];
+      assign pop[8 + s] = grant[4 * s + 2];
+      assign pop[12 + s] = grant[4 * s + 3];
 
       // Move the priority past the last port granted
       always @(posedge clk) begin
@@ -112,14 +115,14 @@ module ils_request_crossbar (
       wire [134:0] lane0_select;
       wire [134:0] lane1_select;
 
-      assign lane0_select = ({135{grant_lane0[0]}} & head_word[134:0]) |
-                            ({135{grant_lane0[1]}} & head_word[269:135]) |
-                            ({135{grant_lane0[2]}} & head_word[404:270]) |
-                            ({135{grant_lane0[3]}} & head_word[539:405]);
-      assign lane1_select = ({135{grant_lane1[0]}} & head_word[134:0]) |
-                            ({135{grant_lane1[1]}} & head_word[269:135]) |
-                            ({135{grant_lane1[2]}} & head_word[404:270]) |
-                            ({135{grant_lane1[3]}} & head_word[539:405]);
+      assign lane0_select = ({135{grant_lane0[0]}} & head_word[135 * s +: 135]) |
+                            ({135{grant_lane0[1]}} & head_word[135 * (4 + s) +: 135]) |
+                            ({135{grant_lane0[2]}} & head_word[135 * (8 + s) +: 135]) |
+                            ({135{grant_lane0[3]}} & head_word[135 * (12 + s) +: 135]);
+      assign lane1_select = ({135{grant_lane1[0]}} & head_word[135 * s +: 135]) |
+                            ({135{grant_lane1[1]}} & head_word[135 * (4 + s) +: 135]) |
+                            ({135{grant_lane1[2]}} & head_word[135 * (8 + s) +: 135]) |
+                            ({135{grant_lane1[3]}} & head_word[135 * (12 + s) +: 135]);
 
       always @(posedge clk) begin
         lane0_word <= lane0_select;
@@ -139,8 +142,6 @@ module ils_request_crossbar (
       assign lane1_data[135 * s +: 135] = lane1_word;
     end
   endgenerate
-
-  assign pop = grant[3:0] | grant[7:4] | grant[11:8] | grant[15:12];
 
   function [1:0] port_of;
     input [3:1] onehot;

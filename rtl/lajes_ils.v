@@ -102,12 +102,11 @@ module lajes_ils (
   assign res3_data = res_data[255:192];
 
   // Port input stages
-  wire [3:0]   accept;
-  wire [3:0]   head_valid;
-  wire [7:0]   head_slice;
-  wire [539:0] head_word;
-  wire [3:0]   pop;
-  wire [3:0]   retire;
+  wire [3:0]    accept;
+  wire [15:0]   head_valid;
+  wire [2159:0] head_word;
+  wire [15:0]   pop;
+  wire [3:0]    retire;
 
   genvar p;
   generate
@@ -123,10 +122,9 @@ module lajes_ils (
         .req_ready(req_ready[p]),
         .req_data(req_data[128 * p +: 128]),
         .accepted(accept[p]),
-        .head_valid(head_valid[p]),
-        .head_slice(head_slice[2 * p +: 2]),
-        .head_word(head_word[135 * p +: 135]),
-        .pop(pop[p]),
+        .head_valid(head_valid[4 * p +: 4]),
+        .head_word(head_word[540 * p +: 540]),
+        .pop(pop[4 * p +: 4]),
         .retire(retire[p])
       );
     end
@@ -143,7 +141,6 @@ module lajes_ils (
     .clk(clk),
     .reset(center_reset),
     .head_valid(head_valid),
-    .head_slice(head_slice),
     .head_word(head_word),
     .pop(pop),
     .queue_credit(queue_credit),
