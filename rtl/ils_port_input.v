@@ -17,14 +17,16 @@ module ils_port_input #(
   input          retire
 );
 
-  reg  [1:0]   entry_valid;
-  reg          write_pointer;
-  reg          read_pointer;
+  localparam ENTRIES = 4;
+
+  reg  [3:0]   entry_valid;
+  reg  [15:0]  older;
+  reg  [2:0]   count;
   reg          ready_q;
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
   reg  [3:0]   slice_valid;
-  wire [134:0] entry_word [0:1];
+  wire [134:0] entry_word [0:3];
 
   wire accept;
 
@@ -40,22 +42,26 @@ module ils_port_input #(
     end
   end
 
-  // Load the free entry every cycle
-  // The entry that the write pointer names is loaded whether or not a request
-  // arrives, so its clock enable comes from flip-flops and the late request
-  // bits reach the data flip-flops directly.
+  // Load the first free entry every cycle
+  // That entry is loaded whether or not a request arrives, so its clock
+  // enable comes from flip-flops and the late request bits reach the data
+  // flip-flops directly. Ready guarantees a free entry.
+  wire [3:0] target;
+
+  assign target[0] = !entry_valid[0];
+  assign target[1] = !entry_valid[1] && entry_valid[0];
+  assign target[2] = !entry_valid[2] && (entry_valid[1:0] == 2'b11);
+  assign target[3] = !entry_valid[3] && (entry_valid[2:0] == 3'b111);
+
   genvar e;
   generate
-    for (e = 0; e < 2; e = e + 1) begin : g_entry
-      wire       load;
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire       entry_clk;
       reg [134:0] word;
 
-      assign load = !entry_valid[e] && (write_pointer == e);
-
       ils_clock_gate u_gate (
         .clk(clk),
-        .enable(load),
+        .enable(target[e]),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -68,19 +74,36 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Offer the oldest entry to its slice while that slice's register is
-  // empty. It leaves the buffer in that cycle, to the crossbar if granted
-  // and into the slice register if not. The grant only sets the register's
-  // valid bit, so it reaches neither a clock enable nor ready.
+  // Choose the oldest entry whose slice register is empty
+  // It leaves the buffer in that cycle, to the crossbar if granted and into
+  // the slice register if not. The grant only sets the register's valid bit,
+  // so it reaches neither a clock enable nor ready. Bit 4i + j of older is
+  // set while entry i is older than entry j.
+  wire [3:0]   movable;
+  wire [3:0]   chosen;
   wire [134:0] oldest;
   wire [1:0]   oldest_slice;
-  wire         oldest_valid;
   wire         move;
 
-  assign oldest = entry_word[read_pointer];
-  assign oldest_valid = entry_valid[read_pointer];
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
+      wire [3:0] older_movable;
+
+      assign movable[e] = entry_valid[e] && !slice_valid[entry_word[e][81:80]];
+      assign older_movable[0] = movable[0] && older[e];
+      assign older_movable[1] = movable[1] && older[4 + e];
+      assign older_movable[2] = movable[2] && older[8 + e];
+      assign older_movable[3] = movable[3] && older[12 + e];
+      assign chosen[e] = movable[e] && (older_movable == 4'b0000);
+    end
+  endgenerate
+
+  assign oldest = ({135{chosen[0]}} & entry_word[0]) |
+                  ({135{chosen[1]}} & entry_word[1]) |
+                  ({135{chosen[2]}} & entry_word[2]) |
+                  ({135{chosen[3]}} & entry_word[3]);
   assign oldest_slice = oldest[81:80];
-  assign move = oldest_valid & !slice_valid[oldest_slice];
+  assign move = movable != 4'b0000;
 
   // Hold one request per slice, offered to the crossbar out of order
   genvar s;
@@ -118,20 +141,28 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Track entries and pointers
+  // Track entries and their age
+  // A new entry is younger than every other, whatever their state.
+  integer i;
+
   always @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      entry_valid <= 4'b0000;
+      count <= 3'd0;
     end else begin
-      if (accept) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer <= !write_pointer;
-      end
-      if (move) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
+      entry_valid <= (entry_valid & ~(chosen & {4{move}})) | (target & {4{accept}});
+      count <= count + {2'd0, accept} - {2'd0, move};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      if (reset) begin
+        older[4 * i +: 4] <= 4'b0000;
+      end else if (accept && target[i]) begin
+        older[4 * i +: 4] <= 4'b0000;
+      end else if (accept) begin
+        older[4 * i +: 4] <= older[4 * i +: 4] | target;
       end
     end
   end
@@ -161,14 +192,14 @@ module ils_port_input #(
   // req_valid never reaches this register. An idle port can therefore see
   // ready low for a cycle with one entry still free or at 127 outstanding.
   wire [8:0] outstanding_claimed;
-  wire [1:0] entries_claimed;
+  wire [2:0] entries_claimed;
   wire       room;
   wire       buffer_free;
 
   assign outstanding_claimed = {1'b0, outstanding} + {8'd0, ready_q};
   assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
-  assign entries_claimed = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, ready_q} - {1'b0, move};
-  assign buffer_free = entries_claimed <= 2'd1;
+  assign entries_claimed = count + {2'd0, ready_q} - {2'd0, move};
+  assign buffer_free = entries_claimed < ENTRIES;
 
   always @(posedge clk) begin
     if (reset) begin
