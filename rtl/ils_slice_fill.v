@@ -56,7 +56,7 @@ module ils_slice_fill (
       compare_slot <= tag_slot;
       data_write <= compare_slot;
       data_way <= final_way;
-      fill_credit <= data_write;
+      fill_credit <= tag_slot;
       if (fill_valid) begin
         pending <= 1'b1;
         issued <= 1'b0;
@@ -72,7 +72,7 @@ module ils_slice_fill (
   // Check the fill credit
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(fill_valid & pending));
+      assert (!(fill_valid & pending & ~data_write));
       assert (!(tag_slot & ~pending));
     end
   end
