@@ -11,20 +11,22 @@ module ils_port_input #(
   output         req_ready,
   input  [127:0] req_data,
   output reg     accepted,
-  output         head_valid,
-  output [1:0]   head_slice,
-  output [134:0] head_word,
-  input          pop,
+  output [3:0]   head_valid,
+  output [539:0] head_word,
+  input  [3:0]   pop,
   input          retire
 );
 
-  reg  [1:0]   entry_valid;
-  reg          write_pointer;
-  reg          read_pointer;
+  localparam ENTRIES = 4;
+
+  reg  [3:0]   entry_valid;
+  reg  [15:0]  older;
+  reg  [2:0]   count;
   reg          ready_q;
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
-  wire [134:0] entry_word [0:1];
+  reg  [3:0]   slice_valid;
+  wire [134:0] entry_word [0:3];
 
   wire accept;
 
@@ -40,22 +42,26 @@ module ils_port_input #(
     end
   end
 
-  // Load the free entry every cycle
-  // The entry that the write pointer names is loaded whether or not a request
-  // arrives, so its clock enable comes from flip-flops and the late request
-  // bits reach the data flip-flops directly.
+  // Load the first free entry every cycle
+  // That entry is loaded whether or not a request arrives, so its clock
+  // enable comes from flip-flops and the late request bits reach the data
+  // flip-flops directly. Ready guarantees a free entry.
+  wire [3:0] target;
+
+  assign target[0] = !entry_valid[0];
+  assign target[1] = !entry_valid[1] && entry_valid[0];
+  assign target[2] = !entry_valid[2] && (entry_valid[1:0] == 2'b11);
+  assign target[3] = !entry_valid[3] && (entry_valid[2:0] == 3'b111);
+
   genvar e;
   generate
-    for (e = 0; e < 2; e = e + 1) begin : g_entry
-      wire       load;
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire       entry_clk;
       reg [134:0] word;
 
-      assign load = !entry_valid[e] && (write_pointer == e);
-
       ils_clock_gate u_gate (
         .clk(clk),
-        .enable(load),
+        .enable(target[e]),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -68,28 +74,95 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Select the head entry
-  wire [134:0] head_entry;
+  // Choose the oldest entry whose slice register is empty
+  // It leaves the buffer in that cycle, to the crossbar if granted and into
+  // the slice register if not. The grant only sets the register's valid bit,
+  // so it reaches neither a clock enable nor ready. Bit 4i + j of older is
+  // set while entry i is older than entry j.
+  wire [3:0]   movable;
+  wire [3:0]   chosen;
+  wire [134:0] oldest;
+  wire [1:0]   oldest_slice;
+  wire         move;
 
-  assign head_entry = entry_word[read_pointer];
-  assign head_valid = entry_valid[read_pointer];
-  assign head_slice = head_entry[81:80];
-  assign head_word = {PORT, head_entry[134:128], head_entry[127:82], head_entry[79:0]};
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
+      wire [3:0] older_movable;
 
-  // Track entries and pointers
+      assign movable[e] = entry_valid[e] && !slice_valid[entry_word[e][81:80]];
+      assign older_movable[0] = movable[0] && older[e];
+      assign older_movable[1] = movable[1] && older[4 + e];
+      assign older_movable[2] = movable[2] && older[8 + e];
+      assign older_movable[3] = movable[3] && older[12 + e];
+      assign chosen[e] = movable[e] && (older_movable == 4'b0000);
+    end
+  endgenerate
+
+  assign oldest = ({135{chosen[0]}} & entry_word[0]) |
+                  ({135{chosen[1]}} & entry_word[1]) |
+                  ({135{chosen[2]}} & entry_word[2]) |
+                  ({135{chosen[3]}} & entry_word[3]);
+  assign oldest_slice = oldest[81:80];
+  assign move = movable != 4'b0000;
+
+  // Hold one request per slice, offered to the crossbar out of order
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slice
+      wire        load;
+      wire        slice_clk;
+      reg [132:0] word;
+
+      assign load = move && (oldest_slice == s);
+
+      ils_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(slice_clk)
+      );
+
+      always @(posedge slice_clk) begin
+        word <= {oldest[134:128], oldest[127:82], oldest[79:0]};
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          slice_valid[s] <= 1'b0;
+        end else if (load) begin
+          slice_valid[s] <= !pop[s];
+        end else if (pop[s]) begin
+          slice_valid[s] <= 1'b0;
+        end
+      end
+
+      assign head_valid[s] = slice_valid[s] | load;
+      assign head_word[135 * s +: 135] = slice_valid[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
+    end
+  endgenerate
+
+  // Track entries and their age
+  // A new entry is younger than every other, whatever their state.
+  integer i;
+
   always @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      entry_valid <= 4'b0000;
+      count <= 3'd0;
     end else begin
-      if (accept) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
+      entry_valid <= (entry_valid & ~(chosen & {4{move}})) | (target & {4{accept}});
+      count <= count + {2'd0, accept} - {2'd0, move};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      if (reset) begin
+        older[4 * i +: 4] <= 4'b0000;
+      end else if (accept && target[i]) begin
+        older[4 * i +: 4] <= 4'b0000;
+      end else if (accept) begin
+        older[4 * i +: 4] <= older[4 * i +: 4] | target;
       end
     end
   end
@@ -104,46 +177,35 @@ module ils_port_input #(
   end
 
   // Count outstanding requests
-  // Both late inputs, the request valid and the result ready, only select
-  // among values computed from flip-flops.
-  wire [7:0] outstanding_up;
-  wire [7:0] outstanding_down;
-  wire       room_stay;
-  wire       room_accept;
-
-  assign outstanding_up = outstanding + 8'd1;
-  assign outstanding_down = outstanding - 8'd1;
-  assign room_stay = retire ? (outstanding <= 8'd128) : (outstanding < 8'd128);
-  assign room_accept = retire ? (outstanding <= 8'd127) : (outstanding < 8'd127);
-
   always @(posedge clk) begin
     if (reset) begin
       outstanding <= 8'd0;
     end else if (accept && !retire) begin
-      outstanding <= outstanding_up;
+      outstanding <= outstanding + 8'd1;
     end else if (retire && !accept) begin
-      outstanding <= outstanding_down;
+      outstanding <= outstanding - 8'd1;
     end
   end
 
-  // Compute next ready
-  wire buffer_empty;
-  wire buffer_one;
-  wire buffer_free_stay;
-  wire buffer_free_accept;
+  // Compute next ready from registers alone
+  // Ready counts as a transfer whether or not the request was valid, so
+  // req_valid never reaches this register. An idle port can therefore see
+  // ready low for a cycle with one entry still free or at 127 outstanding.
+  wire [8:0] outstanding_claimed;
+  wire [2:0] entries_claimed;
+  wire       room;
+  wire       buffer_free;
 
-  assign buffer_empty = entry_valid == 2'b00;
-  assign buffer_one = entry_valid[0] ^ entry_valid[1];
-  assign buffer_free_stay = buffer_empty || buffer_one || pop;
-  assign buffer_free_accept = buffer_empty || pop;
+  assign outstanding_claimed = {1'b0, outstanding} + {8'd0, ready_q};
+  assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
+  assign entries_claimed = count + {2'd0, ready_q} - {2'd0, move};
+  assign buffer_free = entries_claimed < ENTRIES;
 
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b1;
-    end else if (accept) begin
-      ready_q <= buffer_free_accept && room_accept;
     end else begin
-      ready_q <= buffer_free_stay && room_stay;
+      ready_q <= buffer_free && room;
     end
   end
 
