@@ -26,7 +26,8 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
   BLOCK_LEFS=$(SLICE_DIR)/ils_slice.lef BLOCK_LIBS=$(SLICE_DIR)/ils_slice.slow.lib \
   BLOCK_LIBS_TT=$(SLICE_DIR)/ils_slice.typical.lib BLOCK_LIBS_FF=$(SLICE_DIR)/ils_slice.fast.lib
 
-.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-abstract slice-check \
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-scan-sim \
+  slice-abstract slice-check \
   top-synth top-scan top-floorplan top-pdn top-place top-check flow-ci
 
 slice-synth: $(SLICE_DIR)/synth.v
@@ -34,6 +35,8 @@ slice-scan: $(SLICE_DIR)/scan.odb
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
 slice-pdn: $(SLICE_DIR)/pdn.odb
 slice-place: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
+slice-stitch: $(SLICE_DIR)/stitch.odb
+slice-cts: $(SLICE_DIR)/cts.odb
 slice-abstract: $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib $(SLICE_DIR)/ils_slice.typical.lib \
   $(SLICE_DIR)/ils_slice.fast.lib
 top-synth: $(TOP_DIR)/synth.v
@@ -81,6 +84,22 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/place.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/place.tcl,$(TOP_DIR)/logs/place.log)
 %/place.png: %/place.odb flow/layout_image.py
 	$(PICTURE) $*/place.shapes $@
+
+# Scan stitching by location
+$(SLICE_DIR)/stitch.odb: $(SLICE_DIR)/place.odb flow/stitch_scan.tcl flow/ils_slice.settings.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/stitch_scan.tcl,$(SLICE_DIR)/logs/stitch.log)
+
+# Clock tree, then setup and hold repair at the slow and fast corners
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/stitch.odb flow/cts.tcl flow/platform.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/cts.tcl,$(SLICE_DIR)/logs/cts.log)
+
+# Scan shift through every chain, and once through a cut chain, which must fail
+SCAN_NETLIST ?= $(SLICE_DIR)/stitch.v
+slice-scan-sim: $(SLICE_DIR)/stitch.odb
+	$(PYTHON) tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --chains $(SLICE_DIR)/scan_chains.txt \
+	  --work $(SLICE_DIR)/scan_sim
+	$(PYTHON) tests/scan/run_scan.py --broken --netlist $(SCAN_NETLIST) --chains $(SLICE_DIR)/scan_chains.txt \
+	  --work $(SLICE_DIR)/scan_sim_broken
 
 # Partition abstract, one corner a session
 $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl

@@ -32,3 +32,24 @@ set min_row_width 6.0
 
 # Placement
 set place_density 0.60
+
+# Scan
+# Chains run along horizontal strips of eight rows, alternating in direction.
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_strip_height 2.16
+
+# Clock tree
+# The tree is built from BUFx12 alone, with the clock wires estimated on M5.
+set macro_clock_pin clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# Timing repair
+# The 10 ps of hold margin covers the step from estimated to extracted parasitics.
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20

@@ -29,20 +29,22 @@ proc read_physical_views {} {
 
 # Read the timing views of one corner
 # The kit's SRAM views are typical only; the SDC derates them.
-proc read_timing_views {{corner SS}} {
+# With a scene name, the views load under that corner of a multi-corner session.
+proc read_timing_views {{corner SS} {scene ""}} {
   global lib_dir macro_masters vt_tags
+  set scope [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
   foreach tag $vt_tags {
     dict for {group release} $releases {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_$release.lib*] 0]
+      read_liberty {*}$scope [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_$release.lib*] 0]
     }
   }
   foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$scope $lib_dir/$macro.lib
   }
   set variable [expr {$corner eq "SS" ? "BLOCK_LIBS" : "BLOCK_LIBS_$corner"}]
   foreach lib [split [string trim [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]]] {
-    read_liberty $lib
+    read_liberty {*}$scope $lib
   }
 }
 
@@ -51,6 +53,18 @@ proc load_checkpoint {odb {corner SS}} {
   read_timing_views $corner
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Open a checkpoint at the slow and fast corners together, for hold repair at both
+# The platform's clock wire estimate is far above M5's, where the tree is routed.
+proc load_corners {odb {corners {SS FF}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_timing_views $corner $corner
+  }
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 # Read an SDC and stop on any name that matches nothing
