@@ -7,13 +7,25 @@ source $::env(SETTINGS)
 set out $::env(LEVEL_DIR)
 set corner $::env(CORNER)
 set view [dict get {SS slow TT typical FF fast} $corner]
-load_checkpoint $out/place.odb $corner
+set database $::env(ABSTRACT_DB)
+load_checkpoint $database $corner
 
 # Constrain without a driving cell on the clock
+# A routed database has its tree, so the port budgets count from its registers' mean arrival.
 set timing_model_view 1
+set routed [expr {[file tail $database] eq "final.odb"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_checked_sdc $func_sdc
 check_constrained
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+puts "Views from $database ([expr {$routed ? "routed, extracted" : "placed, estimated"}])"
 
 # Write the timing view, and the LEF once
 write_timing_model -library_name ils_slice_$view -cell_name ils_slice $out/ils_slice.$view.lib

@@ -26,7 +26,8 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
   BLOCK_LEFS=$(SLICE_DIR)/ils_slice.lef BLOCK_LIBS=$(SLICE_DIR)/ils_slice.slow.lib \
   BLOCK_LIBS_TT=$(SLICE_DIR)/ils_slice.typical.lib BLOCK_LIBS_FF=$(SLICE_DIR)/ils_slice.fast.lib
 
-.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-scan-sim \
+.PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-global-route \
+  slice-route slice-final slice-scan-sim slice-views \
   slice-abstract slice-check \
   top-synth top-scan top-floorplan top-pdn top-place top-check flow-ci
 
@@ -37,6 +38,9 @@ slice-pdn: $(SLICE_DIR)/pdn.odb
 slice-place: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
+slice-global-route: $(SLICE_DIR)/global_route.odb
+slice-route: $(SLICE_DIR)/route.odb
+slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 slice-abstract: $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib $(SLICE_DIR)/ils_slice.typical.lib \
   $(SLICE_DIR)/ils_slice.fast.lib
 top-synth: $(TOP_DIR)/synth.v
@@ -93,21 +97,53 @@ $(SLICE_DIR)/stitch.odb: $(SLICE_DIR)/place.odb flow/stitch_scan.tcl flow/ils_sl
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/stitch.odb flow/cts.tcl flow/platform.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/cts.tcl,$(SLICE_DIR)/logs/cts.log)
 
+# Global route with repair on its wires, then detailed route, fill and the final views
+$(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/cts.odb flow/global_route.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/global_route.tcl,$(SLICE_DIR)/logs/global_route.log)
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/global_route.odb flow/detail_route.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/detail_route.tcl,$(SLICE_DIR)/logs/route.log)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/route.odb flow/finish.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/finish.tcl,$(SLICE_DIR)/logs/finish.log)
+%/final.png: %/final.odb flow/layout_image.py
+	$(PICTURE) $*/final.shapes $@
+
+# Stream the GDS with KLayout, merging the kit's cell layouts
+# The kit's SRAMs have no layout, so their cells stay empty.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x28 fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= $(PYTHON)
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1)
+	$(call logged,GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(1)/logs/gds.log)
+endef
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
+	$(call stream_gds,$(SLICE_DIR),ils_slice)
+
 # Scan shift through every chain, and once through a cut chain, which must fail
-SCAN_NETLIST ?= $(SLICE_DIR)/stitch.v
-slice-scan-sim: $(SLICE_DIR)/stitch.odb
+SCAN_NETLIST ?= $(SLICE_DIR)/final.v
+slice-scan-sim: $(SCAN_NETLIST)
 	$(PYTHON) tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --chains $(SLICE_DIR)/scan_chains.txt \
 	  --work $(SLICE_DIR)/scan_sim
 	$(PYTHON) tests/scan/run_scan.py --broken --netlist $(SCAN_NETLIST) --chains $(SLICE_DIR)/scan_chains.txt \
 	  --work $(SLICE_DIR)/scan_sim_broken
 
 # Partition abstract, one corner a session
-$(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
-	$(call logged,$(slice_env) CORNER=SS $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_slow.log)
-$(SLICE_DIR)/ils_slice.typical.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
-	$(call logged,$(slice_env) CORNER=TT $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_typical.log)
-$(SLICE_DIR)/ils_slice.fast.lib: $(SLICE_DIR)/place.odb flow/abstract.tcl
-	$(call logged,$(slice_env) CORNER=FF $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_fast.log)
+# The views come from the routed database once it exists, and from placement before,
+# so that the top can start early; make slice-views builds the routed ones.
+ABSTRACT_DB ?= $(if $(wildcard $(SLICE_DIR)/final.odb),$(SLICE_DIR)/final.odb,$(SLICE_DIR)/place.odb)
+abstract_env := $(slice_env) ABSTRACT_DB=$(ABSTRACT_DB)
+$(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib: $(ABSTRACT_DB) flow/abstract.tcl
+	$(call logged,$(abstract_env) CORNER=SS $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_slow.log)
+$(SLICE_DIR)/ils_slice.typical.lib: $(ABSTRACT_DB) flow/abstract.tcl
+	$(call logged,$(abstract_env) CORNER=TT $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_typical.log)
+$(SLICE_DIR)/ils_slice.fast.lib: $(ABSTRACT_DB) flow/abstract.tcl
+	$(call logged,$(abstract_env) CORNER=FF $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_fast.log)
+slice-views: $(SLICE_DIR)/final.odb
+	$(MAKE) --no-print-directory slice-abstract ABSTRACT_DB=$(SLICE_DIR)/final.odb
 
 # Floorplan and scan check
 slice-check: $(SLICE_DIR)/place.odb

@@ -26,6 +26,8 @@ set pin_edge_margin 2.0
 # Routing and supply
 set min_routing_layer M2
 set max_routing_layer M5
+set min_clock_routing_layer M4
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set supply_pin_layer M5
 set tap_distance 25.0
 set min_row_width 6.0
@@ -53,3 +55,9 @@ set clock_cluster_diameter 60
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
+
+# Fill
+# Fill goes in after routing, so it takes no decap cells, whose shapes can break
+# spacing to the routed wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells {TAPCELL* DECAP* FILLER*}

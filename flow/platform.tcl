@@ -58,6 +58,7 @@ proc load_checkpoint {odb {corner SS}} {
 # Open a checkpoint at the slow and fast corners together, for hold repair at both
 # The platform's clock wire estimate is far above M5's, where the tree is routed.
 proc load_corners {odb {corners {SS FF}}} {
+  set ::session_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     read_timing_views $corner $corner
@@ -65,6 +66,16 @@ proc load_corners {odb {corners {SS FF}}} {
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Extract the routed wires and annotate every corner of the session
+# The extraction annotates only the first corner, so the other corners read its SPEF back.
+proc extract_all_corners {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::session_corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Read an SDC and stop on any name that matches nothing
@@ -195,6 +206,7 @@ proc write_picture_shapes {file} {
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set kind cell
     if {[$master isBlock]} {
       set kind [expr {[string match fake* [$master getName]] ? "macro" : "block"}]

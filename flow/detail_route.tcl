@@ -1,0 +1,37 @@
+# Detailed route
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(SETTINGS)
+
+set out $::env(LEVEL_DIR)
+set reports $out/reports
+set start [clock seconds]
+load_corners $out/global_route.odb
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Route on the level's own layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $reports/route.drc.rpt -output_maze $out/logs/maze.log -drc_report_iter_step 10 -verbose 1
+
+# Count what the router left
+set violations 0
+if {[file exists $reports/route.drc.rpt]} {
+  set channel [open $reports/route.drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "Detailed route: $violations violations left"
+check_antennas -report_file $reports/route.antenna.rpt
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+# Save before extraction, which drops the router's patches
+write_db $out/route.odb
+
+# Time on extracted wires
+extract_all_corners $out/route.spef
+write_timing_reports $reports route
+puts [format "Detailed route took %d s" [expr {[clock seconds] - $start}]]

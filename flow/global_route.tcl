@@ -1,0 +1,58 @@
+# Global route
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(SETTINGS)
+
+set out $::env(LEVEL_DIR)
+set reports $out/reports
+set start [clock seconds]
+load_corners $out/cts.odb
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
+check_constrained
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Route on the level's own layers, the clock on the upper ones
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_timing_reports $reports global_route_before_repair
+
+# Repair on the routed wires, then route again what moved
+# Free scan_en as in the tree stage, so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+# Check antennas on the guides
+# The kit's technology LEF carries no antenna rules and the library no diode, so this
+# only confirms that nothing is reported.
+check_antennas -report_file $reports/global_route.antenna.rpt
+
+# Check and save
+check_placement -verbose
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+check_constrained
+write_timing_reports $reports global_route
+puts [format "Global route took %d s" [expr {[clock seconds] - $start}]]
+
+write_db $out/global_route.odb
+write_guides $out/route.guide
