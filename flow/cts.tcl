@@ -11,87 +11,92 @@ check_constrained
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# Take the SRAM clock pins off their nets
-# The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers that they talk to, so they join the register tree once it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $macro_clock_pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  dict set macro_clocks $inst [$iterm getNet]
-  $iterm disconnect
-}
-puts "Clock pins taken off [dict size $macro_clocks] macros"
-
-# Build the tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-
-# Return the length of a point-to-point route in microns
-proc distance {first second} {
-  lassign $first x0 y0
-  lassign $second x1 y1
-  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-
-proc iterm_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Build the tree, by the level's own script where it has one
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+} else {
+  # Take the SRAM clock pins off their nets
+  # The tree builder would give the macros a tree of their own, clocked well ahead of the
+  # registers that they talk to, so they join the register tree once it is built.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $macro_clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set macro_clocks $inst [$iterm getNet]
+    $iterm disconnect
   }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
+  puts "Clock pins taken off [dict size $macro_clocks] macros"
 
-# Find the nets of a tree that clock registers, below one root net
-proc register_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match CLKBUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-        incr registers
+  # Build the tree
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+  # Return the length of a point-to-point route in microns
+  proc distance {first second} {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+
+  proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+
+  # Find the nets of a tree that clock registers, below one root net
+  proc register_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+          incr registers
+        }
+      }
+      if {$registers} {
+        lappend leaves $net
       }
     }
-    if {$registers} {
-      lappend leaves $net
-    }
+    return $leaves
   }
-  return $leaves
-}
 
-# Hang each SRAM on the nearest register leaf of its own root
-dict for {inst root} $macro_clocks {
-  set iterm [$inst findITerm $macro_clock_pin]
-  set here [iterm_location $iterm]
-  set best NULL
-  set best_distance 1e9
-  foreach leaf [register_leaves $root] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set gap [distance $here [iterm_location $driver]]
-      if {$gap < $best_distance} {
-        set best $leaf
-        set best_distance $gap
+  # Hang each SRAM on the nearest register leaf of its own root
+  dict for {inst root} $macro_clocks {
+    set iterm [$inst findITerm $macro_clock_pin]
+    set here [iterm_location $iterm]
+    set best NULL
+    set best_distance 1e9
+    foreach leaf [register_leaves $root] {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gap [distance $here [iterm_location $driver]]
+        if {$gap < $best_distance} {
+          set best $leaf
+          set best_distance $gap
+        }
       }
     }
+    if {$best eq "NULL"} {
+      set best $root
+    }
+    $iterm connect $best
+    puts [format "Macro %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] $best_distance]
   }
-  if {$best eq "NULL"} {
-    set best $root
-  }
-  $iterm connect $best
-  puts [format "Macro %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] $best_distance]
 }
 
 # Legalize the tree buffers

@@ -1,14 +1,4 @@
-# Top clock tree
-source $::env(FLOW_DIR)/platform.tcl
-source $::env(SETTINGS)
-
-set out $::env(LEVEL_DIR)
-set reports $out/reports
-set start [clock seconds]
-set input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$out/place.odb"}]
-load_checkpoint $input
-read_checked_sdc $func_sdc
-set block [ord::get_db_block]
+# Top clock tree, sourced by the clock tree stage
 set db [ord::get_db]
 
 # Find the outline
@@ -47,11 +37,10 @@ foreach iterm [concat $partition_pins $sram_pins] {
 
 # Build the top's own trees from the clock ports
 # The builder balances the branches behind the clock gates only when it traces through them
-# from the root itself. Clock wires go on M5, whose resistance the platform's clock estimate
-# overstates.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -apply_ndr none
+# from the root itself.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # Take the builder's roots off the clock port
 # The builder traces through the clock gates and balances their branches only from a root
@@ -159,21 +148,14 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
-# Report the taps and the tree
+# Report the taps
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $reports
 sta::redirect_file_begin $reports/htree.taps.rpt
-puts "H-tree taps, slow corner (SS), estimated parasitics"
+puts "H-tree taps, latest arrival over the loaded corners, estimated parasitics"
 foreach pin [concat [lmap iterm $partition_pins {format "%s/clk" [[$iterm getInst] getName]}] \
     [lmap inst $top_roots {format "%s/A" [$inst getName]}]] {
   puts [format "%-24s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
-report_clock_skew
-report_clock_min_period
 sta::redirect_file_end
-write_timing_reports $reports cts
-puts [format "Clock tree took %d s" [expr {[clock seconds] - $start}]]
-
-write_db $out/cts.odb
-write_picture_shapes $out/cts.shapes

@@ -33,9 +33,34 @@ set min_row_width 6.0
 # Placement
 set place_density 0.55
 
+# Routing
+set min_clock_routing_layer M4
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Scan
+# The top's own chains are 0 to 3; the partitions stitch their own.
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_strip_height 2.16
+
 # Clock tree
-# The H-tree's trunk buffers stand about 70 um apart on the spine's centre line.
+# The H-tree is the top's own script, with its trunk buffers about 140 um apart on the
+# spine's centre line.
+set clock_tree_script $::env(FLOW_DIR)/htree_top.tcl
 set htree_buffer BUFx16f_ASAP7_75t_L
-set htree_trunk_step 70.0
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set htree_trunk_step 140.0
+set macro_clock_pin clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# Timing repair
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells {TAPCELL* DECAP* FILLER*}
