@@ -136,10 +136,10 @@ module ils_miss_unit (
   end
 
   // Miss buffers
-  reg  [1:0]   stage_slice;
+  reg  [1:0]   select_slice;
   reg  [3:0]   stage_select;
   wire [134:0] buffer_head [0:3];
-  wire [134:0] stage_word = buffer_head[0] | buffer_head[1] | buffer_head[2] | buffer_head[3];
+  wire [134:0] select_word = buffer_head[0] | buffer_head[1] | buffer_head[2] | buffer_head[3];
   wire [2:0]   buffer_count [0:3];
   wire [3:0]   buffer_pop;
 
@@ -184,20 +184,30 @@ module ils_miss_unit (
     end
   end
 
-  // Miss stage: the head of one buffer, compared with every open entry
-  wire         stage_valid = buffer_count[stage_slice] != 3'd0;
+  // Head stage: one miss taken from its buffer
+  reg          head_valid;
+  reg  [134:0] head_word;
+  reg  [1:0]   head_slice;
+  wire [35:0]  head_record = {head_word[113:80], head_slice};
+
+  // Miss stage: the match registered in the head stage, then merge or allocate
+  reg          stage_valid;
+  reg  [134:0] stage_word;
+  reg  [1:0]   stage_slice;
+  reg  [15:0]  stage_match;
   wire [35:0]  stage_record = {stage_word[113:80], stage_slice};
   wire [100:0] park_payload = {stage_word[134:114], stage_word[79:0]};
 
-  reg [15:0] match_vector;
-  reg [3:0]  match_entry;
-  reg [7:0]  match_head;
+  // Drop an entry that closed after the compare, so the miss opens a new one
+  wire [15:0] match_vector = stage_match & open_vector;
+  wire        match_any = |match_vector;
+  reg  [3:0]  match_entry;
+  reg  [7:0]  match_head;
 
   always @* begin
     match_entry = 4'd0;
     match_head = 8'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      match_vector[i] = stage_valid & open_vector[i] & (entry_record[i] == stage_record);
       if (match_vector[i]) begin
         match_entry = match_entry | i[3:0];
         match_head = match_head | entry_head[i];
@@ -205,10 +215,10 @@ module ils_miss_unit (
     end
   end
 
-  wire        match_any = |match_vector;
-  wire [4:0]  free_pick = first16(~open_vector);
-  wire        free_any = free_pick[4];
-  wire [3:0]  allocate_entry = free_pick[3:0];
+  // Lowest free entry, one-hot
+  wire [15:0] free_vector = ~open_vector & (open_vector + 16'd1);
+  wire        free_any = ~&open_vector;
+  wire [15:0] park_target = match_any ? match_vector : free_vector;
 
   // Parked slot allocation: never-used slots first, then the free list
   reg  [7:0] fresh_slot;
@@ -226,10 +236,7 @@ module ils_miss_unit (
   wire       slot_available = fresh_any | free_single | (free_several & (free_next_known | prefetch_return));
   wire [7:0] park_slot = fresh_any ? fresh_slot : free_head;
 
-  // The parked RAM is granted before the compare settles. A write that no
-  // entry takes lands in a slot that stays free and whose link is already
-  // held in free_next, so that link in the RAM must never be read again.
-  wire       park_request = stage_valid & slot_available;
+  wire       park_request = stage_valid & slot_available & (match_any | free_any);
 
   // Parked RAM pair
   wire [63:0] low_read;
@@ -260,11 +267,27 @@ module ils_miss_unit (
 
   wire        walk_read_request = (walk_state == WALK_READ) & (walk_slice_credits != 3'd0) & (entry_inflight[walk_entry] != 4'hF);
   wire [15:0] walk_candidates = replaying_vector & listed_vector;
-  wire [4:0]  walk_pick = rotate16(walk_candidates, walk_rotation);
 
   // Fill request choice
   reg  [3:0]  request_rotation;
-  wire [4:0]  request_pick = rotate16(request_vector, request_rotation);
+
+  // Choose the next walk and fill request a cycle ahead
+  // An entry stays a walk candidate until its walk starts, and the walker is
+  // busy for three cycles after that, so a pick is never stale when used. A
+  // request pick is checked against the entry's state, since the entry sent
+  // in the cycle before is still chosen.
+  reg  [4:0]  walk_pick;
+  reg  [4:0]  request_pick;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      walk_pick <= 5'd0;
+      request_pick <= 5'd0;
+    end else begin
+      walk_pick <= rotate16(walk_candidates, walk_rotation);
+      request_pick <= rotate16(request_vector, request_rotation);
+    end
+  end
 
   // Fill bus
   reg          fill_pending;
@@ -275,7 +298,7 @@ module ils_miss_unit (
 
   // Entry table read port, one reader per cycle, a fill response first
   wire walk_start = (walk_state == WALK_IDLE) & walk_pick[4] & ~fill_rsp_valid;
-  wire request_send = request_pick[4] & (request_credits != 3'd0) & ~fill_rsp_valid & ~walk_start;
+  wire request_send = request_pick[4] & request_vector[request_pick[3:0]] & (request_credits != 3'd0) & ~fill_rsp_valid & ~walk_start;
 
   reg  [3:0]  table_select;
   reg  [35:0] table_record;
@@ -303,7 +326,7 @@ module ils_miss_unit (
   wire prefetch_request = free_several & ~free_next_known & ~prefetch_return;
   wire grant_prefetch = ~splice & ~walk_read_request & ~park_request & prefetch_request;
 
-  wire park = grant_park & (match_any | free_any);
+  wire park = grant_park;
   wire park_merge = park & match_any;
   wire park_allocate = park & ~match_any;
   wire park_from_list = park & ~fresh_any;
@@ -367,8 +390,8 @@ module ils_miss_unit (
   end
 
   // Free list
-  // A walked chain is appended at the tail, because the head slot's link in
-  // the RAM can be overwritten by a park write that no entry took.
+  // A walked chain is appended at the tail, so the free head's link is read
+  // from the RAM only by the prefetch.
   always @(posedge clk) begin
     if (reset) begin
       fresh_slot <= 8'd0;
@@ -534,7 +557,8 @@ module ils_miss_unit (
     end
   end
 
-  wire [15:0] joining_vector = slot_available ? match_vector : 16'd0;
+  // Hold the entry that the miss stage can join in this cycle
+  wire [15:0] joining_vector = (stage_valid & slot_available) ? stage_match : 16'd0;
   wire [15:0] close_candidates = replaying_vector & ~listed_vector & settled_vector & ~walking_vector & ~joining_vector;
   wire [4:0]  close_pick = first16(close_candidates);
   wire        close = close_pick[4];
@@ -567,12 +591,12 @@ module ils_miss_unit (
         entry_state[i] <= FREE;
         entry_head[i] <= NULL_SLOT;
         entry_inflight[i] <= 4'd0;
-      end else if (park_allocate & (allocate_entry == i[3:0])) begin
+      end else if (park_allocate & free_vector[i]) begin
         entry_state[i] <= WAIT_REQUEST;
         entry_head[i] <= park_slot;
         entry_inflight[i] <= 4'd0;
       end else begin
-        if (park_merge & (match_entry == i[3:0])) begin
+        if (park_merge & match_vector[i]) begin
           entry_head[i] <= park_slot;
         end else if (walk_start & (walk_pick[3:0] == i[3:0])) begin
           entry_head[i] <= NULL_SLOT;
@@ -607,7 +631,7 @@ module ils_miss_unit (
 
       ils_clock_gate u_record_gate (
         .clk(clk),
-        .enable(reset | (park_allocate & (allocate_entry == g))),
+        .enable(reset | (park_allocate & free_vector[g])),
         .test_enable(scan_en),
         .gated_clk(record_clk)
       );
@@ -635,8 +659,81 @@ module ils_miss_unit (
     end
   end
 
-  // Move the miss stage to the next buffer in turn, unless its head only
-  // waits for the parked RAM
+  // Advance the head and miss stages
+  reg  [3:0] buffer_ready;
+  always @* begin
+    for (s = 0; s < 4; s = s + 1) begin
+      buffer_ready[s] = buffer_count[s] != 3'd0;
+    end
+  end
+
+  wire stage_free = ~stage_valid | park;
+  wire head_move = head_valid & stage_free;
+  wire head_free = ~head_valid | head_move;
+  wire head_load = head_free & |(stage_select & buffer_ready);
+  wire head_next = head_free ? head_load : head_valid;
+  wire stage_next = stage_free ? head_move : stage_valid;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : pop_select
+      assign buffer_pop[b] = head_load & stage_select[b];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      head_valid <= head_next;
+      stage_valid <= stage_next;
+    end
+  end
+
+  // Compare the head with every open entry
+  // A miss of the same record that opens an entry in this cycle is not seen
+  // by the compare, so its entry is forwarded.
+  reg  [15:0] head_match;
+  wire        same_record = stage_valid & (stage_record == head_record);
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      head_match[i] = (open_vector[i] & (entry_record[i] == head_record)) | (same_record & park_target[i]);
+    end
+  end
+
+  // Load the head and miss stages
+  wire head_clk;
+  wire stage_clk;
+
+  ils_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  ils_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(head_move),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_word <= select_word;
+    head_slice <= select_slice;
+  end
+
+  always @(posedge stage_clk) begin
+    stage_word <= head_word;
+    stage_slice <= head_slice;
+    stage_match <= head_match;
+  end
+
+  // Point the head stage at the next buffer in turn once it has taken a miss
+  // from the current one, or when the current one is empty
   reg  [3:0] buffer_waiting;
   always @* begin
     for (s = 0; s < 4; s = s + 1) begin
@@ -644,25 +741,18 @@ module ils_miss_unit (
     end
   end
 
-  wire [2:0] stage_pick = rotate4(buffer_waiting, stage_slice + 2'd1);
-  wire       stage_hold = park_request & ~grant_park & (match_any | free_any);
+  wire [2:0] select_pick = rotate4(buffer_waiting, select_slice + 2'd1);
+  wire       select_advance = head_load | ~|(stage_select & buffer_ready);
 
   always @(posedge clk) begin
     if (reset) begin
-      stage_slice <= 2'd0;
+      select_slice <= 2'd0;
       stage_select <= 4'd1;
-    end else if (~stage_hold & stage_pick[2]) begin
-      stage_slice <= stage_pick[1:0];
-      stage_select <= 4'd1 << stage_pick[1:0];
+    end else if (select_advance & select_pick[2]) begin
+      select_slice <= select_pick[1:0];
+      stage_select <= 4'd1 << select_pick[1:0];
     end
   end
-
-  genvar b;
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : pop_select
-      assign buffer_pop[b] = park & (stage_slice == b);
-    end
-  endgenerate
 
   // Fill bus: the record is held here until its slice has a fill credit.
   // A response can only arrive while no fill waits, because a waiting fill
@@ -783,7 +873,7 @@ module ils_miss_unit (
       end
       miss_credit <= buffer_pop;
       open_entries <= open_next;
-      idle <= (open_next == 5'd0) & (&buffer_drained);
+      idle <= (open_next == 5'd0) & (&buffer_drained) & ~head_next & ~stage_next;
     end
   end
 

@@ -40,10 +40,12 @@ module ils_reorder (
 
   // Read the head once the output stage has room for it
   // The read data arrives in the next cycle, so issue only while at most one
-  // result will be held at the end of this cycle.
+  // result will be held at the end of this cycle. A bypass is left out of
+  // that count, because it drains the head slot, whose RAM word is then not
+  // valid and is not read.
   wire [1:0] occupancy_end;
 
-  assign occupancy_end = {1'b0, out_valid} + {1'b0, hold_valid} + {1'b0, read_pending} + {1'b0, bypass} - {1'b0, taken};
+  assign occupancy_end = {1'b0, out_valid} + {1'b0, hold_valid} + {1'b0, read_pending} - {1'b0, taken};
   assign read_issue = slot_valid[head] && (occupancy_end <= 2'd1);
 
   ils_reorder_ram u_ram (

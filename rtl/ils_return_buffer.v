@@ -13,6 +13,7 @@ module ils_return_buffer #(
   input  [63:0]          write_data,
   input                  pop,
   output                 not_empty,
+  output                 more_than_one,
   output [DEPTH-1:0]     head_select,
   output [71*DEPTH-1:0]  entries
 );
@@ -48,6 +49,7 @@ module ils_return_buffer #(
   endgenerate
 
   assign not_empty = count != 4'd0;
+  assign more_than_one = count > 4'd1;
 
   // Advance pointers and count
   always @(posedge clk) begin

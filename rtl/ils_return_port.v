@@ -21,6 +21,8 @@ module ils_return_port #(
   localparam DEPTH = `ILS_RETURN_BUFFER_DEPTH;
 
   wire [3:0]             not_empty;
+  wire [3:0]             write;
+  wire [3:0]             more_than_one;
   wire [4*DEPTH-1:0]     head_select;
   wire [4*71*DEPTH-1:0]  entries;
   reg  [3:0]             drain_select;
@@ -35,30 +37,48 @@ module ils_return_port #(
         .clk(clk),
         .reset(reset),
         .scan_en(scan_en),
-        .write(slice_res_valid[s] && (slice_res_port[2 * s +: 2] == PORT)),
+        .write(write[s]),
         .write_slot(slice_res_slot[7 * s +: 7]),
         .write_data(slice_res_data[64 * s +: 64]),
         .pop(drain_select[s]),
         .not_empty(not_empty[s]),
+        .more_than_one(more_than_one[s]),
         .head_select(head_select[DEPTH * s +: DEPTH]),
         .entries(entries[71 * DEPTH * s +: 71 * DEPTH])
       );
     end
   endgenerate
 
-  // Drain one buffer per cycle, round robin
-  integer   offset;
-  reg [1:0] slice;
-  reg       found;
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_write
+      assign write[w] = slice_res_valid[w] && (slice_res_port[2 * w +: 2] == PORT);
+    end
+  endgenerate
+
+  // Grant the next cycle's drain, one buffer per cycle, round robin
+  // The grant is registered, so it is chosen from the buffers that will
+  // hold a result after this cycle's writes and drain.
+  wire [3:0] not_empty_next;
+  wire [1:0] priority_next;
+  reg  [3:0] grant;
+  integer    offset;
+  reg [1:0]  slice;
+  reg        found;
+
+  assign not_empty_next = (not_empty & ~(drain_select & ~more_than_one)) | write;
+  assign priority_next = (drain_select != 4'b0000) ?
+                         {drain_select[3] | drain_select[2], drain_select[3] | drain_select[1]} + 2'd1 :
+                         priority_slice;
 
   always @(*) begin
-    drain_select = 4'b0000;
+    grant = 4'b0000;
     found = 1'b0;
     for (offset = 0; offset < 4; offset = offset + 1) begin
-      slice = priority_slice + offset[1:0];
-      if (not_empty[slice] && !found) begin
+      slice = priority_next + offset[1:0];
+      if (not_empty_next[slice] && !found) begin
         found = 1'b1;
-        drain_select[slice] = 1'b1;
+        grant[slice] = 1'b1;
       end
     end
   end
@@ -66,8 +86,10 @@ module ils_return_port #(
   always @(posedge clk) begin
     if (reset) begin
       priority_slice <= 2'd0;
-    end else if (drain_select != 4'b0000) begin
-      priority_slice <= {drain_select[3] | drain_select[2], drain_select[3] | drain_select[1]} + 2'd1;
+      drain_select <= 4'b0000;
+    end else begin
+      priority_slice <= priority_next;
+      drain_select <= grant;
     end
   end
 
@@ -84,7 +106,7 @@ module ils_return_port #(
     end
   end
 
-  assign drain_valid = found;
+  assign drain_valid = drain_select != 4'b0000;
   assign drain_slot = drained[70:64];
   assign drain_data = drained[63:0];
 

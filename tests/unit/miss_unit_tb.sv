@@ -114,6 +114,8 @@ module miss_unit_tb;
   int slot_waits = 0;
   int entry_waits = 0;
   int pending_cycles = 0;
+  int forwards = 0;
+  int dropped_matches = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -291,6 +293,8 @@ module miss_unit_tb;
       if (dut.park_from_list && dut.prefetch_return) forwarded_pops++;
       if (dut.stage_valid && !dut.slot_available) slot_waits++;
       if (dut.stage_valid && !dut.match_any && !dut.free_any) entry_waits++;
+      if (dut.head_move && dut.same_record) forwards++;
+      if (dut.stage_valid && dut.stage_match != 0 && !dut.match_any) dropped_matches++;
     end
   end
 
@@ -390,6 +394,8 @@ module miss_unit_tb;
     for (int k = 0; k < 4; k++) add_miss(2, 34'h0_0000_0042);
     finish_test("four_merge", 500);
     if (requests_seen != 1) fail($sformatf("four_merge sent %0d fill requests", requests_seen));
+    $display("four_merge: %0d entries forwarded to the next miss of the same record", forwards);
+    if (forwards == 0) fail("four_merge never forwarded an entry to the next miss");
 
     // Burst of 20 misses to one record
     $display("test burst_20");
@@ -472,9 +478,12 @@ module miss_unit_tb;
              max_open, parks_while_walking, detach_collisions);
     $display("random: %0d slots taken from the free list (%0d forwarded), %0d cycles a miss waited for an entry",
              list_pops, forwarded_pops, entry_waits);
-    if (list_pops == 0 || forwarded_pops == 0 || entry_waits == 0) fail("random left a free-list or entry-wait case unexercised");
+    $display("random: %0d entries forwarded, %0d matches dropped by a close", forwards, dropped_matches);
+    if (list_pops == 0 || forwarded_pops == 0 || entry_waits == 0 || dropped_matches == 0) fail("random left a free-list, entry-wait or dropped-match case unexercised");
 
     // Scan enable opens every clock gate, and the gates stay shut without it
+    // Hold scan enable for five edges, so the miss word reaches the walk
+    // record through the buffer, head, stage and entry registers.
     // Drive these inputs on the falling edge. Verilator can let a gated flop
     // see a value that the initial block writes on the same rising edge.
     $display("test scan_enable");
@@ -484,7 +493,7 @@ module miss_unit_tb;
     miss_data = {4{scan_word}};
     fill_rsp_data = scan_fill;
     scan_en = 1'b1;
-    repeat (3) @(negedge clk);
+    repeat (5) @(negedge clk);
     scan_en = 1'b0;
     miss_data = ~{4{scan_word}};
     fill_rsp_data = ~scan_fill;
