@@ -61,6 +61,16 @@ module ils_miss_unit (
   localparam [2:0] REPLAY_CREDITS = `ILS_REPLAY_DEPTH;
   localparam [2:0] REQUEST_CREDITS = `ILS_L1_REQUEST_CREDITS;
 
+  // Register the reset beside the unit
+  // The unit leaves reset a cycle after the reset tree, which is well before
+  // the unit-ready flag rises, so no input is active in that cycle. This
+  // takes the reset tree's wire out of the unit's paths.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   integer i;
   integer s;
 
@@ -120,7 +130,7 @@ module ils_miss_unit (
   reg        sampled_request_credit;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       sampled_pass_valid <= 4'd0;
       sampled_replay_credit <= 4'd0;
       sampled_request_credit <= 1'b0;
@@ -148,7 +158,7 @@ module ils_miss_unit (
     for (g = 0; g < 4; g = g + 1) begin : slice_buffer
       ils_miss_buffer u_buffer (
         .clk(clk),
-        .reset(reset),
+        .reset(unit_reset),
         .scan_en(scan_en),
         .push(miss_valid[g]),
         .push_data(miss_data[135*g +: 135]),
@@ -280,7 +290,7 @@ module ils_miss_unit (
   reg  [4:0]  request_pick;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       walk_pick <= 5'd0;
       request_pick <= 5'd0;
     end else begin
@@ -380,7 +390,7 @@ module ils_miss_unit (
   );
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       park_priority <= 1'b0;
     end else if (grant_park) begin
       park_priority <= 1'b0;
@@ -393,7 +403,7 @@ module ils_miss_unit (
   // A walked chain is appended at the tail, so the free head's link is read
   // from the RAM only by the prefetch.
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fresh_slot <= 8'd0;
       free_head <= 8'd0;
       free_tail <= 8'd0;
@@ -442,7 +452,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       walk_state <= WALK_IDLE;
       walk_rotation <= 4'd0;
     end else begin
@@ -515,7 +525,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       replay_valid <= 4'd0;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
@@ -530,7 +540,7 @@ module ils_miss_unit (
   // Replay credits
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
-      if (reset) begin
+      if (unit_reset) begin
         replay_credits[s] <= REPLAY_CREDITS;
       end else begin
         replay_credits[s] <= replay_credits[s] + {2'd0, sampled_replay_credit[s]} - {2'd0, grant_walk & (walk_slice == s[1:0])};
@@ -587,7 +597,7 @@ module ils_miss_unit (
   // Entry updates
   always @(posedge clk) begin
     for (i = 0; i < 16; i = i + 1) begin
-      if (reset) begin
+      if (unit_reset) begin
         entry_state[i] <= FREE;
         entry_head[i] <= NULL_SLOT;
         entry_inflight[i] <= 4'd0;
@@ -621,7 +631,7 @@ module ils_miss_unit (
   end
 
   // Load the record and generation of an allocated entry
-  // The reset opens the gate as well, so the generation clears. The record
+  // The unit_reset opens the gate as well, so the generation clears. The record
   // then takes a value that no one reads while the entry is free.
   generate
     for (g = 0; g < 16; g = g + 1) begin : entry
@@ -631,14 +641,14 @@ module ils_miss_unit (
 
       ils_clock_gate u_record_gate (
         .clk(clk),
-        .enable(reset | (park_allocate & free_vector[g])),
+        .enable(unit_reset | (park_allocate & free_vector[g])),
         .test_enable(scan_en),
         .gated_clk(record_clk)
       );
 
       always @(posedge record_clk) begin
         record <= stage_record;
-        if (reset) begin
+        if (unit_reset) begin
           record_generation <= 8'd0;
         end else begin
           record_generation <= generation;
@@ -652,7 +662,7 @@ module ils_miss_unit (
 
   // One generation count for all entries, so that a stale response misses
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       generation <= 8'd0;
     end else if (park_allocate) begin
       generation <= generation + 8'd1;
@@ -682,7 +692,7 @@ module ils_miss_unit (
   endgenerate
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       head_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
@@ -745,7 +755,7 @@ module ils_miss_unit (
   wire       select_advance = head_load | ~|(stage_select & buffer_ready);
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       select_slice <= 2'd0;
       stage_select <= 4'd1;
     end else if (select_advance & select_pick[2]) begin
@@ -764,7 +774,7 @@ module ils_miss_unit (
   wire [3:0] fill_send_entry = fill_pending ? fill_entry : response_entry;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fill_pending <= 1'b0;
       fill_valid <= 4'd0;
       fill_held <= 4'hF;
@@ -817,7 +827,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       credits_owed <= 3'd0;
       fill_rsp_credit <= 1'b0;
       fill_buffer_used <= 2'd0;
@@ -832,7 +842,7 @@ module ils_miss_unit (
 
   // Fill requests
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fill_req_valid <= 1'b0;
       request_credits <= REQUEST_CREDITS;
       request_rotation <= 4'd0;
@@ -862,7 +872,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       release_valid <= 4'd0;
       miss_credit <= 4'd0;
       open_entries <= 5'd0;

@@ -43,10 +43,14 @@ module ils_reorder (
   // result will be held at the end of this cycle. A bypass is left out of
   // that count, because it drains the head slot, whose RAM word is then not
   // valid and is not read.
-  wire [1:0] occupancy_end;
+  wire [1:0] occupancy;
+  wire       room;
+  wire       room_if_taken;
 
-  assign occupancy_end = {1'b0, out_valid} + {1'b0, hold_valid} + {1'b0, read_pending} - {1'b0, taken};
-  assign read_issue = slot_valid[head] && (occupancy_end <= 2'd1);
+  assign occupancy = {1'b0, out_valid} + {1'b0, hold_valid} + {1'b0, read_pending};
+  assign room = occupancy <= 2'd1;
+  assign room_if_taken = occupancy == 2'd2;
+  assign read_issue = slot_valid[head] && (room || (room_if_taken && taken));
 
   ils_reorder_ram u_ram (
     .clk(clk),
@@ -59,6 +63,24 @@ module ils_reorder (
   );
 
   // Track slots
+  // A drain into the head slot is a bypass whenever the output stage can
+  // take it, so the valid bit is set from the decoded slot and the head
+  // alone, without waiting for the slot compare. A read clears its slot's
+  // valid bit a cycle later, when the head has already moved on and the
+  // slot cannot be drained again before its result leaves the port.
+  wire bypass_open;
+  reg  [127:0] slot_set;
+  reg  [6:0]   read_slot;
+  integer k;
+
+  assign bypass_open = !hold_valid && !read_pending;
+
+  always @(*) begin
+    for (k = 0; k < 128; k = k + 1) begin
+      slot_set[k] = drain_valid && (drain_slot == k) && !(bypass_open && (head == k));
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       head <= 7'd0;
@@ -68,14 +90,19 @@ module ils_reorder (
       if (read_issue || bypass) begin
         head <= head + 7'd1;
       end
-      if (read_issue) begin
-        slot_valid[head] <= 1'b0;
-      end
-      if (write_ram) begin
-        slot_valid[drain_slot] <= 1'b1;
+      for (k = 0; k < 128; k = k + 1) begin
+        if (slot_set[k]) begin
+          slot_valid[k] <= 1'b1;
+        end else if (read_pending && (read_slot == k)) begin
+          slot_valid[k] <= 1'b0;
+        end
       end
       read_pending <= read_issue;
     end
+  end
+
+  always @(posedge clk) begin
+    read_slot <= head;
   end
 
   // Move results through the output and hold registers
@@ -96,15 +123,13 @@ module ils_reorder (
     end
   end
 
+  // Load the data registers whether or not a result enters, since their
+  // valid bits alone say what they hold
   always @(posedge clk) begin
     if (out_free) begin
-      if (hold_valid) begin
-        out_data <= hold_data;
-      end else if (enter) begin
-        out_data <= enter_data;
-      end
+      out_data <= hold_valid ? hold_data : enter_data;
     end
-    if (enter && (hold_valid || !out_free)) begin
+    if (!hold_valid || out_free) begin
       hold_data <= enter_data;
     end
   end

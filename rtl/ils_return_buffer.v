@@ -13,7 +13,6 @@ module ils_return_buffer #(
   input  [63:0]          write_data,
   input                  pop,
   output                 not_empty,
-  output                 more_than_one,
   output [DEPTH-1:0]     head_select,
   output [71*DEPTH-1:0]  entries
 );
@@ -21,6 +20,8 @@ module ils_return_buffer #(
   reg  [2:0]  write_pointer;
   reg  [2:0]  read_pointer;
   reg  [3:0]  count;
+  reg         occupied;
+  wire [3:0]  count_next;
 
   // Store entries behind clock gates
   genvar e;
@@ -48,8 +49,10 @@ module ils_return_buffer #(
     end
   endgenerate
 
-  assign not_empty = count != 4'd0;
-  assign more_than_one = count > 4'd1;
+  // Keep the empty flag in its own flip-flop, because it selects every bit
+  // of the drain
+  assign count_next = count + {3'd0, write} - {3'd0, pop};
+  assign not_empty = occupied;
 
   // Advance pointers and count
   always @(posedge clk) begin
@@ -57,6 +60,7 @@ module ils_return_buffer #(
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
+      occupied <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
@@ -64,7 +68,8 @@ module ils_return_buffer #(
       if (pop) begin
         read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
       end
-      count <= count + {3'd0, write} - {3'd0, pop};
+      count <= count_next;
+      occupied <= count_next != 4'd0;
     end
   end
 

@@ -21,11 +21,11 @@ module ils_return_port #(
   localparam DEPTH = `ILS_RETURN_BUFFER_DEPTH;
 
   wire [3:0]             not_empty;
-  wire [3:0]             write;
-  wire [3:0]             more_than_one;
   wire [4*DEPTH-1:0]     head_select;
   wire [4*71*DEPTH-1:0]  entries;
-  reg  [3:0]             drain_select;
+  reg  [3:0]             arrive;
+  reg  [3:0]             grant;
+  reg  [3:0]             store;
   reg  [1:0]             priority_slice;
   reg  [3:0]             credit_q;
 
@@ -37,85 +37,99 @@ module ils_return_port #(
         .clk(clk),
         .reset(reset),
         .scan_en(scan_en),
-        .write(write[s]),
+        .write(store[s]),
         .write_slot(slice_res_slot[7 * s +: 7]),
         .write_data(slice_res_data[64 * s +: 64]),
-        .pop(drain_select[s]),
+        .pop(grant[s] && not_empty[s]),
         .not_empty(not_empty[s]),
-        .more_than_one(more_than_one[s]),
         .head_select(head_select[DEPTH * s +: DEPTH]),
         .entries(entries[71 * DEPTH * s +: 71 * DEPTH])
       );
     end
   endgenerate
 
-  genvar w;
-  generate
-    for (w = 0; w < 4; w = w + 1) begin : g_write
-      assign write[w] = slice_res_valid[w] && (slice_res_port[2 * w +: 2] == PORT);
+  // Offer each slice's oldest result, from its buffer or as it arrives
+  // A result that arrives at an empty buffer and is granted at once goes
+  // straight to the drain register, so the drain register costs no cycle.
+  reg [70:0] offered [0:3];
+  integer    k;
+  integer    slot;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      arrive[k] = slice_res_valid[k] && (slice_res_port[2 * k +: 2] == PORT);
+      offered[k] = {slice_res_slot[7 * k +: 7], slice_res_data[64 * k +: 64]};
+      if (not_empty[k]) begin
+        offered[k] = 71'd0;
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+          offered[k] = offered[k] | ({71{head_select[DEPTH * k + slot]}} & entries[71 * (DEPTH * k + slot) +: 71]);
+        end
+      end
     end
-  endgenerate
+  end
 
-  // Grant the next cycle's drain, one buffer per cycle, round robin
-  // The grant is registered, so it is chosen from the buffers that will
-  // hold a result after this cycle's writes and drain.
-  wire [3:0] not_empty_next;
-  wire [1:0] priority_next;
-  reg  [3:0] grant;
-  integer    offset;
-  reg [1:0]  slice;
-  reg        found;
-
-  assign not_empty_next = (not_empty & ~(drain_select & ~more_than_one)) | write;
-  assign priority_next = (drain_select != 4'b0000) ?
-                         {drain_select[3] | drain_select[2], drain_select[3] | drain_select[1]} + 2'd1 :
-                         priority_slice;
+  // Grant one slice per cycle, round robin
+  integer   offset;
+  reg [1:0] slice;
+  reg       found;
 
   always @(*) begin
     grant = 4'b0000;
     found = 1'b0;
     for (offset = 0; offset < 4; offset = offset + 1) begin
-      slice = priority_next + offset[1:0];
-      if (not_empty_next[slice] && !found) begin
+      slice = priority_slice + offset[1:0];
+      if ((not_empty[slice] || arrive[slice]) && !found) begin
         found = 1'b1;
         grant[slice] = 1'b1;
       end
+    end
+    for (k = 0; k < 4; k = k + 1) begin
+      store[k] = arrive[k] && !(grant[k] && !not_empty[k]);
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
       priority_slice <= 2'd0;
-      drain_select <= 4'b0000;
-    end else begin
-      priority_slice <= priority_next;
-      drain_select <= grant;
+    end else if (found) begin
+      priority_slice <= {grant[3] | grant[2], grant[3] | grant[1]} + 2'd1;
     end
   end
 
-  // Select the drained result
-  // One AND-OR over every entry of the four buffers, so that the head pointer
-  // and the drain choice meet in a single select term.
+  // Register the drained result
+  reg        drain_valid_q;
   reg [70:0] drained;
-  integer    k;
+  reg [70:0] drained_q;
 
   always @(*) begin
     drained = 71'd0;
-    for (k = 0; k < 4 * DEPTH; k = k + 1) begin
-      drained = drained | ({71{drain_select[k / DEPTH] && head_select[k]}} & entries[71 * k +: 71]);
+    for (k = 0; k < 4; k = k + 1) begin
+      drained = drained | ({71{grant[k]}} & offered[k]);
     end
   end
 
-  assign drain_valid = drain_select != 4'b0000;
-  assign drain_slot = drained[70:64];
-  assign drain_data = drained[63:0];
+  always @(posedge clk) begin
+    if (reset) begin
+      drain_valid_q <= 1'b0;
+    end else begin
+      drain_valid_q <= found;
+    end
+  end
+
+  always @(posedge clk) begin
+    drained_q <= drained;
+  end
+
+  assign drain_valid = drain_valid_q;
+  assign drain_slot = drained_q[70:64];
+  assign drain_data = drained_q[63:0];
 
   // Return one credit per drained result
   always @(posedge clk) begin
     if (reset) begin
       credit_q <= 4'b0000;
     end else begin
-      credit_q <= drain_select;
+      credit_q <= grant;
     end
   end
 
