@@ -132,11 +132,12 @@ Sizes and margins
        053e51a).
    * - Return buffer per slice and port
      - 4 entries
-     - A credit goes round in four cycles: the slice takes it at its output
-       register, the result enters the buffer a cycle later and drains in the
-       next, and the registered credit is usable in the slice one cycle after
-       that. Four entries cover the round trip, so one slice can return one
-       result to one port every cycle.
+     - A credit goes round in at most four cycles: the slice takes it at its
+       output register, the result reaches the port a cycle later and is
+       granted into the port's drain register then or from the buffer in a
+       later cycle, and the registered credit is usable in the slice one
+       cycle after the grant. Four entries cover the round trip, so one slice
+       can return one result to one port every cycle.
    * - L1 request credits (``L1_REQUEST_CREDITS``)
      - 4
      - At 3.2 lookups per cycle and 5% misses the unit sends 0.16 fill
@@ -413,7 +414,8 @@ slice, slice s in the s-th field (for example ``miss_data[135*s +: 135]``).
    * - ``idle``
      - out
      - 1
-     - No entry is open and every miss buffer is empty.
+     - No entry is open, every miss buffer is empty and no miss is in the
+       head or miss stage.
    * - ``open_entries``
      - out
      - 5
@@ -432,6 +434,24 @@ slice, slice s in the s-th field (for example ``miss_data[135*s +: 135]``).
      - One-cycle pulse when a response names no entry that waits for a fill.
 
 Every output of ``ils_miss_unit`` comes from a flip-flop.
+
+A miss takes two cycles in miss tracking. In the head stage the oldest miss of
+one buffer, taken in turn, is compared with the record of every open entry,
+and the match is registered. In the miss stage the miss joins the matched
+entry or opens the lowest free one, and its request is written into the parked
+RAM at the head of the entry's list. The miss credit returns when the miss
+leaves its buffer for the head stage. Two rules keep one entry per record
+across the two stages:
+
+- When the miss stage opens or joins an entry for the record that the head
+  stage is comparing, that entry is forwarded into the head stage's match,
+  because the compare cannot see an entry opened in the same cycle.
+- An entry does not close while the miss stage holds a registered match on
+  it, even while the miss waits for a parked slot. Only one entry is held
+  this way, and it pins one way of its set, so a fill to that set still gets
+  one of the other three ways once their entries close. An entry that closed
+  between the compare and the miss stage is dropped from the match, and the
+  miss opens a new entry.
 
 Miss tracking rules
 -------------------

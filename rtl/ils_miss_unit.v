@@ -567,13 +567,25 @@ module ils_miss_unit (
     end
   end
 
-  // Hold the entry that the miss stage can join in this cycle
-  wire [15:0] joining_vector = (stage_valid & slot_available) ? stage_match : 16'd0;
+  // Hold the entry that the miss stage has matched
+  wire [15:0] joining_vector = stage_valid ? stage_match : 16'd0;
   wire [15:0] close_candidates = replaying_vector & ~listed_vector & settled_vector & ~walking_vector & ~joining_vector;
-  wire [4:0]  close_pick = first16(close_candidates);
-  wire        close = close_pick[4];
-  wire [3:0]  close_entry = close_pick[3:0];
-  wire [1:0]  close_slice = entry_record[close_entry][1:0];
+  wire [15:0] close_vector = close_candidates & (~close_candidates + 16'd1);
+  wire        close = |close_candidates;
+  reg  [3:0]  close_entry;
+  reg  [3:0]  close_slices;
+
+  // Encode the closing entry and its slice
+  always @* begin
+    close_entry = 4'd0;
+    close_slices = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (close_vector[i]) begin
+        close_entry = close_entry | i[3:0];
+        close_slices[entry_record[i][1:0]] = 1'b1;
+      end
+    end
+  end
 
   // Fill response check
   wire [3:0] response_entry = fill_rsp_id[3:0];
@@ -581,7 +593,7 @@ module ils_miss_unit (
                              (entry_state[response_entry] == WAIT_FILL) &
                              (entry_generation[response_entry] == fill_rsp_id[11:4]);
   wire       response_bad = fill_rsp_valid & ~response_good;
-  wire [1:0] response_slice = table_record[1:0];
+  wire [1:0] response_slice = entry_record[response_entry][1:0];
 
   // Fills written by the slices
   reg [15:0] filled_vector;
@@ -621,7 +633,7 @@ module ils_miss_unit (
         if (filled_vector[i]) begin
           entry_state[i] <= REPLAYING;
         end
-        if (close & (close_entry == i[3:0])) begin
+        if (close_vector[i]) begin
           entry_state[i] <= FREE;
         end
 
@@ -879,7 +891,7 @@ module ils_miss_unit (
       idle <= 1'b1;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        release_valid[s] <= close & (close_slice == s[1:0]);
+        release_valid[s] <= close_slices[s];
       end
       miss_credit <= buffer_pop;
       open_entries <= open_next;

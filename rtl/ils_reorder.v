@@ -16,41 +16,40 @@ module ils_reorder (
   reg  [6:0]   head;
   reg  [127:0] slot_valid;
   reg          read_pending;
-  reg          out_valid;
-  reg  [63:0]  out_data;
-  reg          hold_valid;
-  reg  [63:0]  hold_data;
+  reg  [6:0]   read_slot;
   wire [63:0]  read_data;
+
+  // Output queue
+  // Three registers in a ring. res_ready moves only the read pointer and
+  // the count, and a register loads only from the drain or the RAM.
+  reg  [63:0]  queue_data [0:2];
+  reg  [2:0]   queue_read;
+  reg  [2:0]   queue_write;
+  reg  [1:0]   queue_count;
+  reg          out_valid;
 
   wire taken;
   wire bypass;
   wire write_ram;
   wire read_issue;
   wire enter;
-  wire out_free;
 
   assign taken = out_valid && unit_ready && res_ready;
-  assign out_free = !out_valid || taken;
 
   // Send the head result straight out
-  // A bypass needs an empty hold register and no read data arriving, so at
-  // most one result enters the output stage per cycle.
-  assign bypass = drain_valid && (drain_slot == head) && !hold_valid && !read_pending;
+  // A bypass needs no read data arriving, so at most one result enters the
+  // queue per cycle, and room for it whether or not a result leaves.
+  wire [2:0] occupancy;
+
+  assign occupancy = {1'b0, queue_count} + {2'b00, read_pending};
+  assign bypass = drain_valid && (drain_slot == head) && !read_pending && (queue_count != 2'd3);
   assign write_ram = drain_valid && !bypass;
 
-  // Read the head once the output stage has room for it
-  // The read data arrives in the next cycle, so issue only while at most one
-  // result will be held at the end of this cycle. A bypass is left out of
-  // that count, because it drains the head slot, whose RAM word is then not
+  // Read the head while the queue has room for it
+  // The read data enters the queue in the next cycle. A bypass is left out of
+  // the room, because it drains the head slot, whose RAM word is then not
   // valid and is not read.
-  wire [1:0] occupancy;
-  wire       room;
-  wire       room_if_taken;
-
-  assign occupancy = {1'b0, out_valid} + {1'b0, hold_valid} + {1'b0, read_pending};
-  assign room = occupancy <= 2'd1;
-  assign room_if_taken = occupancy == 2'd2;
-  assign read_issue = slot_valid[head] && (room || (room_if_taken && taken));
+  assign read_issue = slot_valid[head] && (occupancy <= 3'd2);
 
   ils_reorder_ram u_ram (
     .clk(clk),
@@ -63,17 +62,16 @@ module ils_reorder (
   );
 
   // Track slots
-  // A drain into the head slot is a bypass whenever the output stage can
-  // take it, so the valid bit is set from the decoded slot and the head
-  // alone, without waiting for the slot compare. A read clears its slot's
-  // valid bit a cycle later, when the head has already moved on and the
-  // slot cannot be drained again before its result leaves the port.
-  wire bypass_open;
+  // A drain into the head slot is a bypass whenever the queue can take it,
+  // so the valid bit is set from the decoded slot and the head alone,
+  // without waiting for the slot compare. A read clears its slot's valid
+  // bit a cycle later, when the head has already moved on and the slot
+  // cannot be drained again before its result leaves the port.
+  wire         bypass_open;
   reg  [127:0] slot_set;
-  reg  [6:0]   read_slot;
-  integer k;
+  integer      k;
 
-  assign bypass_open = !hold_valid && !read_pending;
+  assign bypass_open = !read_pending && (queue_count != 2'd3);
 
   always @(*) begin
     for (k = 0; k < 128; k = k + 1) begin
@@ -105,32 +103,47 @@ module ils_reorder (
     read_slot <= head;
   end
 
-  // Move results through the output and hold registers
+  // Queue the result that enters
   wire [63:0] enter_data;
+  wire [1:0]  count_next;
 
   assign enter = read_pending || bypass;
   assign enter_data = read_pending ? read_data : drain_data;
+  assign count_next = queue_count + {1'b0, enter} - {1'b0, taken};
 
   always @(posedge clk) begin
     if (reset) begin
+      queue_read <= 3'b001;
+      queue_write <= 3'b001;
+      queue_count <= 2'd0;
       out_valid <= 1'b0;
-      hold_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= hold_valid || enter;
-      hold_valid <= hold_valid && enter;
-    end else if (enter) begin
-      hold_valid <= 1'b1;
+    end else begin
+      if (enter) begin
+        queue_write <= {queue_write[1:0], queue_write[2]};
+      end
+      if (taken) begin
+        queue_read <= {queue_read[1:0], queue_read[2]};
+      end
+      queue_count <= count_next;
+      out_valid <= count_next != 2'd0;
     end
   end
 
-  // Load the data registers whether or not a result enters, since their
-  // valid bits alone say what they hold
   always @(posedge clk) begin
-    if (out_free) begin
-      out_data <= hold_valid ? hold_data : enter_data;
+    for (k = 0; k < 3; k = k + 1) begin
+      if (enter && queue_write[k]) begin
+        queue_data[k] <= enter_data;
+      end
     end
-    if (!hold_valid || out_free) begin
-      hold_data <= enter_data;
+  end
+
+  // Present the oldest result
+  reg [63:0] out_data;
+
+  always @(*) begin
+    out_data = 64'd0;
+    for (k = 0; k < 3; k = k + 1) begin
+      out_data = out_data | ({64{queue_read[k]}} & queue_data[k]);
     end
   end
 
