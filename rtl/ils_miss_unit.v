@@ -246,7 +246,10 @@ module ils_miss_unit (
   wire       slot_available = fresh_any | free_single | (free_several & (free_next_known | prefetch_return));
   wire [7:0] park_slot = fresh_any ? fresh_slot : free_head;
 
-  wire       park_request = stage_valid & slot_available & (match_any | free_any);
+  // The parked RAM is granted before the match settles. A write that no
+  // entry takes lands in a slot that stays free and whose link is already
+  // held in free_next, so that link in the RAM must never be read again.
+  wire       park_request = stage_valid & slot_available;
 
   // Parked RAM pair
   wire [63:0] low_read;
@@ -336,7 +339,7 @@ module ils_miss_unit (
   wire prefetch_request = free_several & ~free_next_known & ~prefetch_return;
   wire grant_prefetch = ~splice & ~walk_read_request & ~park_request & prefetch_request;
 
-  wire park = grant_park;
+  wire park = grant_park & (match_any | free_any);
   wire park_merge = park & match_any;
   wire park_allocate = park & ~match_any;
   wire park_from_list = park & ~fresh_any;
@@ -400,8 +403,8 @@ module ils_miss_unit (
   end
 
   // Free list
-  // A walked chain is appended at the tail, so the free head's link is read
-  // from the RAM only by the prefetch.
+  // A walked chain is appended at the tail, because the head slot's link in
+  // the RAM can be overwritten by a park write that no entry took.
   always @(posedge clk) begin
     if (unit_reset) begin
       fresh_slot <= 8'd0;
@@ -785,6 +788,24 @@ module ils_miss_unit (
   wire [1:0] fill_send_slice = fill_pending ? fill_pending_slice : response_slice;
   wire [3:0] fill_send_entry = fill_pending ? fill_entry : response_entry;
 
+  // Check the response against every entry at once for the fill valids,
+  // which leave for the slices
+  reg [3:0] send_now_slices;
+  reg [3:0] send_slices;
+
+  always @* begin
+    send_now_slices = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if ((response_entry == i[3:0]) & (entry_state[i] == WAIT_FILL) &
+          (entry_generation[i] == fill_rsp_id[11:4]) & fill_held[entry_record[i][1:0]]) begin
+        send_now_slices[entry_record[i][1:0]] = 1'b1;
+      end
+    end
+    for (s = 0; s < 4; s = s + 1) begin
+      send_slices[s] = (fill_rsp_valid & send_now_slices[s]) | (send_later & (fill_pending_slice == s[1:0]));
+    end
+  end
+
   always @(posedge clk) begin
     if (unit_reset) begin
       fill_pending <= 1'b0;
@@ -793,7 +814,7 @@ module ils_miss_unit (
     end else begin
       fill_pending <= (response_good & ~send_now) | (fill_pending & ~send_later);
       for (s = 0; s < 4; s = s + 1) begin
-        fill_valid[s] <= fill_send & (fill_send_slice == s[1:0]);
+        fill_valid[s] <= send_slices[s];
         if (fill_send & (fill_send_slice == s[1:0])) begin
           fill_held[s] <= 1'b0;
         end else if (fill_credit[s]) begin

@@ -22,6 +22,7 @@ module ils_return_port #(
 
   wire [3:0]             not_empty;
   wire [4*DEPTH-1:0]     head_select;
+  wire [3:0]             arrival_select;
   wire [4*71*DEPTH-1:0]  entries;
   reg  [3:0]             arrive;
   reg  [3:0]             grant;
@@ -43,6 +44,7 @@ module ils_return_port #(
         .pop(grant[s] && not_empty[s]),
         .not_empty(not_empty[s]),
         .head_select(head_select[DEPTH * s +: DEPTH]),
+        .arrival_select(arrival_select[s]),
         .entries(entries[71 * DEPTH * s +: 71 * DEPTH])
       );
     end
@@ -58,12 +60,9 @@ module ils_return_port #(
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
       arrive[k] = slice_res_valid[k] && (slice_res_port[2 * k +: 2] == PORT);
-      offered[k] = {slice_res_slot[7 * k +: 7], slice_res_data[64 * k +: 64]};
-      if (not_empty[k]) begin
-        offered[k] = 71'd0;
-        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-          offered[k] = offered[k] | ({71{head_select[DEPTH * k + slot]}} & entries[71 * (DEPTH * k + slot) +: 71]);
-        end
+      offered[k] = {71{arrival_select[k]}} & {slice_res_slot[7 * k +: 7], slice_res_data[64 * k +: 64]};
+      for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+        offered[k] = offered[k] | ({71{head_select[DEPTH * k + slot]}} & entries[71 * (DEPTH * k + slot) +: 71]);
       end
     end
   end

@@ -362,6 +362,7 @@ module miss_unit_tb;
 
   // Tests
   int replays_before;
+  int dropped_before;
   logic [35:2] hot;
   logic [134:0] scan_word;
   logic [255:0] scan_fill;
@@ -412,6 +413,25 @@ module miss_unit_tb;
     for (int k = 0; k < 17; k++) add_miss(0, 34'h1_0000_0000 + k * 34'h40);
     finish_test("distinct_17", 1500);
     if (requests_seen != 17) fail($sformatf("distinct_17 sent %0d fill requests", requests_seen));
+
+    // A second miss of a record around the close of its entry
+    // Sweep its arrival over the cycles after the first miss's replay, so that
+    // some entry closes between the second miss's compare and its miss stage.
+    $display("test close_race");
+    set_models(100, 2, 4, 10, 10, 100);
+    dropped_before = dropped_matches;
+    for (int delay = 0; delay < 16; delay++) begin
+      requests_seen = 0;
+      add_miss(3, 34'h0_7000_0000 + delay);
+      replays_before = replays_seen;
+      while (replays_seen == replays_before) @(posedge clk);
+      repeat (delay) @(posedge clk);
+      add_miss(3, 34'h0_7000_0000 + delay);
+      finish_test($sformatf("close_race delay %0d", delay), 500);
+      if (requests_seen < 1 || requests_seen > 2) fail($sformatf("close_race delay %0d sent %0d fill requests", delay, requests_seen));
+    end
+    $display("close_race: %0d matches dropped by a close", dropped_matches - dropped_before);
+    if (dropped_matches == dropped_before) fail("close_race never dropped a match on a closed entry");
 
     // Misses that arrive while their entry replays
     $display("test join_during_replay");
@@ -479,7 +499,7 @@ module miss_unit_tb;
     $display("random: %0d slots taken from the free list (%0d forwarded), %0d cycles a miss waited for an entry",
              list_pops, forwarded_pops, entry_waits);
     $display("random: %0d entries forwarded, %0d matches dropped by a close", forwards, dropped_matches);
-    if (list_pops == 0 || forwarded_pops == 0 || entry_waits == 0 || dropped_matches == 0) fail("random left a free-list, entry-wait or dropped-match case unexercised");
+    if (list_pops == 0 || forwarded_pops == 0 || entry_waits == 0) fail("random left a free-list or entry-wait case unexercised");
 
     // Scan enable opens every clock gate, and the gates stay shut without it
     // Hold scan enable for five edges, so the miss word reaches the walk
