@@ -61,6 +61,16 @@ module ils_miss_unit (
   localparam [2:0] REPLAY_CREDITS = `ILS_REPLAY_DEPTH;
   localparam [2:0] REQUEST_CREDITS = `ILS_L1_REQUEST_CREDITS;
 
+  // Register the reset beside the unit
+  // The unit leaves reset a cycle after the reset tree, which is well before
+  // the unit-ready flag rises, so no input is active in that cycle. This
+  // takes the reset tree's wire out of the unit's paths.
+  reg unit_reset;
+
+  always @(posedge clk) begin
+    unit_reset <= reset;
+  end
+
   integer i;
   integer s;
 
@@ -120,7 +130,7 @@ module ils_miss_unit (
   reg        sampled_request_credit;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       sampled_pass_valid <= 4'd0;
       sampled_replay_credit <= 4'd0;
       sampled_request_credit <= 1'b0;
@@ -136,10 +146,10 @@ module ils_miss_unit (
   end
 
   // Miss buffers
-  reg  [1:0]   stage_slice;
+  reg  [1:0]   select_slice;
   reg  [3:0]   stage_select;
   wire [134:0] buffer_head [0:3];
-  wire [134:0] stage_word = buffer_head[0] | buffer_head[1] | buffer_head[2] | buffer_head[3];
+  wire [134:0] select_word = buffer_head[0] | buffer_head[1] | buffer_head[2] | buffer_head[3];
   wire [2:0]   buffer_count [0:3];
   wire [3:0]   buffer_pop;
 
@@ -148,7 +158,7 @@ module ils_miss_unit (
     for (g = 0; g < 4; g = g + 1) begin : slice_buffer
       ils_miss_buffer u_buffer (
         .clk(clk),
-        .reset(reset),
+        .reset(unit_reset),
         .scan_en(scan_en),
         .push(miss_valid[g]),
         .push_data(miss_data[135*g +: 135]),
@@ -184,20 +194,30 @@ module ils_miss_unit (
     end
   end
 
-  // Miss stage: the head of one buffer, compared with every open entry
-  wire         stage_valid = buffer_count[stage_slice] != 3'd0;
+  // Head stage: one miss taken from its buffer
+  reg          head_valid;
+  reg  [134:0] head_word;
+  reg  [1:0]   head_slice;
+  wire [35:0]  head_record = {head_word[113:80], head_slice};
+
+  // Miss stage: the match registered in the head stage, then merge or allocate
+  reg          stage_valid;
+  reg  [134:0] stage_word;
+  reg  [1:0]   stage_slice;
+  reg  [15:0]  stage_match;
   wire [35:0]  stage_record = {stage_word[113:80], stage_slice};
   wire [100:0] park_payload = {stage_word[134:114], stage_word[79:0]};
 
-  reg [15:0] match_vector;
-  reg [3:0]  match_entry;
-  reg [7:0]  match_head;
+  // Drop an entry that closed after the compare, so the miss opens a new one
+  wire [15:0] match_vector = stage_match & open_vector;
+  wire        match_any = |match_vector;
+  reg  [3:0]  match_entry;
+  reg  [7:0]  match_head;
 
   always @* begin
     match_entry = 4'd0;
     match_head = 8'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      match_vector[i] = stage_valid & open_vector[i] & (entry_record[i] == stage_record);
       if (match_vector[i]) begin
         match_entry = match_entry | i[3:0];
         match_head = match_head | entry_head[i];
@@ -205,10 +225,10 @@ module ils_miss_unit (
     end
   end
 
-  wire        match_any = |match_vector;
-  wire [4:0]  free_pick = first16(~open_vector);
-  wire        free_any = free_pick[4];
-  wire [3:0]  allocate_entry = free_pick[3:0];
+  // Lowest free entry, one-hot
+  wire [15:0] free_vector = ~open_vector & (open_vector + 16'd1);
+  wire        free_any = ~&open_vector;
+  wire [15:0] park_target = match_any ? match_vector : free_vector;
 
   // Parked slot allocation: never-used slots first, then the free list
   reg  [7:0] fresh_slot;
@@ -226,7 +246,7 @@ module ils_miss_unit (
   wire       slot_available = fresh_any | free_single | (free_several & (free_next_known | prefetch_return));
   wire [7:0] park_slot = fresh_any ? fresh_slot : free_head;
 
-  // The parked RAM is granted before the compare settles. A write that no
+  // The parked RAM is granted before the match settles. A write that no
   // entry takes lands in a slot that stays free and whose link is already
   // held in free_next, so that link in the RAM must never be read again.
   wire       park_request = stage_valid & slot_available;
@@ -260,11 +280,27 @@ module ils_miss_unit (
 
   wire        walk_read_request = (walk_state == WALK_READ) & (walk_slice_credits != 3'd0) & (entry_inflight[walk_entry] != 4'hF);
   wire [15:0] walk_candidates = replaying_vector & listed_vector;
-  wire [4:0]  walk_pick = rotate16(walk_candidates, walk_rotation);
 
   // Fill request choice
   reg  [3:0]  request_rotation;
-  wire [4:0]  request_pick = rotate16(request_vector, request_rotation);
+
+  // Choose the next walk and fill request a cycle ahead
+  // An entry stays a walk candidate until its walk starts, and the walker is
+  // busy for three cycles after that, so a pick is never stale when used. A
+  // request pick is checked against the entry's state, since the entry sent
+  // in the cycle before is still chosen.
+  reg  [4:0]  walk_pick;
+  reg  [4:0]  request_pick;
+
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      walk_pick <= 5'd0;
+      request_pick <= 5'd0;
+    end else begin
+      walk_pick <= rotate16(walk_candidates, walk_rotation);
+      request_pick <= rotate16(request_vector, request_rotation);
+    end
+  end
 
   // Fill bus
   reg          fill_pending;
@@ -275,7 +311,7 @@ module ils_miss_unit (
 
   // Entry table read port, one reader per cycle, a fill response first
   wire walk_start = (walk_state == WALK_IDLE) & walk_pick[4] & ~fill_rsp_valid;
-  wire request_send = request_pick[4] & (request_credits != 3'd0) & ~fill_rsp_valid & ~walk_start;
+  wire request_send = request_pick[4] & request_vector[request_pick[3:0]] & (request_credits != 3'd0) & ~fill_rsp_valid & ~walk_start;
 
   reg  [3:0]  table_select;
   reg  [35:0] table_record;
@@ -357,7 +393,7 @@ module ils_miss_unit (
   );
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       park_priority <= 1'b0;
     end else if (grant_park) begin
       park_priority <= 1'b0;
@@ -370,7 +406,7 @@ module ils_miss_unit (
   // A walked chain is appended at the tail, because the head slot's link in
   // the RAM can be overwritten by a park write that no entry took.
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fresh_slot <= 8'd0;
       free_head <= 8'd0;
       free_tail <= 8'd0;
@@ -419,7 +455,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       walk_state <= WALK_IDLE;
       walk_rotation <= 4'd0;
     end else begin
@@ -492,7 +528,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       replay_valid <= 4'd0;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
@@ -507,7 +543,7 @@ module ils_miss_unit (
   // Replay credits
   always @(posedge clk) begin
     for (s = 0; s < 4; s = s + 1) begin
-      if (reset) begin
+      if (unit_reset) begin
         replay_credits[s] <= REPLAY_CREDITS;
       end else begin
         replay_credits[s] <= replay_credits[s] + {2'd0, sampled_replay_credit[s]} - {2'd0, grant_walk & (walk_slice == s[1:0])};
@@ -534,12 +570,25 @@ module ils_miss_unit (
     end
   end
 
-  wire [15:0] joining_vector = slot_available ? match_vector : 16'd0;
+  // Hold the entry that the miss stage has matched
+  wire [15:0] joining_vector = stage_valid ? stage_match : 16'd0;
   wire [15:0] close_candidates = replaying_vector & ~listed_vector & settled_vector & ~walking_vector & ~joining_vector;
-  wire [4:0]  close_pick = first16(close_candidates);
-  wire        close = close_pick[4];
-  wire [3:0]  close_entry = close_pick[3:0];
-  wire [1:0]  close_slice = entry_record[close_entry][1:0];
+  wire [15:0] close_vector = close_candidates & (~close_candidates + 16'd1);
+  wire        close = |close_candidates;
+  reg  [3:0]  close_entry;
+  reg  [3:0]  close_slices;
+
+  // Encode the closing entry and its slice
+  always @* begin
+    close_entry = 4'd0;
+    close_slices = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (close_vector[i]) begin
+        close_entry = close_entry | i[3:0];
+        close_slices[entry_record[i][1:0]] = 1'b1;
+      end
+    end
+  end
 
   // Fill response check
   wire [3:0] response_entry = fill_rsp_id[3:0];
@@ -547,7 +596,7 @@ module ils_miss_unit (
                              (entry_state[response_entry] == WAIT_FILL) &
                              (entry_generation[response_entry] == fill_rsp_id[11:4]);
   wire       response_bad = fill_rsp_valid & ~response_good;
-  wire [1:0] response_slice = table_record[1:0];
+  wire [1:0] response_slice = entry_record[response_entry][1:0];
 
   // Fills written by the slices
   reg [15:0] filled_vector;
@@ -563,16 +612,16 @@ module ils_miss_unit (
   // Entry updates
   always @(posedge clk) begin
     for (i = 0; i < 16; i = i + 1) begin
-      if (reset) begin
+      if (unit_reset) begin
         entry_state[i] <= FREE;
         entry_head[i] <= NULL_SLOT;
         entry_inflight[i] <= 4'd0;
-      end else if (park_allocate & (allocate_entry == i[3:0])) begin
+      end else if (park_allocate & free_vector[i]) begin
         entry_state[i] <= WAIT_REQUEST;
         entry_head[i] <= park_slot;
         entry_inflight[i] <= 4'd0;
       end else begin
-        if (park_merge & (match_entry == i[3:0])) begin
+        if (park_merge & match_vector[i]) begin
           entry_head[i] <= park_slot;
         end else if (walk_start & (walk_pick[3:0] == i[3:0])) begin
           entry_head[i] <= NULL_SLOT;
@@ -587,7 +636,7 @@ module ils_miss_unit (
         if (filled_vector[i]) begin
           entry_state[i] <= REPLAYING;
         end
-        if (close & (close_entry == i[3:0])) begin
+        if (close_vector[i]) begin
           entry_state[i] <= FREE;
         end
 
@@ -597,7 +646,7 @@ module ils_miss_unit (
   end
 
   // Load the record and generation of an allocated entry
-  // The reset opens the gate as well, so the generation clears. The record
+  // The unit_reset opens the gate as well, so the generation clears. The record
   // then takes a value that no one reads while the entry is free.
   generate
     for (g = 0; g < 16; g = g + 1) begin : entry
@@ -607,14 +656,14 @@ module ils_miss_unit (
 
       ils_clock_gate u_record_gate (
         .clk(clk),
-        .enable(reset | (park_allocate & (allocate_entry == g))),
+        .enable(unit_reset | (park_allocate & free_vector[g])),
         .test_enable(scan_en),
         .gated_clk(record_clk)
       );
 
       always @(posedge record_clk) begin
         record <= stage_record;
-        if (reset) begin
+        if (unit_reset) begin
           record_generation <= 8'd0;
         end else begin
           record_generation <= generation;
@@ -628,15 +677,88 @@ module ils_miss_unit (
 
   // One generation count for all entries, so that a stale response misses
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       generation <= 8'd0;
     end else if (park_allocate) begin
       generation <= generation + 8'd1;
     end
   end
 
-  // Move the miss stage to the next buffer in turn, unless its head only
-  // waits for the parked RAM
+  // Advance the head and miss stages
+  reg  [3:0] buffer_ready;
+  always @* begin
+    for (s = 0; s < 4; s = s + 1) begin
+      buffer_ready[s] = buffer_count[s] != 3'd0;
+    end
+  end
+
+  wire stage_free = ~stage_valid | park;
+  wire head_move = head_valid & stage_free;
+  wire head_free = ~head_valid | head_move;
+  wire head_load = head_free & |(stage_select & buffer_ready);
+  wire head_next = head_free ? head_load : head_valid;
+  wire stage_next = stage_free ? head_move : stage_valid;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : pop_select
+      assign buffer_pop[b] = head_load & stage_select[b];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      head_valid <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      head_valid <= head_next;
+      stage_valid <= stage_next;
+    end
+  end
+
+  // Compare the head with every open entry
+  // A miss of the same record that opens an entry in this cycle is not seen
+  // by the compare, so its entry is forwarded.
+  reg  [15:0] head_match;
+  wire        same_record = stage_valid & (stage_record == head_record);
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      head_match[i] = (open_vector[i] & (entry_record[i] == head_record)) | (same_record & park_target[i]);
+    end
+  end
+
+  // Load the head and miss stages
+  wire head_clk;
+  wire stage_clk;
+
+  ils_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  ils_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(head_move),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_word <= select_word;
+    head_slice <= select_slice;
+  end
+
+  always @(posedge stage_clk) begin
+    stage_word <= head_word;
+    stage_slice <= head_slice;
+    stage_match <= head_match;
+  end
+
+  // Point the head stage at the next buffer in turn once it has taken a miss
+  // from the current one, or when the current one is empty
   reg  [3:0] buffer_waiting;
   always @* begin
     for (s = 0; s < 4; s = s + 1) begin
@@ -644,25 +766,18 @@ module ils_miss_unit (
     end
   end
 
-  wire [2:0] stage_pick = rotate4(buffer_waiting, stage_slice + 2'd1);
-  wire       stage_hold = park_request & ~grant_park & (match_any | free_any);
+  wire [2:0] select_pick = rotate4(buffer_waiting, select_slice + 2'd1);
+  wire       select_advance = head_load | ~|(stage_select & buffer_ready);
 
   always @(posedge clk) begin
-    if (reset) begin
-      stage_slice <= 2'd0;
+    if (unit_reset) begin
+      select_slice <= 2'd0;
       stage_select <= 4'd1;
-    end else if (~stage_hold & stage_pick[2]) begin
-      stage_slice <= stage_pick[1:0];
-      stage_select <= 4'd1 << stage_pick[1:0];
+    end else if (select_advance & select_pick[2]) begin
+      select_slice <= select_pick[1:0];
+      stage_select <= 4'd1 << select_pick[1:0];
     end
   end
-
-  genvar b;
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : pop_select
-      assign buffer_pop[b] = park & (stage_slice == b);
-    end
-  endgenerate
 
   // Fill bus: the record is held here until its slice has a fill credit.
   // A response can only arrive while no fill waits, because a waiting fill
@@ -673,15 +788,33 @@ module ils_miss_unit (
   wire [1:0] fill_send_slice = fill_pending ? fill_pending_slice : response_slice;
   wire [3:0] fill_send_entry = fill_pending ? fill_entry : response_entry;
 
+  // Check the response against every entry at once for the fill valids,
+  // which leave for the slices
+  reg [3:0] send_now_slices;
+  reg [3:0] send_slices;
+
+  always @* begin
+    send_now_slices = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if ((response_entry == i[3:0]) & (entry_state[i] == WAIT_FILL) &
+          (entry_generation[i] == fill_rsp_id[11:4]) & fill_held[entry_record[i][1:0]]) begin
+        send_now_slices[entry_record[i][1:0]] = 1'b1;
+      end
+    end
+    for (s = 0; s < 4; s = s + 1) begin
+      send_slices[s] = (fill_rsp_valid & send_now_slices[s]) | (send_later & (fill_pending_slice == s[1:0]));
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fill_pending <= 1'b0;
       fill_valid <= 4'd0;
       fill_held <= 4'hF;
     end else begin
       fill_pending <= (response_good & ~send_now) | (fill_pending & ~send_later);
       for (s = 0; s < 4; s = s + 1) begin
-        fill_valid[s] <= fill_send & (fill_send_slice == s[1:0]);
+        fill_valid[s] <= send_slices[s];
         if (fill_send & (fill_send_slice == s[1:0])) begin
           fill_held[s] <= 1'b0;
         end else if (fill_credit[s]) begin
@@ -727,7 +860,7 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       credits_owed <= 3'd0;
       fill_rsp_credit <= 1'b0;
       fill_buffer_used <= 2'd0;
@@ -742,7 +875,7 @@ module ils_miss_unit (
 
   // Fill requests
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       fill_req_valid <= 1'b0;
       request_credits <= REQUEST_CREDITS;
       request_rotation <= 4'd0;
@@ -772,18 +905,18 @@ module ils_miss_unit (
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (unit_reset) begin
       release_valid <= 4'd0;
       miss_credit <= 4'd0;
       open_entries <= 5'd0;
       idle <= 1'b1;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin
-        release_valid[s] <= close & (close_slice == s[1:0]);
+        release_valid[s] <= close_slices[s];
       end
       miss_credit <= buffer_pop;
       open_entries <= open_next;
-      idle <= (open_next == 5'd0) & (&buffer_drained);
+      idle <= (open_next == 5'd0) & (&buffer_drained) & ~head_next & ~stage_next;
     end
   end
 
