@@ -29,7 +29,8 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
 .PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-global-route \
   slice-route slice-final slice-scan-sim slice-views \
   slice-abstract slice-check \
-  top-synth top-scan top-floorplan top-pdn top-place top-check flow-ci
+  top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-final \
+  top-check flow-ci
 
 slice-synth: $(SLICE_DIR)/synth.v
 slice-scan: $(SLICE_DIR)/scan.odb
@@ -122,6 +123,25 @@ define stream_gds
 endef
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
 	$(call stream_gds,$(SLICE_DIR),ils_slice)
+
+# The top's stages after placement, on the partition's views
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/place.odb flow/stitch_scan.tcl flow/lajes_ils.settings.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/stitch_scan.tcl,$(TOP_DIR)/logs/stitch.log)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stitch.odb flow/cts.tcl flow/htree_top.tcl flow/platform.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/cts.tcl,$(TOP_DIR)/logs/cts.log)
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/global_route.tcl,$(TOP_DIR)/logs/global_route.log)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/route.odb flow/finish.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
+	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
+top-stitch: $(TOP_DIR)/stitch.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail
 SCAN_NETLIST ?= $(SLICE_DIR)/final.v
