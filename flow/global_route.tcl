@@ -17,6 +17,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Take the tree's non-default rules off its nets
+# With them, the incremental route after repair stopped on a clock net (GRT-0183, heap
+# underflow).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

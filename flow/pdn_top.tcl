@@ -21,7 +21,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # is left farther than half a pitch from a pair; pdngen cannot repair such an end.
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
+# Drop one pair when the outer pairs would stand within 0.3 um of the die edge, since
+# pdngen then leaves the east column's channel unrepaired (PDN-0179).
 set pairs [expr {int(floor(($die_width - 0.312) / 2.976))}]
+if {($die_width - 0.312 - $pairs * 2.976) / 2.0 < 0.3} {
+  incr pairs -1
+}
 set strap_offset [format %.3f [expr {($die_width - 0.312 - $pairs * 2.976) / 2.0}]]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset $strap_offset
 add_pdn_stripe -grid core -layer $lower_layer -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
