@@ -12,8 +12,7 @@ set_propagated_clock [all_clocks]
 
 # Route on the level's own layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/route.drc.rpt -output_maze $out/logs/maze.log -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route.drc.rpt -output_maze $out/logs/maze.log -drc_report_iter_step 10 -verbose 1
 
 # Count what the router left
 set violations 0
@@ -33,5 +32,5 @@ write_db $out/route.odb
 
 # Time on extracted wires
 extract_all_corners $out/route.spef
-write_timing_reports $reports route
+write_timing_reports $reports route extracted
 puts [format "Detailed route took %d s" [expr {[clock seconds] - $start}]]

@@ -4,7 +4,7 @@ source $::env(SETTINGS)
 
 set out $::env(LEVEL_DIR)
 set reports $out/reports
-load_corners $out/route.odb
+load_corners $out/route_repair.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -35,7 +35,7 @@ write_picture_shapes $out/final.shapes
 # Time on extracted wires at both corners
 extract_all_corners $out/final.spef
 check_constrained
-write_timing_reports $reports final
+write_timing_reports $reports final extracted
 foreach corner {SS FF} {
   sta::redirect_file_begin $reports/final.$corner.hold.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1

@@ -39,7 +39,7 @@ slice-place: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-global-route: $(SLICE_DIR)/global_route.odb
-slice-route: $(SLICE_DIR)/route.odb
+slice-route: $(SLICE_DIR)/route_repair.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 slice-abstract: $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib $(SLICE_DIR)/ils_slice.typical.lib \
   $(SLICE_DIR)/ils_slice.fast.lib
@@ -102,7 +102,9 @@ $(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/cts.odb flow/global_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/global_route.tcl,$(SLICE_DIR)/logs/global_route.log)
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/detail_route.tcl,$(SLICE_DIR)/logs/route.log)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/route.odb flow/finish.tcl
+$(SLICE_DIR)/route_repair.odb: $(SLICE_DIR)/route.odb flow/route_repair.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/route_repair.tcl,$(SLICE_DIR)/logs/route_repair.log)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/route_repair.odb flow/finish.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/finish.tcl,$(SLICE_DIR)/logs/finish.log)
 %/final.png: %/final.odb flow/layout_image.py
 	$(PICTURE) $*/final.shapes $@

@@ -20,7 +20,7 @@ foreach {layer adjustment} $routing_adjustments {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-write_timing_reports $reports global_route_before_repair
+write_timing_reports $reports global_route_before_repair global-route
 
 # Repair on the routed wires, then route again what moved
 # Free scan_en as in the tree stage, so that the shift paths keep their hold repair.
@@ -51,7 +51,7 @@ global_connect
 check_supply_pins
 estimate_parasitics -global_routing
 check_constrained
-write_timing_reports $reports global_route
+write_timing_reports $reports global_route global-route
 puts [format "Global route took %d s" [expr {[clock seconds] - $start}]]
 
 write_db $out/global_route.odb

@@ -55,9 +55,13 @@ set clock_cluster_diameter 60
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
+# After routing, hold is repaired again on extracted wires, with a smaller margin.
+set route_hold_margin 5
 
 # Fill
 # Fill goes in after routing, so it takes no decap cells, whose shapes can break
 # spacing to the routed wires.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler takes its threshold from the neighbouring cells, so each flavour has its own.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL* DECAP* FILLER*}

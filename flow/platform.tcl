@@ -171,11 +171,12 @@ proc check_macro_placement {} {
 }
 
 # Write timing, area and electrical reports
-proc write_timing_reports {directory stage} {
+proc write_timing_reports {directory stage {parasitics estimated}} {
   file mkdir $directory
   set report $directory/$stage.timing.rpt
+  set corners [expr {[info exists ::session_corners] ? [join $::session_corners " and "] : "SS"}]
   sta::redirect_file_begin $report
-  puts "$stage, slow corner (SS, 0.63 V, 100 C), estimated parasitics\n"
+  puts "$stage, corners $corners (SS is 0.63 V, 100 C), $parasitics parasitics\n"
   report_tns
   report_wns
   report_worst_slack -max
