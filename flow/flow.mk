@@ -135,14 +135,16 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/global_route.tcl,$(TOP_DIR)/logs/global_route.log)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/route.odb flow/finish.tcl
+$(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/route_repair.odb flow/finish.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
-top-route: $(TOP_DIR)/route.odb
+top-route: $(TOP_DIR)/route_repair.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

@@ -60,7 +60,9 @@ set clock_cluster_diameter 60
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
+set route_hold_margin 5
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL* DECAP* FILLER*}
