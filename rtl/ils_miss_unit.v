@@ -563,10 +563,15 @@ module ils_miss_unit (
   end
 
   // Close an entry once nothing of it is parked, walked or in flight
+  // The entry under a walk is kept one-hot from the walk's start to its splice
   reg [15:0] walking_vector;
-  always @* begin
-    for (i = 0; i < 16; i = i + 1) begin
-      walking_vector[i] = (walk_state != WALK_IDLE) & (walk_entry == i[3:0]);
+  always @(posedge clk) begin
+    if (unit_reset) begin
+      walking_vector <= 16'd0;
+    end else if (walk_start) begin
+      walking_vector <= 16'd1 << walk_pick[3:0];
+    end else if (walk_state == WALK_SPLICE) begin
+      walking_vector <= 16'd0;
     end
   end
 

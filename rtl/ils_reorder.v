@@ -62,40 +62,32 @@ module ils_reorder (
   );
 
   // Track slots
-  // A drain into the head slot is a bypass whenever the queue can take it,
-  // so the valid bit is set from the decoded slot and the head alone,
-  // without waiting for the slot compare. A read clears its slot's valid
-  // bit a cycle later, when the head has already moved on and the slot
-  // cannot be drained again before its result leaves the port.
-  wire         bypass_open;
-  reg  [127:0] slot_set;
+  // Every drain sets its slot's valid bit, so the bit does not wait for the
+  // slot compare. The head slot, read or bypassed, is cleared a cycle later,
+  // when the head has already moved on and the slot cannot be drained again
+  // before its result leaves the port.
+  reg          clear_pending;
   integer      k;
-
-  assign bypass_open = !read_pending && (queue_count != 2'd3);
-
-  always @(*) begin
-    for (k = 0; k < 128; k = k + 1) begin
-      slot_set[k] = drain_valid && (drain_slot == k) && !(bypass_open && (head == k));
-    end
-  end
 
   always @(posedge clk) begin
     if (reset) begin
       head <= 7'd0;
       slot_valid <= 128'd0;
       read_pending <= 1'b0;
+      clear_pending <= 1'b0;
     end else begin
       if (read_issue || bypass) begin
         head <= head + 7'd1;
       end
       for (k = 0; k < 128; k = k + 1) begin
-        if (slot_set[k]) begin
+        if (drain_valid && (drain_slot == k)) begin
           slot_valid[k] <= 1'b1;
-        end else if (read_pending && (read_slot == k)) begin
+        end else if (clear_pending && (read_slot == k)) begin
           slot_valid[k] <= 1'b0;
         end
       end
       read_pending <= read_issue;
+      clear_pending <= read_issue || bypass;
     end
   end
 

@@ -8,6 +8,7 @@ module ils_return_buffer #(
   input                  clk,
   input                  reset,
   input                  scan_en,
+  input                  load,
   input                  write,
   input  [6:0]           write_slot,
   input  [63:0]          write_data,
@@ -18,28 +19,30 @@ module ils_return_buffer #(
   output [71*DEPTH-1:0]  entries
 );
 
-  reg  [2:0]  write_pointer;
-  reg  [2:0]  read_pointer;
-  reg  [3:0]  count;
-  reg         occupied;
-  wire [3:0]  count_next;
-  wire [2:0]  read_next;
+  // Track the entries with one-hot pointers and a thermometer count, so the
+  // update is a gate or two behind the port's grant
+  reg  [DEPTH-1:0] write_select;
+  reg  [DEPTH-1:0] read_select;
+  reg  [DEPTH:1]   filled;
   reg  [DEPTH-1:0] head_select_q;
-  reg         arrival_select_q;
+  reg              empty_q;
 
   // Store entries behind clock gates
+  // Every arriving result is loaded into the entry at the write pointer, so
+  // the gates do not wait for the grant. Only a result that is written, and
+  // not drained as it arrives, moves the pointer and so keeps the entry.
   genvar e;
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
-      wire       load;
+      wire       load_entry;
       wire       entry_clk;
       reg [70:0] word;
 
-      assign load = write && (write_pointer == e);
+      assign load_entry = load && write_select[e];
 
       ils_clock_gate u_gate (
         .clk(clk),
-        .enable(load),
+        .enable(load_entry),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -52,44 +55,37 @@ module ils_return_buffer #(
     end
   endgenerate
 
-  // Keep the empty flag and the drain's selects in flip-flops of their own
-  // The selects reach every bit of the drain, and the empty flag feeds the
-  // grant, so the grant does not wait on that fan-out.
-  assign count_next = count + {3'd0, write} - {3'd0, pop};
-  assign read_next = pop ? ((read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1) : read_pointer;
-  assign not_empty = occupied;
-  assign head_select = head_select_q;
-  assign arrival_select = arrival_select_q;
-
-  integer k;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      head_select_q <= {DEPTH{1'b0}};
-      arrival_select_q <= 1'b1;
-    end else begin
-      for (k = 0; k < DEPTH; k = k + 1) begin
-        head_select_q[k] <= (count_next != 4'd0) && (read_next == k);
-      end
-      arrival_select_q <= count_next == 4'd0;
-    end
-  end
-
   // Advance pointers and count
+  // The drain's selects are kept apart from the count, because they reach
+  // every bit of the drain while the count feeds the grant.
+  wire grow = write && !pop;
+  wire shrink = pop && !write;
+  wire [DEPTH:1] filled_next;
+  wire [DEPTH-1:0] read_next;
+
+  assign read_next = pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+  assign filled_next = grow ? {filled[DEPTH-1:1], 1'b1} : (shrink ? {1'b0, filled[DEPTH:2]} : filled);
+
   always @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 4'd0;
-      occupied <= 1'b0;
+      write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+      filled <= {DEPTH{1'b0}};
+      head_select_q <= {DEPTH{1'b0}};
+      empty_q <= 1'b1;
     end else begin
       if (write) begin
-        write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
-      read_pointer <= read_next;
-      count <= count_next;
-      occupied <= count_next != 4'd0;
+      read_select <= read_next;
+      filled <= filled_next;
+      head_select_q <= filled_next[1] ? read_next : {DEPTH{1'b0}};
+      empty_q <= !filled_next[1];
     end
   end
+
+  assign not_empty = filled[1];
+  assign head_select = head_select_q;
+  assign arrival_select = empty_q;
 
 endmodule

@@ -38,6 +38,7 @@ module ils_return_port #(
         .clk(clk),
         .reset(reset),
         .scan_en(scan_en),
+        .load(arrive[s]),
         .write(store[s]),
         .write_slot(slice_res_slot[7 * s +: 7]),
         .write_data(slice_res_data[64 * s +: 64]),
