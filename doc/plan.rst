@@ -473,9 +473,10 @@ models") and hold for the RTL.
 - An entry's count of replays sent but not yet passed must cover the replay
   buffer and the tag and compare stages (``ILS_REPLAY_DEPTH`` + 2), because
   the replay credit returns before the pass.
-- A miss waits in its miss buffer for a parked slot even when the entry of its
+- A miss waits in its miss buffer or the head stage while the miss stage holds
+  an earlier miss that waits for a parked slot, even when the entry of its
   record is open. The entry can therefore close before such a miss reaches
-  it. The miss then opens a new entry and fetches the record again, and the
-  fill rewrites the way that already holds the record.
+  the miss stage. The miss then opens a new entry and fetches the record
+  again, and the fill rewrites the way that already holds the record.
 - The generation in the fill id only catches a faulty L1, because an entry
   never closes while its fill request is outstanding.

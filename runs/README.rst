@@ -81,6 +81,15 @@ DRC count yet.
      - not run
      - 266.5 x 279.7 um, 44,903 own cells
      - ``lajes_ils-place.rst`` (rerun)
+   * - ``lajes_ils``, af8cce2
+     - placement
+     - -425.0
+     - -165,682
+     - +11.5
+     - 0.0995
+     - not run
+     - 269.1 x 284.0 um, 47,992 own cells
+     - ``lajes_ils-place.rst`` (miss stage and return path in two stages)
 
 The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after

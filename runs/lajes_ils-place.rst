@@ -5,7 +5,8 @@ The top was built by ``make top-place top-check`` on the partition's abstract fr
 ``ils_slice-place.rst`` (LEF from ``write_abstract_lef``, Liberty from
 ``write_timing_model`` at the slow corner, one corner a session, without a driving
 cell on the clock). Timing is at the slow corner with estimated parasitics and
-ideal clocks. The layout is in ``lajes_ils-place.png``.
+ideal clocks. The layout in ``lajes_ils-place.png`` is from the last run,
+under "Miss stage and return path in two stages".
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +131,8 @@ before a second legalization.
 An earlier run, before the partition grew to 103 by 134 um, gave WNS -673.8 ps and
 TNS -524,775 ps on a 260.5 by 271.1 um die.
 
-Worst paths
------------
+Worst paths of the first placement
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,130 @@ compute the next ready from registered state alone; in an earlier run of the sam
 RTL its worst path came from the crossbar's grant (787 ps in ``u_crossbar``) back
 into the ready register.
 
+Miss stage and return path in two stages
+----------------------------------------
+
+The miss unit now spends two cycles on a miss. A head stage takes the oldest
+miss of one buffer into a register and compares its record with the 16
+entries, and the match is registered. In the miss stage the miss joins or
+opens an entry and writes the parked RAM. The entry that the miss stage opens
+or joins is forwarded into the head stage's match when both hold the same
+record, an entry that closed between the two stages drops out of the match,
+and an entry does not close while the miss stage holds a match on it. The
+walk and fill-request picks are made a cycle ahead, the closing entry is a
+one-hot pick whose release goes out on the entry's own slice, and the fill
+valids come from a check of the response against all entries at once. The
+unit registers its reset beside itself, because in one run the reset tree's
+wire took 390 ps of the unit's worst path.
+
+On the return side each port grants one slice's oldest result a cycle ahead
+into a drain register, from the slice's buffer or straight from the slice's
+output when its buffer is empty, so the hit latency is unchanged. The return
+buffers use one-hot pointers, a thermometer count and drain selects in
+flip-flops of their own, and load an arriving result before the grant is
+known. The reorder buffer sets a slot's valid bit on every drain, clears it
+a cycle after the head has moved on, and presents its results from a queue
+of three registers, so ``res{p}_ready`` moves only the queue's read pointer
+and count. The RAM read is issued while the queue has room without waiting
+for ``res{p}_ready``.
+
+Synthesized on its own with the same script and checked with OpenSTA
+without wires, the miss unit's worst path fell from 876 ps to 581 ps (the
+parked RAM's address). Each step was judged with ``make top-place`` on the
+partition abstract of this build (104.5 x 136.1 um).
+
+.. list-table:: Top placement before and after (slow corner, estimated parasitics, ideal clocks)
+   :header-rows: 1
+
+   * - Figure
+     - Rerun above (6543265 with depth 4)
+     - This run (af8cce2)
+   * - Cells of the top's own logic (scan netlist)
+     - 44,903 (7,607.7 um2)
+     - 47,992 (8,203.9 um2), all LVT
+   * - Die
+     - 266.5 x 279.7 um
+     - 269.1 x 284.0 um, spine 60.0 um, channel 11.9 um
+   * - Start and placed utilization of the top's own area
+     - 53.2%, 58.3% (first placement)
+     - 54.9%, 59.4%
+   * - Global placement overflow
+     - not read
+     - 0.0995
+   * - WNS, TNS at global placement
+     - -1,428.6 ps, -1,286,300 ps
+     - -1,637.4 ps, -953,668 ps
+   * - WNS, TNS after repair and detailed placement
+     - -787.7 ps, -546,066 ps
+     - -425.0 ps, -165,682 ps
+   * - Worst hold
+     - +12.9 ps
+     - +11.5 ps
+   * - Worst slack into the miss unit
+     - -787.7 ps
+     - +78.4 ps
+   * - Worst slack into the return ports and reorder buffers
+     - not recorded (-492.5 ps in the first placement)
+     - +63.6 ps and over +120 ps
+
+The die grew with the partition, not with this change. The base RTL at
+eed5840, scanned and floorplanned on the same abstract, gets the same die of
+269.1 x 284.0 um at 51.9% start utilization. ``make top-check`` on this
+run fails one check, ``die 269.1 x 284.0 um, aspect 1.055 (target near
+square, within 5%)``, for that reason. Every other floorplan and scan check
+passes. The change adds 596 um2 (8%) to the top's scan-netlist area.
+
+The bench (``make bench``) passes all 12 runs, with a hit latency of 12
+cycles and a workload rate of 2.740 lookups per cycle (2.687 before), and
+``make unit-tests`` passes. The miss unit's bench gained a sweep of a second
+miss across the close of its record's entry and counts of forwarded and
+dropped matches.
+
+Every path that still fails starts or ends at a request port or at the
+unit-ready flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (count)
+     - Slack (ps)
+     - Path
+   * - ``req1_ready`` (``req0_ready`` -421.7, ``req3_ready`` -384.7,
+       ``req2_ready`` -181.1)
+     - -425.0
+     - From ``u_reset/ready_q``: 310 ps of wire buffers to
+       ``g_port[1].u_input``, its AND gate, and 236 ps of wire from the
+       output buffer to the pin, against 300 ps after the 613 ps output delay.
+   * - ``g_port[*].u_input/ready_q`` (4)
+     - -385.4
+     - From ``g_port[3].u_input/read_pointer`` through the crossbar grant back
+       into the ready register.
+   * - ``g_port[*].u_input/read_pointer``, ``entry_valid`` (12)
+     - -381.0
+     - From ``g_port[3].u_input/read_pointer`` through the crossbar grant.
+   * - ``g_port[*].u_input/accepted`` (4)
+     - -293.0
+     - From ``req3_valid`` after its 613 ps input delay.
+   * - ``u_crossbar/g_slice[*].lane1_word[*]``, ``lane0_word[*]`` (1,080)
+     - -287.1
+     - From ``g_port[3].u_input/read_pointer`` through the grant into the lane
+       registers.
+   * - ``fill_rsp_credit``, ``fill_req_valid``
+     - -42.5
+     - From ``u_reset/ready_q``: 320 ps of wire buffers to the south edge
+       before the AND gate, against 443 ps after the 470 ps output delay.
+
+The request port and crossbar paths are the port input stage's own and are
+left to its rework. The unit-ready flag is a single flip-flop at the centre
+that reaches the north ports, the south fill ports and the register block, so
+one copy of it beside each edge's port registers would remove the wire. That
+is not done here.
+
+Placed slack moved by up to about 100 ps between runs of nearly the same
+RTL (for example the return buffers' entry gates went from -49.3 ps to over
++60 ps with a change elsewhere in the port), so the margins above are
+single-run figures.
+
 Not checked
 -----------
 
@@ -174,3 +299,9 @@ The partition's paths are inside its Liberty view, so they are not part of these
 figures. Clock tree, hold repair, routing and flat timing across both levels were
 not run. The register-port crossing bounds match paths in both directions
 (437 ps and 722 ps of slack against 943 ps), as do the reset bounds.
+
+For the last run, ``signoff run --early``, the mutants and the protocol
+models were not run, and the register-port crossing bounds were not read
+again. The protocol models keep the miss unit abstract, with one atomic step
+per miss, so the two-stage miss tracking is covered by the miss unit's bench
+and the top bench only.
