@@ -300,8 +300,9 @@ figures. Clock tree, hold repair, routing and flat timing across both levels wer
 not run. The register-port crossing bounds match paths in both directions
 (437 ps and 722 ps of slack against 943 ps), as do the reset bounds.
 
-For the last run, ``signoff run --early``, the mutants and the protocol
-models were not run, and the register-port crossing bounds were not read
-again. The protocol models keep the miss unit abstract, with one atomic step
+On the scan netlist of the last run, ``make early-top`` passed its
+exceptions, constrained and sdc checks (62,212 timed endpoints). The mutants
+and the protocol models were not run, and the register-port crossing bounds
+were not read again. The protocol models keep the miss unit abstract, with one atomic step
 per miss, so the two-stage miss tracking is covered by the miss unit's bench
 and the top bench only.
