@@ -12,6 +12,8 @@ module ils_reset_control (
   output       miss_reset,
   output       fill_reset,
   output       unit_ready,
+  output [3:0] port_ready,
+  output       fill_ready,
   output       register_enable,
   output       reg_reset,
   output       reg_reset_n
@@ -94,18 +96,42 @@ module ils_reset_control (
   end
 
   // Set unit ready, clear it at once on rst_n
-  // This flag is the one flip-flop outside the synchronizers with an
+  // These flags are the only flip-flops outside the synchronizers with an
   // asynchronous clear, because every port must stop within the cycle in
-  // which rst_n falls.
-  reg ready_q;
+  // which rst_n falls. Each port and the south edge get a copy of their own,
+  // placed beside their port registers, since one flag at the centre is too
+  // far from the pins. The copies are separate instances, so that synthesis
+  // keeps them apart.
+  wire ready_set;
+  wire ready_q;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else if (!tree_busy && (done_wait == 3'd0) && (done_q == 4'b1111)) begin
-      ready_q <= 1'b1;
+  assign ready_set = !tree_busy && (done_wait == 3'd0) && (done_q == 4'b1111);
+
+  ils_ready_flag u_ready (
+    .clk(clk),
+    .rst_n(rst_n),
+    .set(ready_set),
+    .ready(ready_q)
+  );
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : g_port_ready
+      ils_ready_flag u_flag (
+        .clk(clk),
+        .rst_n(rst_n),
+        .set(ready_set),
+        .ready(port_ready[copy])
+      );
     end
-  end
+  endgenerate
+
+  ils_ready_flag u_fill_ready (
+    .clk(clk),
+    .rst_n(rst_n),
+    .set(ready_set),
+    .ready(fill_ready)
+  );
 
   assign unit_ready = ready_q;
   assign register_enable = ready_q && (register_wait == 5'd0);

@@ -55,6 +55,8 @@ module lajes_ils (
   wire       miss_reset;
   wire       fill_reset;
   wire       unit_ready;
+  wire [3:0] port_ready;
+  wire       fill_ready;
   wire       register_enable;
   wire       reg_reset;
   wire       reg_reset_n;
@@ -71,6 +73,8 @@ module lajes_ils (
     .miss_reset(miss_reset),
     .fill_reset(fill_reset),
     .unit_ready(unit_ready),
+    .port_ready(port_ready),
+    .fill_ready(fill_ready),
     .register_enable(register_enable),
     .reg_reset(reg_reset),
     .reg_reset_n(reg_reset_n)
@@ -117,7 +121,7 @@ module lajes_ils (
         .clk(clk),
         .reset(port_reset),
         .scan_en(scan_en),
-        .unit_ready(unit_ready),
+        .unit_ready(port_ready[p]),
         .req_valid(req_valid[p]),
         .req_ready(req_ready[p]),
         .req_data(req_data[128 * p +: 128]),
@@ -371,7 +375,7 @@ module lajes_ils (
       ils_reorder u_reorder (
         .clk(clk),
         .reset(port_reset),
-        .unit_ready(unit_ready),
+        .unit_ready(port_ready[p]),
         .drain_valid(drain_valid),
         .drain_slot(drain_slot),
         .drain_data(drain_data),
@@ -408,16 +412,16 @@ module lajes_ils (
       fill_req_valid_q <= 1'b0;
       fill_rsp_credit_q <= 1'b0;
     end else begin
-      fill_rsp_valid_q <= fill_rsp_valid && unit_ready;
-      fill_req_credit_q <= fill_req_credit && unit_ready;
+      fill_rsp_valid_q <= fill_rsp_valid && fill_ready;
+      fill_req_credit_q <= fill_req_credit && fill_ready;
       fill_req_valid_q <= miss_fill_req_valid;
       fill_rsp_credit_q <= miss_fill_rsp_credit;
     end
   end
 
-  assign fill_req_valid = fill_req_valid_q && unit_ready;
+  assign fill_req_valid = fill_req_valid_q && fill_ready;
   assign fill_req_data = fill_req_data_q;
-  assign fill_rsp_credit = fill_rsp_credit_q && unit_ready;
+  assign fill_rsp_credit = fill_rsp_credit_q && fill_ready;
 
   // Miss unit
   wire       miss_idle;
