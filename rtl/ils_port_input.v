@@ -20,6 +20,7 @@ module ils_port_input #(
   localparam ENTRIES = 4;
 
   reg  [3:0]   entry_valid;
+  reg  [3:0]   written;
   reg  [15:0]  older;
   reg  [2:0]   count;
   reg          ready_q;
@@ -28,19 +29,26 @@ module ils_port_input #(
   reg  [3:0]   slice_valid;
   wire [134:0] entry_word [0:3];
 
-  wire accept;
-
-  assign req_ready = ready_q & unit_ready;
-  assign accept = req_valid & req_ready;
-
-  // Register the acceptance for the lookup counter at the spine center
+  // Register the acceptance and nothing else behind req_valid
+  // The request ports leave a gate or two behind req_valid, so the entry
+  // valid bits, the age order, the slot and the counts take the transfer
+  // from this flop one cycle later. Until then the entry that was loaded
+  // counts as occupied through the arrived bits.
   always @(posedge clk) begin
     if (reset) begin
       accepted <= 1'b0;
     end else begin
-      accepted <= accept;
+      accepted <= req_valid & ready_q & unit_ready;
     end
   end
+
+  assign req_ready = ready_q & unit_ready;
+
+  wire [3:0] arrived = written & {4{accepted}};
+  wire [3:0] occupied = entry_valid | arrived;
+  wire [2:0] count_now = count + {2'd0, accepted};
+  wire [6:0] slot_now = tail_slot + {6'd0, accepted};
+  wire [7:0] outstanding_now = outstanding + {7'd0, accepted};
 
   // Load the first free entry every cycle
   // That entry is loaded whether or not a request arrives, so its clock
@@ -48,10 +56,18 @@ module ils_port_input #(
   // flip-flops directly. Ready guarantees a free entry.
   wire [3:0] target;
 
-  assign target[0] = !entry_valid[0];
-  assign target[1] = !entry_valid[1] && entry_valid[0];
-  assign target[2] = !entry_valid[2] && (entry_valid[1:0] == 2'b11);
-  assign target[3] = !entry_valid[3] && (entry_valid[2:0] == 3'b111);
+  assign target[0] = !occupied[0];
+  assign target[1] = !occupied[1] && occupied[0];
+  assign target[2] = !occupied[2] && (occupied[1:0] == 2'b11);
+  assign target[3] = !occupied[3] && (occupied[2:0] == 3'b111);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      written <= 4'b0000;
+    end else begin
+      written <= target;
+    end
+  end
 
   genvar e;
   generate
@@ -67,18 +83,27 @@ module ils_port_input #(
       );
 
       always @(posedge entry_clk) begin
-        word <= {tail_slot, req_data};
+        word <= {slot_now, req_data};
       end
 
       assign entry_word[e] = word;
     end
   endgenerate
 
+  // Order the entries by age, the arrived entry youngest
+  // Bit 4i + j of the order is set while entry i is older than entry j.
+  wire [15:0] order;
+
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_order
+      assign order[4 * e +: 4] = arrived[e] ? 4'b0000 : ((older[4 * e +: 4] & ~arrived) | (arrived & ~(4'b0001 << e)));
+    end
+  endgenerate
+
   // Choose the oldest entry whose slice register is empty
   // It leaves the buffer in that cycle, to the crossbar if granted and into
   // the slice register if not. The grant only sets the register's valid bit,
-  // so it reaches neither a clock enable nor ready. Bit 4i + j of older is
-  // set while entry i is older than entry j.
+  // so it reaches neither a clock enable nor ready.
   wire [3:0]   movable;
   wire [3:0]   chosen;
   wire [134:0] oldest;
@@ -89,11 +114,11 @@ module ils_port_input #(
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
       wire [3:0] older_movable;
 
-      assign movable[e] = entry_valid[e] && !slice_valid[entry_word[e][81:80]];
-      assign older_movable[0] = movable[0] && older[e];
-      assign older_movable[1] = movable[1] && older[4 + e];
-      assign older_movable[2] = movable[2] && older[8 + e];
-      assign older_movable[3] = movable[3] && older[12 + e];
+      assign movable[e] = occupied[e] && !slice_valid[entry_word[e][81:80]];
+      assign older_movable[0] = movable[0] && order[e];
+      assign older_movable[1] = movable[1] && order[4 + e];
+      assign older_movable[2] = movable[2] && order[8 + e];
+      assign older_movable[3] = movable[3] && order[12 + e];
       assign chosen[e] = movable[e] && (older_movable == 4'b0000);
     end
   endgenerate
@@ -141,49 +166,29 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Track entries and their age
-  // A new entry is younger than every other, whatever their state.
-  integer i;
-
+  // Track entries, age, slots and outstanding requests
   always @(posedge clk) begin
     if (reset) begin
       entry_valid <= 4'b0000;
+      older <= 16'd0;
       count <= 3'd0;
-    end else begin
-      entry_valid <= (entry_valid & ~(chosen & {4{move}})) | (target & {4{accept}});
-      count <= count + {2'd0, accept} - {2'd0, move};
-    end
-  end
-
-  always @(posedge clk) begin
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (reset) begin
-        older[4 * i +: 4] <= 4'b0000;
-      end else if (accept && target[i]) begin
-        older[4 * i +: 4] <= 4'b0000;
-      end else if (accept) begin
-        older[4 * i +: 4] <= older[4 * i +: 4] | target;
-      end
-    end
-  end
-
-  // Allocate reorder slots
-  always @(posedge clk) begin
-    if (reset) begin
       tail_slot <= 7'd0;
-    end else if (accept) begin
-      tail_slot <= tail_slot + 7'd1;
+    end else begin
+      entry_valid <= occupied & ~(chosen & {4{move}});
+      older <= order;
+      count <= count_now - {2'd0, move};
+      tail_slot <= slot_now;
     end
   end
 
-  // Count outstanding requests
+  // The result ready is late as well, so it only selects between two counts
   always @(posedge clk) begin
     if (reset) begin
       outstanding <= 8'd0;
-    end else if (accept && !retire) begin
-      outstanding <= outstanding + 8'd1;
-    end else if (retire && !accept) begin
-      outstanding <= outstanding - 8'd1;
+    end else if (retire) begin
+      outstanding <= outstanding_now - 8'd1;
+    end else begin
+      outstanding <= outstanding_now;
     end
   end
 
@@ -196,9 +201,9 @@ module ils_port_input #(
   wire       room;
   wire       buffer_free;
 
-  assign outstanding_claimed = {1'b0, outstanding} + {8'd0, ready_q};
+  assign outstanding_claimed = {1'b0, outstanding_now} + {8'd0, ready_q};
   assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
-  assign entries_claimed = count + {2'd0, ready_q} - {2'd0, move};
+  assign entries_claimed = count_now + {2'd0, ready_q} - {2'd0, move};
   assign buffer_free = entries_claimed < ENTRIES;
 
   always @(posedge clk) begin
