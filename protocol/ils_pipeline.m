@@ -17,7 +17,7 @@ const
 
   -- Seeded faults, set only in copies under build
   FAULT_NO_FILL_COMPARE: false;
-  FAULT_ONE_SLOT_FILL: false;
+  FAULT_DATA_WITH_TAG: false;
   FAULT_EARLY_INVALIDATE: false;
   FAULT_NO_MISS_CREDIT: false;
   FAULT_LOST_PUSH: false;
@@ -35,7 +35,7 @@ type
     entry: Entry;
   end;
 
-  OpKind: enum { NONE, LOOKUP, REPLAY, FILL_READ, FILL_WRITE };
+  OpKind: enum { NONE, LOOKUP, REPLAY, FILL };
   Stage: record
     kind: OpKind;
     token: Token;
@@ -169,34 +169,10 @@ begin
   return exists w: Way do !pinned[w] end;
 end;
 
--- The way a fill may take: the matching valid way, else an invalid way, else an unpinned way
-function fill_way_allowed(w: Way; r: RecordIndex): boolean;
-var match_exists: boolean;
-var invalid_exists: boolean;
+-- A fill issues only while some way is unpinned, judged before this cycle's release
+function fill_issues(): boolean;
 begin
-  match_exists := false;
-  invalid_exists := false;
-  for v: Way do
-    if valid[v] then
-      if tag[v] = r & !FAULT_NO_FILL_COMPARE then
-        match_exists := true;
-      end;
-    elsif !pinned[v] then
-      invalid_exists := true;
-    end;
-  end;
-  if match_exists then
-    return valid[w] & tag[w] = r;
-  elsif invalid_exists then
-    return !valid[w] & !pinned[w];
-  else
-    return !pinned[w];
-  end;
-end;
-
-function fill_needs_choice(r: RecordIndex): boolean;
-begin
-  return forall v: Way do valid[v] & (tag[v] != r | FAULT_NO_FILL_COMPARE) end;
+  return fill_register.valid & !fill_register.issued & unpinned_exists();
 end;
 
 procedure clear_stage(var s: Stage);
@@ -208,12 +184,25 @@ begin
   undefine s.way;
 end;
 
-procedure write_tag(w: Way; e: Entry; r: RecordIndex);
+-- The fill's tag slot writes the chosen way and clears its valid bit
+procedure write_tag(w: Way; r: RecordIndex);
 begin
   if pinned[w] then
     error "fill overwrites a pinned line";
   end;
   tag[w] := r;
+  valid[w] := false;
+end;
+
+-- The way kept by the fill becomes valid and pinned after the compare of that cycle
+procedure install_line(w: Way; e: Entry; r: RecordIndex);
+begin
+  if pinned[w] then
+    error "fill overwrites a pinned line";
+  end;
+  if tag[w] != r then
+    error "fill keeps a way that holds another record";
+  end;
   valid[w] := true;
   pinned[w] := true;
   owner[w] := e;
@@ -284,19 +273,21 @@ begin
   hold := false;
 end;
 
--- One slice cycle; the victim is used only by a fill whose set has no matching and no invalid way
+-- One slice cycle; the victim is the way that a fill issued in this cycle will write
 
 ruleset victim: Way do
   rule "slice clock"
     !stalled() &
-    (stage_c.kind != FILL_READ | !fill_needs_choice(stage_c.rec) | !pinned[victim])
+    (!fill_issues() | !pinned[victim])
   ==>
   var next: Stage;
   var t: Token;
   var e: Entry;
   var found: boolean;
-  var chosen: Way;
+  var fill_go: boolean;
   begin
+    fill_go := fill_issues();
+
     -- Data stage
     if stage_d.kind = LOOKUP | stage_d.kind = REPLAY then
       t := stage_d.token;
@@ -307,7 +298,7 @@ ruleset victim: Way do
       undefine token[t].rec;
       undefine token[t].entry;
       results_held := results_held + 1;
-    elsif stage_d.kind = FILL_WRITE then
+    elsif stage_d.kind = FILL then
       data[stage_d.way] := stage_d.rec;
     end;
 
@@ -358,37 +349,32 @@ ruleset victim: Way do
         error "replay missed";
       end;
       entry[e].passes := entry[e].passes + 1;
-    elsif stage_c.kind = FILL_READ then
-      if fill_needs_choice(stage_c.rec) then
-        chosen := victim;
-      else
+    elsif stage_c.kind = FILL then
+      -- Keep a valid way that already holds the record, else the way written
+      if !FAULT_NO_FILL_COMPARE then
         for w: Way do
-          if fill_way_allowed(w, stage_c.rec) then
-            chosen := w;
+          if valid[w] then
+            if tag[w] = stage_c.rec then
+              stage_c.way := w;
+            end;
           end;
         end;
       end;
-      if stage_t.kind != FILL_WRITE then
-        error "fill write slot missing";
-      end;
-      write_tag(chosen, stage_c.entry, stage_c.rec);
-      stage_t.way := chosen;
+    end;
+
+    -- Install the line that the fill's compare kept a cycle ago, after this
+    -- cycle's compare, and free the fill register
+    if stage_d.kind = FILL then
+      install_line(stage_d.way, stage_d.entry, stage_d.rec);
+      free_fill_register();
     end;
 
     -- Tag stage
-    if stage_t.kind = FILL_WRITE then
-      free_fill_register();
-    elsif stage_t.kind = FILL_READ & FAULT_ONE_SLOT_FILL then
-      found := false;
-      for w: Way do
-        if !found & fill_way_allowed(w, stage_t.rec) then
-          found := true;
-          write_tag(w, stage_t.entry, stage_t.rec);
-          data[w] := stage_t.rec;
-        end;
+    if stage_t.kind = FILL then
+      write_tag(stage_t.way, stage_t.rec);
+      if FAULT_DATA_WITH_TAG then
+        data[stage_t.way] := stage_t.rec;
       end;
-      free_fill_register();
-      clear_stage(stage_t);
     end;
 
     -- Release
@@ -411,14 +397,11 @@ ruleset victim: Way do
 
     -- Issue into the tag stage
     clear_stage(next);
-    if stage_t.kind = FILL_READ then
-      next.kind := FILL_WRITE;
-      next.entry := stage_t.entry;
-      next.rec := stage_t.rec;
-    elsif fill_register.valid & !fill_register.issued & unpinned_exists() then
-      next.kind := FILL_READ;
+    if fill_go then
+      next.kind := FILL;
       next.entry := fill_register.entry;
       next.rec := fill_register.rec;
+      next.way := victim;
       fill_register.issued := true;
     elsif !isundefined(replay_slot) & return_credits > 0 then
       next.kind := REPLAY;

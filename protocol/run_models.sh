@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build="$(cd "$here/.." && pwd)/build/protocol"
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mode=models
 case "${1:-}" in
@@ -105,8 +105,8 @@ else
     's/FAULT_EARLY_CLOSE: false/FAULT_EARLY_CLOSE: true/'
   run pipeline_no_fill_compare ils_pipeline.m 'at most one valid way per record' \
     's/FAULT_NO_FILL_COMPARE: false/FAULT_NO_FILL_COMPARE: true/'
-  run pipeline_one_slot_fill ils_pipeline.m 'result carries another record' \
-    's/FAULT_ONE_SLOT_FILL: false/FAULT_ONE_SLOT_FILL: true/'
+  run pipeline_data_with_tag ils_pipeline.m 'result carries another record' \
+    's/FAULT_DATA_WITH_TAG: false/FAULT_DATA_WITH_TAG: true/'
   run pipeline_early_invalidate ils_pipeline.m 'a pinned line is valid' \
     's/FAULT_EARLY_INVALIDATE: false/FAULT_EARLY_INVALIDATE: true/'
   run pipeline_no_miss_credit ils_pipeline.m 'deadlock' \
