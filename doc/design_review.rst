@@ -130,9 +130,10 @@ Findings of the second review
        opens a new entry, and the new fill cannot see the way that holds the
        record, because its only tag slot is used for the write.
      - high
-     - A fill takes two tag slots: the first reads and compares the set's
-       tags, the second writes the chosen way. No other fill enters the slice
-       between them.
+     - A fill's tag slot writes a way chosen from the valid and pin bits
+       and reads the other three ways, and the next cycle compares them. A
+       way that already holds the record is kept, and the written way stays
+       invalid. No other fill enters the slice before the compare.
      - ``race``, the slice's assertion of at most one matching valid way, the
        pipeline model.
    * - S2

@@ -264,8 +264,11 @@ Request and result ports
 A request transfers on a rising edge of ``clk`` at which ``req{p}_valid`` and
 ``req{p}_ready`` are both high. The unit does not require ``req{p}_valid`` to
 stay high until it is accepted. ``req{p}_ready`` is low while the unit is not
-ready (see `Reset`_), while port p's two-entry input buffer is full, and while
-128 requests of port p are outstanding.
+ready (see `Reset`_), while port p's four-entry input buffer is full, and while
+128 requests of port p are outstanding. Ready is decided a cycle ahead and
+counts every cycle in which it was high as a transfer, so after a cycle
+without a request it can stay low for one more cycle with one entry free or
+with 127 requests outstanding.
 
 A result transfers on a rising edge at which ``res{p}_valid`` and
 ``res{p}_ready`` are both high. Once ``res{p}_valid`` is high it stays high,
@@ -447,6 +450,11 @@ Requests that meet
    * - Two ports granted to one slice
      - At most two requests enter a slice per cycle, chosen round robin among
        the ports. A port that is not granted keeps its request and retries.
+   * - Requests of one port to different slices
+     - Each port holds one request per slice ready for the crossbar, so its
+       requests reach their slices out of order, and a port can send to
+       several slices in one cycle. Requests of one port to one slice reach
+       it in the order of acceptance. Results still leave in request order.
    * - A miss that read the tags just before its record's fill was written
      - It joins the open entry of its record and is served from the fill. If
        the entry has closed by the time the miss reaches miss tracking, a new

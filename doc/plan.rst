@@ -124,12 +124,23 @@ Sizes and margins
    * - Slice request queue (``SLICE_QUEUE_DEPTH``)
      - 4
      - The depth nearest the estimate of 24,000 cells per partition. The
-       slice's scan netlist has 27,378, 30,228 and 33,357 cells at depths 4,
-       8 and 12, and the workload rate is 2.687, 2.922 and 2.954 lookups per
-       cycle (run "ils_slice: placement after the slice retiming"). Every
+       slice's scan netlist had 27,378, 30,228 and 33,357 cells at depths 4,
+       8 and 12 (run "ils_slice: placement after the slice retiming"). Every
        accepted depth is above the estimate, so the corrected partition size
-       is about 29,000 cells before placement (28,978 in the CI flow run at commit
-       053e51a).
+       is about 29,000 cells before placement (28,674 at depth 4 at commit
+       9a9ccbe). The workload rate at commit 9a9ccbe is 3.286, 3.313 and
+       3.361 lookups per cycle at depths 4, 8 and 12 (testbench workload
+       runs), so depth 4 meets 3.2.
+   * - Port input buffer
+     - 4 entries, and one register per slice
+     - A port's oldest request whose slice register is empty moves each
+       cycle, so a port blocks only when four requests wait behind slices
+       that are busy. With the in-order two-entry buffer the workload gave
+       2.951 lookups per cycle, with one register per slice behind it 3.080,
+       and with four entries 3.238 (testbench workload runs at commits
+       91f4c60, 370b2da and e21ffa1, all at queue depth 4). Ready is
+       registered and assumes a transfer in every cycle in which it is high,
+       and only the acceptance flop is behind ``req{p}_valid``.
    * - Return buffer per slice and port
      - 4 entries
      - A credit goes round in four cycles: the slice takes it at its output
@@ -283,8 +294,8 @@ format of 135 bits:
    * - ``fill_credit``
      - out
      - 1
-     - The fill has been written into the cache and the slice can take the
-       next one. The top starts with one fill credit per slice.
+     - The fill has taken its tag slot and the slice can take the next one.
+       The top starts with one fill credit per slice.
    * - ``release_valid``, ``release_entry``
      - in
      - 1, 4
@@ -333,18 +344,30 @@ Slice pipeline
 --------------
 
 The slice issues one operation per cycle into its tag stage, in this order of
-priority: a fill's two slots, a replay, a lookup. A lookup issues only while
+priority: a fill's slot, a replay, a lookup. A lookup issues only while
 ``lookup_hold`` is low, the slice holds a miss credit and the result path can
-take its result. A fill takes two consecutive slots. In the first it reads
-the four tags of its set and compares them with its own. In the second it
-writes the tag into the chosen way: the way whose valid tag already matches,
-else an invalid way, else the pseudo-LRU way that is not pinned. The data is
-written two cycles later, in the slot in which that operation would have read
-the data, so a lookup that read the old tag also reads the old data. A fill to
-a set with four pinned ways waits in the slice's fill register, and the top
-holds it in its fill buffer until ``fill_credit`` returns. The filled line is
-pinned until ``release_valid`` names its entry. A replay reads the pinned line
-and always hits.
+take its result. A miss credit that a hit frees or that the top returns can
+be used in the next cycle.
+
+A fill takes one slot. Before it, the slice chooses a way of the fill's set
+from the valid, pin and pseudo-LRU flip-flops: an invalid way that is not
+pinned, else the pseudo-LRU way that is not pinned. A fill whose set has four
+pinned ways waits in the slice's fill register until a release. In its slot
+the fill writes its tag into the chosen way, clears that way's valid bit and
+reads the other three tags. In the next cycle it compares them with its own.
+If a valid way already holds the record, the fill keeps that way and the
+chosen way stays invalid, so a record never occupies two ways. Otherwise it
+keeps the chosen way. The kept way becomes valid and pinned in the cycle after
+the compare, and the data is written in that cycle, which is the data slot of
+the fill's own tag slot. A lookup that read the old tag therefore also reads
+the old data, and a lookup that reads the tags between the slot and the valid
+bit misses and joins the fill's open entry. The filled line is pinned until
+``release_valid`` names its entry. A replay reads the pinned line and always
+hits.
+
+The slice returns ``fill_credit`` in the cycle after the fill's slot. The top
+registers its fill bus, so the next fill arrives in the data write cycle at the
+earliest, and the fill register takes it at the end of that cycle.
 
 Valid bits, pin bits and pseudo-LRU state are flip-flops. Each way's tag
 macro is a ``fakeram7_64x28`` addressed by the set (record index bits 7:2),
@@ -442,9 +465,10 @@ models") and hold for the RTL.
 - A lookup takes a miss credit and a return-path slot when it issues. It gives
   the miss credit back at its tag compare if it hits, and the result slot
   back if it misses. A replay takes only a result slot.
-- A fill issues its first slot only while some way of its set is unpinned, and
-  the way is chosen in the second slot from the tags read in the first. The
-  fill credit returns after the fill's data has been written.
+- A fill issues its slot only while some way of its set is unpinned, and it
+  writes a way chosen before the slot. The compare after the slot keeps a way
+  that already holds the record instead. The fill credit returns after the
+  slot, and the next fill's slot comes after this fill's data write.
 - A release clears its pin at once, and never waits behind a fill in the fill
   register. A release and a later fill of the same entry reach the slice in
   the order in which they were sent.

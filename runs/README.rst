@@ -81,7 +81,26 @@ DRC count yet.
      - not run
      - 266.5 x 279.7 um, 44,903 own cells
      - ``lajes_ils-place.rst`` (rerun)
+   * - ``ils_slice``, 9a9ccbe
+     - placement
+     - -2.4
+     - -2.4
+     - +13.8
+     - not read
+     - not run
+     - 28,674 cells
+     - ``lajes_ils-rate.rst``
+   * - ``lajes_ils``, 9a9ccbe
+     - power grid (failed, ``PDN-0179``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 268.3 x 281.9 um, 54,304 own cells
+     - ``lajes_ils-rate.rst``
 
+``lajes_ils-rate.rst`` records the changes that raised the workload rate.
 The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).
