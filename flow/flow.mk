@@ -4,6 +4,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 CLOCK_PERIOD_PS := 943
 RTL_FILES ?= $(wildcard rtl/*.v)
+# The partition rebuilds only when its own sources change
+SLICE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ils_slice.json"))["files"]))')
 SLICE_DIR ?= build/ils_slice
 TOP_DIR ?= build/lajes_ils
 OPENROAD := openroad -no_init -exit
@@ -55,8 +57,8 @@ flow-ci: slice-place slice-check
 
 # Synthesis
 # The top reads the partition as a black box, since the partition is hardened.
-$(SLICE_DIR)/synth.v: $(RTL_FILES) rtl/ils_config.vh flow/synth.tcl
-	$(call logged,$(slice_env) BLACKBOXES= RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" \
+$(SLICE_DIR)/synth.v: $(SLICE_RTL_FILES) rtl/ils_config.vh flow/synth.tcl
+	$(call logged,$(slice_env) BLACKBOXES= RTL_INCLUDE=rtl RTL_FILES="$(SLICE_RTL_FILES)" \
 	  CLOCK_PERIOD=$(CLOCK_PERIOD_PS) yosys -q -l $(SLICE_DIR)/logs/yosys.log -c flow/synth.tcl,$(SLICE_DIR)/logs/synth.log,$(SLICE_DIR)/logs/yosys.log)
 $(TOP_DIR)/synth.v: $(RTL_FILES) rtl/ils_config.vh flow/synth.tcl
 	$(call logged,$(top_env) BLACKBOXES=ils_slice RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" \
