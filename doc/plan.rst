@@ -82,8 +82,14 @@ check.
 
 The H-tree runs on M6 and M7 from a root at the die centre, with two branch
 points on the spine's centre line half a partition height above and below the
-root. Each branch point drives the clock pins of the two partitions beside it
-and one top tap for the top's own logic in its half. The targets are a tap
+root. Each branch point drives the clock pins of the two partitions beside it.
+A third branch buffer beside the root drives the top's own taps, so every tap
+sits two buffers below the root. The top's own taps are the roots of the tree
+that the tree builder makes for the top's registers and clock gates. They are
+not split by half, because the builder balances the registers behind the
+clock gates against the others only when it traces through the gates from a
+root of its own. SRAM clock pins are taken off before the builder runs and
+hung on the nearest register leaf afterwards. The targets are a tap
 spread of at most 15 ps, an insertion delay from ``clk`` to any register of at
 most 595 ps, a skew through the hierarchy of at most 100 ps, and north and
 south port registers within 30 ps of their mean.
