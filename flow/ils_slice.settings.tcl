@@ -55,8 +55,10 @@ set clock_cluster_diameter 60
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
-# After routing, hold is repaired again on extracted wires, with a smaller margin.
-set route_hold_margin 5
+# After routing, hold is repaired again on extracted wires with the same margin,
+# because sign-off read port hold paths about 6 ps worse than the flow.
+set route_hold_margin 10
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Fill
 # Fill goes in after routing, so it takes no decap cells, whose shapes can break

@@ -31,6 +31,58 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
+
+# Upsize the drivers of what repair_design leaves over the slew limit
+# On extracted wires repair_design judges a long net by its estimate and can leave
+# it over the limit, so its driver takes the strongest cell of its kind.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {![regexp {^(\w+?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $master -> base flavour]} continue
+  set strongest $master
+  set best 0
+  foreach cell [get_lib_cells */${base}x*$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\[0-9\]+)f?$flavour\$" $name -> drive]} continue
+    if {$drive > $best} {
+      set best $drive
+      set strongest $name
+    }
+  }
+  if {$strongest ne $master} {
+    replace_cell [get_full_name $driver] $strongest
+    puts "Slew at $pin: [get_full_name $driver] from $master to $strongest"
+  }
+}
+
+# Buffer every input port that still drives logic directly
+# buffer_ports skipped inputs under case analysis at placement, such as scan_en.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [get_clocks -quiet [$bterm getName]] ne ""} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set name "input_[string map {[ _ ] _} [$bterm getName]]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered input [$bterm getName]"
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement

@@ -25,6 +25,15 @@ model = ["sim/macros/fakeram7_64x28.v"]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
 
+# Memories of the top, which the bench around the partition needs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
