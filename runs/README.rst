@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the
-slow corner with estimated parasitics and ideal clocks, before clock trees,
-so every figure is an estimate. No run has reached routing, so there is no
-DRC count yet.
+Each row is one run of the flow that decided something. Placement rows are
+timed at the slow corner with estimated parasitics and ideal clocks, so their
+figures are estimates. Rows from the clock tree on are timed at SS and FF
+together with propagated clocks, and routed rows on extracted parasitics.
+The DRC count is the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,34 @@ DRC count yet.
      - not run
      - 266.5 x 279.7 um, 44,903 own cells
      - ``lajes_ils-place.rst`` (rerun)
+
+   * - ``ils_slice``, db8a4d5 to 3da48d3
+     - global route
+     - -3.8
+     - -5.6
+     - +5.5
+     - 0
+     - not run
+     - 38,945 cells, 58%
+     - ``ils_slice-route.rst``
+   * - ``ils_slice``, ce3b4d2 (first repair on extracted wires)
+     - GDS, sign-off
+     - +3.0
+     - 0
+     - +4.8 (sign-off -1.7)
+     - 0
+     - 0
+     - 38,949 cells, 58%
+     - ``ils_slice-route.rst``
+   * - ``ils_slice``, 52d3a6f (second repair on extracted wires)
+     - GDS, sign-off
+     - +3.1
+     - 0
+     - +9.3 (sign-off -0.9)
+     - 0
+     - 0
+     - 104.5 x 136.1 um, 39,059 cells, 58%
+     - ``ils_slice-route.rst``
 
 The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after

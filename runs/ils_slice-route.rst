@@ -1,0 +1,207 @@
+ils_slice: scan, clock tree, routing and sign-off
+=================================================
+
+The partition was taken from placement to GDS with the flow's own stage
+scripts at eight threads: ``stitch_scan.tcl``, ``cts.tcl``,
+``global_route.tcl``, ``detail_route.tcl``, ``route_repair.tcl`` and
+``finish.tcl``, then the GDS merge in KLayout and the views from the routed
+database (``abstract.tcl``, one corner a session). The placement was the CI
+flow run's (``make slice-place``, commit eed5840). The later stages ran one
+by one with the scripts of commits db8a4d5 to 52d3a6f, so the figures below
+come from a build in stages and not from one ``make`` from a clean checkout.
+Timing uses the func SDC at SS and FF together, with 5% derates (10% on the
+SRAMs) and 30 ps setup and 8 ps hold uncertainty. The layout is in
+``ils_slice-route.png``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Cells
+     - Utilization
+     - Run time
+   * - placement
+     - +9.9
+     - 0
+     - +11.6
+     - 30,920
+     - 54%
+     - 47 s
+   * - scan stitching
+     - +8.6
+     - 0
+     - +11.6
+     - 30,920
+     - 54%
+     - 23 s
+   * - clock tree, before repair
+     - -35.4
+     - -60.4
+     - -54.6
+     - 31,550
+     - 55%
+     -
+   * - clock tree, after repair
+     - +4.1
+     - 0
+     - +1.1
+     - 38,281
+     - 57%
+     - 81 s
+   * - global route, before repair
+     - -242.5
+     - -20,225.6
+     - -83.2
+     - 38,281
+     - 57%
+     -
+   * - global route, after repair
+     - -3.8
+     - -5.6
+     - +5.5
+     - 38,945
+     - 58%
+     - 529 s
+   * - detailed route (extracted)
+     - +2.9
+     - 0
+     - -1.6
+     - 38,945
+     - 58%
+     - 2,902 s
+   * - first repair on extracted wires
+     - +3.0
+     - 0
+     - +4.8
+     - 38,949
+     - 58%
+     - 1,196 s
+   * - second repair on extracted wires
+     - +3.1
+     - 0
+     - +9.3
+     - 39,059
+     - 58%
+     - 1,476 s
+
+Cell counts include the 2,388 tap cells and the six SRAMs, and leave out
+fill. Utilization is the flow's (cells and macros over the core). Global
+route ended with no overflow on M2 to M5 (36.5% of the resources used, at
+most 49.5% on M3) and 312,011 um of wire. The detailed router started from
+11,724 violations and left none after seven iterations, with 257,185 um of
+wire and 374,025 vias.
+
+Scan chains
+-----------
+
+The 4,450 scan flops other than the four ``scan_out`` registers are ordered
+along horizontal strips 2.16 um high, alternating in direction, and the
+order is cut into four equal chains, each turned so that it ends near its
+``scan_out`` register. The chains have 1,114, 1,113, 1,114 and 1,113 flops
+and 8,249 um of point-to-point wire between flops. ``make slice-scan-sim``
+passes on the routed netlist (202 or 203 checked bits a chain, none wrong),
+and with the first SI pin tied low it reports 112 wrong bits on chain 0, as
+it must.
+
+Clock tree
+----------
+
+The SRAM clock pins were taken off before the tree and hung on the nearest
+register leaf after it (4 to 18 um from the leaf buffer). The tree is
+BUFx12 alone, estimated on M5. At SS the insertion delay to registers is
+320 ps and the spread over registers 66 ps (``make targets-clock`` on the
+tree stage).
+
+The tree builder treats the 22 clock gates as macro sinks and gives them a
+tree of their own, so they are clocked about 110 ps after the clock pin
+while the registers see about 280 to 310 ps. Every setup path that binds
+after routing ends on a clock gate's enable::
+
+   replay_valid (in)                          input external delay 565.8
+   u_replay/entries[1].u_gate/u_icg/ENA       970.6 ps
+   clock network delay at the gate            108.8 ps
+   slack                                        2.9 ps
+
+Hold repair
+-----------
+
+With ``scan_en`` free in the repair, every QN to SI hop is timed, and the
+tree stage inserted 2,839 hold buffers (4.73% of cell area, under the 8%
+target). The buffers sit on the shared QN nets, so some functional paths
+also carry them (five on the path into ``u_outputs/u_miss_gate``). The
+enable's own fan-out is left out of the repair by a false path in the flow
+only, because sign-off holds it constant in both modes.
+
+The first sign-off run, on the database after the first repair, read hold
+about 6 ps worse than the flow on two port paths and failed hold by up to
+1.7 ps (``scan_in[3]`` to the first SI of chain 3 at FF, ``fill_data[175]``
+at SS and TT). It also failed two slew pins (331.5 and 323.7 ps against
+320 ps), which ``repair_design`` on extracted wires had left alone, and found
+``scan_en`` without a port buffer, since ``buffer_ports`` skips an input under
+case analysis. The second repair upsizes the drivers of the two pins
+(AND4x1 to AND4x2, and the ``res_data[13]`` port buffer, which placement had
+left 170 um from its pin, to BUFx24), buffers ``scan_en`` at its pin, and
+repairs hold with 10 ps of margin.
+
+Sign-off
+--------
+
+``signoff run signoff/ils_slice.toml --out build/signoff/slice_full -j 8``
+on the database of the second repair ended with SIGNOFF FAIL after 515 s.
+Twenty-two checks passed, among them placement, grid, routing, drc (on 36 of
+the die's 154 windows, with 18,049 markers in the 13 rules that stock blocks
+break too, which are not judged), lvs,
+equiv, rtl, gatesim, bench, coverage, crossings, sdc, constrained,
+exceptions, power (34.5 mW) and ir. Sign-off read setup slack +9.0 ps. The
+port registers lie within 46.9 ps of their mean at SS, against 47.2 ps
+allowed, so that check passes with little room. Each failure stands in the
+pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run (first repair)
+     - Second run (second repair)
+   * - slack, hold
+     - -1.7 ps at FF (``scan_in[3]``), -0.8 ps at TT, -0.3 ps at SS
+     - -0.9 ps at SS (``fill_data[208]``), TT and FF pass
+   * - electrical, slew
+     - 2 pins over, worst 331.5 ps against 320 ps
+     - 1 pin over, 320.03 ps (``output1583/Y``)
+   * - electrical, port buffers
+     - ``scan_en`` without a buffer
+     - passes
+   * - clocks, slew at TT
+     - not reached
+     - 162.5 ps against 60 ps, 66 of 4,454 clock pins
+   * - mutants
+     - not reached
+     - 50% of all (bar 85%), control 80% (bar 70%)
+   * - record
+     - not reached
+     - no row for ``ils_slice`` in ``runs/signoff.csv``
+
+The first run was stopped after the timing checks, so its other checks were
+not read. The clock slew comes from leaf clusters of up to 60 um, which the
+tree's settings allow and which one BUFx12 drives too slowly on the routed
+wires (``u_fill/held_data[0]_reg/CLK``, leaf ``clkbuf_leaf_9_u_fill/fill_clk``
+with 25 sinks). The fix is a smaller cluster diameter and a new tree and
+route, which was not run. The remaining hold miss is on an input port path
+that the flow reads about 10 ps better than sign-off does. Its cause is not
+confirmed.
+
+Not checked
+-----------
+
+The flow was not rerun as one ``make slice-final`` from a clean checkout
+after the last script change. The SRAM views are typical only, so every
+path through an SRAM is an estimate. The kit has no antenna rules, so the
+antenna checks report nothing. The SRAMs have no layout in the kit, so the
+GDS holds empty cells for them.
