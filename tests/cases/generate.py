@@ -959,6 +959,14 @@ def build_merge():
     for number in range(480):
         run.request(rng.choice(crowded), rng.randrange(4))
 
+    run.section("pinned sets: five records in one set of every slice at once, the first with 30 lookups waiting")
+    for set_ in (56, 57, 58, 59):
+        groups = [[run.new_record(slice_, set_) for _ in range(5)] for slice_ in range(SLICES)]
+        order = [group[number] for number in range(5) for group in groups]
+        order += [group[0] for group in groups] * 30
+        for number, index in enumerate(order):
+            run.request(index, number % 4)
+
     run.section("300 requests to three records (slow L1)")
     three = [run.new_record(3, 60), run.new_record(1, 60), run.new_record(3, 61)]
     for number in range(300):
