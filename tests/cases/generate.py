@@ -545,6 +545,51 @@ def band_check(position, level):
     return check
 
 
+# Rounding ties in the band difference
+
+POSITIVE_SCALES = np.arange(0x0400, 0x7C00, dtype=np.uint16)
+
+
+def difference_tie_vectors():
+    """Cone widths whose difference from a negative threshold is an exact tie.
+
+    w is positive and a binades below the threshold's magnitude, with the bits
+    shifted out reading exactly one half, so w - threshold rounds to even. The
+    scale is searched so that rounding the other way moves floor(p) up by one,
+    and the random byte sits at floor(p), so a wrong sticky bit in the
+    alignment changes the LOD. Ties are placed at alignments 2 to 12 for each
+    of the three thresholds.
+    """
+    scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
+    vectors = []
+    for level in range(3):
+        for shift in range(2, 13):
+            rng = random.Random(level * 100 + shift)
+            while True:
+                # Pick the threshold magnitude and w with the tie below bit shift
+                threshold = rng.randrange(1024, 2048)
+                significand = rng.randrange(1 << 23, 1 << 24) >> shift << shift | 1 << (shift - 1)
+                even = (threshold << 13) + (significand >> shift)
+                if even & 1 or even >= 1 << 24:
+                    continue
+                low = np.float32(even * 2.0 ** -23)
+                high = np.float32((even + 1) * 2.0 ** -23)
+                hits = np.nonzero((low * scales >= 1) & (low * scales < 255)
+                                  & (np.floor(low * scales) != np.floor(high * scales)))[0]
+                if len(hits):
+                    break
+            magnitude = threshold / 1024.0
+            thresholds = ((-magnitude, 64.0, 128.0), (-2 * magnitude, -magnitude, 64.0),
+                          (-4 * magnitude, -2 * magnitude, -magnitude))[level]
+            record = raw_record([h(value) for value in thresholds], int(POSITIVE_SCALES[hits[0]]))
+            position = float(low * scales[hits[0]])
+            width = float(np.float32(significand * 2.0 ** (-23 - shift)))
+            vectors.append(Vector(*exact_width(width), 0xFF, math.floor(position), record, "difference_tie",
+                                  check=lambda t, level=level: t.band and t.reached == level + 1
+                                  and t.lod == level))
+    return vectors
+
+
 # Random vectors for the cone/LOD unit
 
 def special_or_random16(rng):
@@ -1092,6 +1137,13 @@ def build_fp_edges():
         index = rng.choice(sensitive)
         run.request(index, number % 4,
                     vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
+
+    run.section("difference ties, each through every slice")
+    for number, vector in enumerate(difference_tie_vectors()):
+        for slice_ in range(SLICES):
+            index = run.new_record(slice_, rng.randrange(SETS), record=vector.record)
+            run.shapes[index] = None
+            run.request(index, (number + slice_) % 4, vector=replace(vector, record=run.records[index]))
     return run
 
 
