@@ -1690,6 +1690,8 @@ module lajes_ils_tb;
     bit pair_missed [$];
     int refetches;
     int victim_missed;
+    logic [31:0] status_busy;
+    bit status_read;
 
     // Group the lines: setup lines, the last of which is the trigger, then a probe of a record seen before
     for (int line = 0; line < line_count; line++) begin
@@ -1822,6 +1824,15 @@ module lajes_ils_tb;
       fill_edge = u_l1.request_edge[line_index(trigger)];
       if (busy != 0) begin
         release_through(blocker);
+
+        // Read the open entries beside the race, while the trigger's entry and the slow ones are all open
+        status_read = 0;
+        fork
+          begin
+            register_read(STATUS, status_busy);
+            status_read = 1;
+          end
+        join_none
       end
 
       // Place the probe relative to the cycle in which the unit takes the response
@@ -1835,6 +1846,14 @@ module lajes_ils_tb;
       release_through(probe);
       wait_idle("race probe");
       wait_cycles(32);
+      if (busy != 0) begin
+        wait (status_read);
+        $display("RACE STATUS %08h with every miss-tracking entry held", status_busy);
+        if (status_busy[12:8] != 5'(MISS_ENTRIES)) begin
+          fail($sformatf("STATUS shows %0d open miss-tracking entries while all %0d are held", status_busy[12:8],
+                         MISS_ENTRIES));
+        end
+      end
       register_read(MISSES, misses_after);
       if (line_accept_edge[probe] != target) begin
         $display("NOTE race probe line %0d accepted at cycle %0d, planned for %0d", probe, line_accept_edge[probe],
@@ -2060,6 +2079,9 @@ module lajes_ils_tb;
     register_write(CONTROL, 32'h3);
     control_expected = 32'h1;
     register_expect(CONTROL, 32'h1, "CONTROL after INVALIDATE");
+
+    // Load LOOKUPS as the last access before the traffic, so that a write applied more than once shows
+    register_write(LOOKUPS, 32'h0);
     open_segment = 2;
     check_idle_registers("after the invalidate");
     for (int line = split[2]; line < split[3]; line++) begin

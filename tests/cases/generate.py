@@ -590,6 +590,33 @@ def difference_tie_vectors():
     return vectors
 
 
+def cancellation_vectors():
+    """Cone widths width + t * spread that cancel to a single bit, at every normalization shift.
+
+    The width is a power of two 2^e and the product is one binade below it,
+    short of 2^e by 2^(e - 24 + k), so the sum 2^(e - 24 + k) is exact and its
+    normalization shift is 24 - k. The sign alternates with k. The thresholds
+    bracket the sum and the band is off, so a sum off by one binade changes
+    the LOD.
+    """
+    vectors = []
+    for k in range(24):
+        sign = -1.0 if k % 2 else 1.0
+        e = max(-14, 10 - k) + k % 3
+        power = 2.0 ** e
+        total = 2.0 ** (e - 24 + k)
+        if sign > 0:
+            thresholds, reached = (total, 1.5 * total, 4 * total), 1
+        else:
+            thresholds, reached = (-4 * total, -1.5 * total, -total), 3
+        record = raw_record([h(value) for value in thresholds], 0x0000)
+        vectors.append(Vector(f(-sign * (power - total)), h(1.0), h(sign * power), 0xFF, 255, record,
+                              "near_cancellation",
+                              check=lambda t, reached=reached, total=sign * total: t.width == np.float32(total)
+                              and t.reached == reached and t.lod == reached and not t.band))
+    return vectors
+
+
 # Random vectors for the cone/LOD unit
 
 def special_or_random16(rng):
@@ -1138,8 +1165,8 @@ def build_fp_edges():
         run.request(index, number % 4,
                     vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
 
-    run.section("difference ties, each through every slice")
-    for number, vector in enumerate(difference_tie_vectors()):
+    run.section("difference ties and near-path cancellations, each through every slice")
+    for number, vector in enumerate(difference_tie_vectors() + cancellation_vectors()):
         for slice_ in range(SLICES):
             index = run.new_record(slice_, rng.randrange(SETS), record=vector.record)
             run.shapes[index] = None
