@@ -590,6 +590,63 @@ def difference_tie_vectors():
     return vectors
 
 
+def width_tie_vectors():
+    """Cone widths width + t * spread whose sum is a rounding tie or just above one.
+
+    The product is exact and a binades below the width, with the bits shifted
+    out reading exactly one half, or one half plus the highest bit that only
+    the sticky bit holds, at alignments of 2 to 20 binades. The spread is an
+    odd multiple of a power of two with a significand from 1.125 to 1.875,
+    and a product whose significand lies below the spread's leaves the
+    significand product at 2 or above, so both places of the product's
+    leading bit are aligned. The threshold is the width, and the scale is
+    searched so that the other rounding of the sum moves floor(p) by one,
+    with the random byte at the lower floor(p).
+    """
+    scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
+    vectors = []
+    for shift in range(2, 21):
+        for high in (True, False):
+            for sticky in (False, True):
+                if sticky and shift < 3:
+                    continue
+                rng = random.Random(shift * 4 + high * 2 + sticky)
+                low_bits = 1 << (shift - 1) | (1 << (shift - 3) if sticky else 0)
+                while True:
+                    # Pick the spread, then the product significand with its low bits fixed
+                    divisor = rng.choice((3, 5, 7, 9, 11, 13, 15))
+                    boundary = divisor << (24 - divisor.bit_length())
+                    lowest, highest = (1 << 23, boundary) if high else (boundary, 1 << 24)
+                    product = rng.randrange(lowest, highest) >> shift << shift | low_bits
+                    if product % divisor or not lowest <= product < highest:
+                        continue
+                    width = rng.randrange(1024, 2048) << 13
+                    truncated = width + (product >> shift)
+                    if truncated & 1 or truncated + 1 >= 1 << 24:
+                        continue
+                    exponent = rng.randrange(0, 6)
+                    unit = 2.0 ** (exponent - 23)
+                    sums = [np.float32((truncated + step) * unit) for step in (0, 1)]
+                    base = np.float32(width * unit)
+                    positions = [(value - base) * scales for value in sums]
+                    hits = np.nonzero((positions[0] >= 0) & (positions[1] < 255)
+                                      & (np.floor(positions[0]) != np.floor(positions[1])))[0]
+                    if len(hits):
+                        break
+                width_value = float(base)
+                spread = divisor / 2.0 ** (divisor.bit_length() - 1)
+                distance = product * 2.0 ** (exponent - shift - 23) / spread
+                record = raw_record((h(width_value), h(2 * width_value), h(4 * width_value)),
+                                    int(POSITIVE_SCALES[hits[0]]))
+                random_byte = math.floor(float(positions[0][hits[0]]))
+                expected = sums[1] if sticky else sums[0]
+                vectors.append(Vector(f(distance), h(spread), h(width_value), 0xFF, random_byte, record,
+                                      "width_tie",
+                                      check=lambda t, expected=expected: t.width == expected
+                                      and t.band and t.reached == 1))
+    return vectors
+
+
 def cancellation_vectors():
     """Cone widths width + t * spread that cancel to a single bit, at every normalization shift.
 
@@ -1142,7 +1199,7 @@ def build_fp_edges():
     run.section("cone/LOD unit vectors: aimed, random bits and perturbed, one record each")
     _, pool = cone_lod_vectors()
     picks = []
-    for label, count in (("aimed", 500), ("random_bits", 1400), ("perturbed", 1400)):
+    for label, count in (("aimed", 500), ("random_bits", 1200), ("perturbed", 1200)):
         picks += rng.sample([vector for vector in pool if vector.label == label], count)
     rng.shuffle(picks)
     for number, vector in enumerate(picks):
@@ -1165,8 +1222,8 @@ def build_fp_edges():
         run.request(index, number % 4,
                     vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
 
-    run.section("difference ties and near-path cancellations, each through every slice")
-    for number, vector in enumerate(difference_tie_vectors() + cancellation_vectors()):
+    run.section("width ties, difference ties and near-path cancellations, each through every slice")
+    for number, vector in enumerate(width_tie_vectors() + difference_tie_vectors() + cancellation_vectors()):
         for slice_ in range(SLICES):
             index = run.new_record(slice_, rng.randrange(SETS), record=vector.record)
             run.shapes[index] = None
