@@ -8,7 +8,7 @@ module lajes_ils_tb;
   localparam int MAX_LINES = 16384;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_REPORTED = 8;
-  localparam int MAX_SECTIONS = 64;
+  localparam int MAX_SECTIONS = 128;
   localparam int READY_LIMIT = 16;
   localparam int OUTSTANDING_LIMIT = 128;
   localparam int HIT_LATENCY = 12;
@@ -1142,6 +1142,7 @@ module lajes_ils_tb;
   int burst_start;
   int burst_end;
   int slow_start;
+  int middle_segments;
   int pinned_start;
   int last_zero;
   int split [4];
@@ -1204,9 +1205,19 @@ module lajes_ils_tb;
         end
         set_segment_from(burst_start, 1);
         set_segment_from(burst_end, 2);
-        set_segment_from(slow_start, 3);
-        $display("SEGMENTS merge: lines 0-%0d, miss burst %0d-%0d, lines %0d-%0d, three-record tail %0d-%0d", burst_start - 1,
-                 burst_start, burst_end - 1, burst_end, slow_start - 1, slow_start, line_count - 1);
+
+        // Play every section between the burst and the tail on an idle unit
+        middle_segments = 1;
+        for (int section = 0; section < section_count; section++) begin
+          if (int'(section_words[section]) > burst_end && int'(section_words[section]) < slow_start) begin
+            set_segment_from(int'(section_words[section]), 2 + middle_segments);
+            middle_segments++;
+          end
+        end
+        set_segment_from(slow_start, 2 + middle_segments);
+        $display("SEGMENTS merge: lines 0-%0d, miss burst %0d-%0d, lines %0d-%0d in %0d sections, three-record tail %0d-%0d",
+                 burst_start - 1, burst_start, burst_end - 1, burst_end, slow_start - 1, middle_segments, slow_start,
+                 line_count - 1);
       end
       "registers": begin
         // Split the phase 0 lines: three traffic parts, then the misses that are invalidated while live
@@ -1539,15 +1550,17 @@ module lajes_ils_tb;
       fail($sformatf("the miss burst took %0d cycles, above the bound of 1000", last_result - first_accept));
     end
 
-    open_segment = 2;
-    wait_idle("cold start and pinned set");
+    for (int segment = 2; segment < 2 + middle_segments; segment++) begin
+      open_segment = segment;
+      wait_idle($sformatf("merge section %0d", segment));
+    end
 
     // Slow L1 for the tail
     u_l1.latency_min = 150;
     u_l1.latency_max = 250;
     u_l1.credit_delay_min = 10;
     u_l1.credit_delay_max = 25;
-    open_segment = 3;
+    open_segment = 2 + middle_segments;
     wait_idle("three-record tail");
   endtask
 

@@ -1089,12 +1089,26 @@ def build_merge():
         run.request(rng.choice(crowded), rng.randrange(4))
 
     run.section("pinned sets: five records in one set of every slice at once, the first with 30 lookups waiting")
-    for set_ in (56, 57, 58, 59):
+    for round_, set_ in enumerate((56, 57, 58, 59)):
         groups = [[run.new_record(slice_, set_) for _ in range(5)] for slice_ in range(SLICES)]
         order = [group[number] for number in range(5) for group in groups]
         order += [group[0] for group in groups] * 30
         for number, index in enumerate(order):
             run.request(index, number % 4)
+
+    # One section each, on one port and one slice, so that every round starts with all entries free and the
+    # k first misses take entries 0 to k - 1 before the five records take the next ones. A set used again
+    # is full, so its old lines are replaced in pseudo-LRU order and the entries land on other ways.
+    for held_entries in range(16):
+        set_ = (18, 19, 44, 45)[held_entries % 4]
+        for slice_ in range(SLICES):
+            port = (held_entries + slice_) % 4
+            run.section(f"pinned lines after {held_entries} first misses in other sets: five records of slice "
+                        f"{slice_} set {set_} on port {port}, the first with 30 lookups waiting")
+            others = [run.new_record(slice_, 20 + number) for number in range(held_entries)]
+            group = [run.new_record(slice_, set_) for _ in range(5)]
+            for index in others + group + group[:1] * 30:
+                run.request(index, port)
 
     run.section("300 requests to three records (slow L1)")
     three = [run.new_record(3, 60), run.new_record(1, 60), run.new_record(3, 61)]
