@@ -819,7 +819,7 @@ class Run:
             if index not in self.records:
                 return index
 
-    def new_record(self, slice_=None, set_=None, shape=None, record=None):
+    def new_record(self, slice_=None, set_=None, shape=None, record=None, transform=None):
         rng = self.rng
         if slice_ is None:
             slice_ = rng.randrange(SLICES)
@@ -830,7 +830,9 @@ class Run:
             shape = shape or lod_shape(rng)
             record = shape_record(shape, random_mask(rng))
         self.shapes[index] = shape
-        self.records[index] = give_roots(record, rng, self.roots, self.transforms.pop())
+        if transform is None:
+            transform = self.transforms.pop()
+        self.records[index] = give_roots(record, rng, self.roots, transform)
         return index
 
     def change_record(self, index):
@@ -1213,7 +1215,7 @@ def build_fp_edges():
     run.section("cone/LOD unit vectors: aimed, random bits and perturbed, one record each")
     _, pool = cone_lod_vectors()
     picks = []
-    for label, count in (("aimed", 500), ("random_bits", 1200), ("perturbed", 1200)):
+    for label, count in (("aimed", 500), ("random_bits", 1400), ("perturbed", 1400)):
         picks += rng.sample([vector for vector in pool if vector.label == label], count)
     rng.shuffle(picks)
     for number, vector in enumerate(picks):
@@ -1238,8 +1240,10 @@ def build_fp_edges():
 
     run.section("width ties, difference ties and near-path cancellations, each through every slice")
     for number, vector in enumerate(width_tie_vectors() + difference_tie_vectors() + cancellation_vectors()):
+        transform = run.transforms.pop()
         for slice_ in range(SLICES):
-            index = run.new_record(slice_, rng.randrange(SETS), record=vector.record)
+            # The four copies share a transform index, and each has roots of its own
+            index = run.new_record(slice_, rng.randrange(SETS), record=vector.record, transform=transform)
             run.shapes[index] = None
             run.request(index, (number + slice_) % 4, vector=replace(vector, record=run.records[index]))
     return run
