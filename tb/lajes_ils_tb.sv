@@ -8,7 +8,7 @@ module lajes_ils_tb;
   localparam int MAX_LINES = 16384;
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_REPORTED = 8;
-  localparam int MAX_SECTIONS = 64;
+  localparam int MAX_SECTIONS = 128;
   localparam int READY_LIMIT = 16;
   localparam int OUTSTANDING_LIMIT = 128;
   localparam int HIT_LATENCY = 12;
@@ -1142,6 +1142,7 @@ module lajes_ils_tb;
   int burst_start;
   int burst_end;
   int slow_start;
+  int middle_segments;
   int pinned_start;
   int last_zero;
   int split [4];
@@ -1204,9 +1205,19 @@ module lajes_ils_tb;
         end
         set_segment_from(burst_start, 1);
         set_segment_from(burst_end, 2);
-        set_segment_from(slow_start, 3);
-        $display("SEGMENTS merge: lines 0-%0d, miss burst %0d-%0d, lines %0d-%0d, three-record tail %0d-%0d", burst_start - 1,
-                 burst_start, burst_end - 1, burst_end, slow_start - 1, slow_start, line_count - 1);
+
+        // Play every section between the burst and the tail on an idle unit
+        middle_segments = 1;
+        for (int section = 0; section < section_count; section++) begin
+          if (int'(section_words[section]) > burst_end && int'(section_words[section]) < slow_start) begin
+            set_segment_from(int'(section_words[section]), 2 + middle_segments);
+            middle_segments++;
+          end
+        end
+        set_segment_from(slow_start, 2 + middle_segments);
+        $display("SEGMENTS merge: lines 0-%0d, miss burst %0d-%0d, lines %0d-%0d in %0d sections, three-record tail %0d-%0d",
+                 burst_start - 1, burst_start, burst_end - 1, burst_end, slow_start - 1, middle_segments, slow_start,
+                 line_count - 1);
       end
       "registers": begin
         // Split the phase 0 lines: three traffic parts, then the misses that are invalidated while live
@@ -1539,15 +1550,17 @@ module lajes_ils_tb;
       fail($sformatf("the miss burst took %0d cycles, above the bound of 1000", last_result - first_accept));
     end
 
-    open_segment = 2;
-    wait_idle("cold start and pinned set");
+    for (int segment = 2; segment < 2 + middle_segments; segment++) begin
+      open_segment = segment;
+      wait_idle($sformatf("merge section %0d", segment));
+    end
 
     // Slow L1 for the tail
     u_l1.latency_min = 150;
     u_l1.latency_max = 250;
     u_l1.credit_delay_min = 10;
     u_l1.credit_delay_max = 25;
-    open_segment = 3;
+    open_segment = 2 + middle_segments;
     wait_idle("three-record tail");
   endtask
 
@@ -1690,6 +1703,8 @@ module lajes_ils_tb;
     bit pair_missed [$];
     int refetches;
     int victim_missed;
+    logic [31:0] status_busy;
+    bit status_read;
 
     // Group the lines: setup lines, the last of which is the trigger, then a probe of a record seen before
     for (int line = 0; line < line_count; line++) begin
@@ -1822,6 +1837,15 @@ module lajes_ils_tb;
       fill_edge = u_l1.request_edge[line_index(trigger)];
       if (busy != 0) begin
         release_through(blocker);
+
+        // Read the open entries beside the race, while the trigger's entry and the slow ones are all open
+        status_read = 0;
+        fork
+          begin
+            register_read(STATUS, status_busy);
+            status_read = 1;
+          end
+        join_none
       end
 
       // Place the probe relative to the cycle in which the unit takes the response
@@ -1835,6 +1859,14 @@ module lajes_ils_tb;
       release_through(probe);
       wait_idle("race probe");
       wait_cycles(32);
+      if (busy != 0) begin
+        wait (status_read);
+        $display("RACE STATUS %08h with every miss-tracking entry held", status_busy);
+        if (status_busy[12:8] != 5'(MISS_ENTRIES)) begin
+          fail($sformatf("STATUS shows %0d open miss-tracking entries while all %0d are held", status_busy[12:8],
+                         MISS_ENTRIES));
+        end
+      end
       register_read(MISSES, misses_after);
       if (line_accept_edge[probe] != target) begin
         $display("NOTE race probe line %0d accepted at cycle %0d, planned for %0d", probe, line_accept_edge[probe],
@@ -2060,6 +2092,9 @@ module lajes_ils_tb;
     register_write(CONTROL, 32'h3);
     control_expected = 32'h1;
     register_expect(CONTROL, 32'h1, "CONTROL after INVALIDATE");
+
+    // Load LOOKUPS as the last access before the traffic, so that a write applied more than once shows
+    register_write(LOOKUPS, 32'h0);
     open_segment = 2;
     check_idle_registers("after the invalidate");
     for (int line = split[2]; line < split[3]; line++) begin

@@ -545,6 +545,135 @@ def band_check(position, level):
     return check
 
 
+# Rounding ties in the band difference
+
+POSITIVE_SCALES = np.arange(0x0400, 0x7C00, dtype=np.uint16)
+
+
+def difference_tie_vectors():
+    """Cone widths whose difference from a negative threshold is an exact tie.
+
+    w is positive and a binades below the threshold's magnitude, with the bits
+    shifted out reading exactly one half, so w - threshold rounds to even. The
+    scale is searched so that rounding the other way moves floor(p) up by one,
+    and the random byte sits at floor(p), so a wrong sticky bit in the
+    alignment changes the LOD. Ties are placed at alignments 2 to 12 for each
+    of the three thresholds.
+    """
+    scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
+    vectors = []
+    for level in range(3):
+        for shift in range(2, 13):
+            rng = random.Random(level * 100 + shift)
+            while True:
+                # Pick the threshold magnitude and w with the tie below bit shift
+                threshold = rng.randrange(1024, 2048)
+                significand = rng.randrange(1 << 23, 1 << 24) >> shift << shift | 1 << (shift - 1)
+                even = (threshold << 13) + (significand >> shift)
+                if even & 1 or even >= 1 << 24:
+                    continue
+                low = np.float32(even * 2.0 ** -23)
+                high = np.float32((even + 1) * 2.0 ** -23)
+                hits = np.nonzero((low * scales >= 1) & (low * scales < 255)
+                                  & (np.floor(low * scales) != np.floor(high * scales)))[0]
+                if len(hits):
+                    break
+            magnitude = threshold / 1024.0
+            thresholds = ((-magnitude, 64.0, 128.0), (-2 * magnitude, -magnitude, 64.0),
+                          (-4 * magnitude, -2 * magnitude, -magnitude))[level]
+            record = raw_record([h(value) for value in thresholds], int(POSITIVE_SCALES[hits[0]]))
+            position = float(low * scales[hits[0]])
+            width = float(np.float32(significand * 2.0 ** (-23 - shift)))
+            vectors.append(Vector(*exact_width(width), 0xFF, math.floor(position), record, "difference_tie",
+                                  check=lambda t, level=level: t.band and t.reached == level + 1
+                                  and t.lod == level))
+    return vectors
+
+
+def width_tie_vectors():
+    """Cone widths width + t * spread whose sum is a rounding tie or just above one.
+
+    The product is exact and a binades below the width, with the bits shifted
+    out reading exactly one half, or one half plus the highest bit that only
+    the sticky bit holds, at alignments of 2 to 20 binades. The spread is an
+    odd multiple of a power of two with a significand from 1.125 to 1.875,
+    and a product whose significand lies below the spread's leaves the
+    significand product at 2 or above, so both places of the product's
+    leading bit are aligned. The threshold is the width, and the scale is
+    searched so that the other rounding of the sum moves floor(p) by one,
+    with the random byte at the lower floor(p).
+    """
+    scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
+    vectors = []
+    for shift in range(2, 21):
+        for high in (True, False):
+            for sticky in (False, True):
+                if sticky and shift < 3:
+                    continue
+                rng = random.Random(shift * 4 + high * 2 + sticky)
+                low_bits = 1 << (shift - 1) | (1 << (shift - 3) if sticky else 0)
+                while True:
+                    # Pick the spread, then the product significand with its low bits fixed
+                    divisor = rng.choice((3, 5, 7, 9, 11, 13, 15))
+                    boundary = divisor << (24 - divisor.bit_length())
+                    lowest, highest = (1 << 23, boundary) if high else (boundary, 1 << 24)
+                    product = rng.randrange(lowest, highest) >> shift << shift | low_bits
+                    if product % divisor or not lowest <= product < highest:
+                        continue
+                    width = rng.randrange(1024, 2048) << 13
+                    truncated = width + (product >> shift)
+                    if truncated & 1 or truncated + 1 >= 1 << 24:
+                        continue
+                    exponent = rng.randrange(0, 6)
+                    unit = 2.0 ** (exponent - 23)
+                    sums = [np.float32((truncated + step) * unit) for step in (0, 1)]
+                    base = np.float32(width * unit)
+                    positions = [(value - base) * scales for value in sums]
+                    hits = np.nonzero((positions[0] >= 0) & (positions[1] < 255)
+                                      & (np.floor(positions[0]) != np.floor(positions[1])))[0]
+                    if len(hits):
+                        break
+                width_value = float(base)
+                spread = divisor / 2.0 ** (divisor.bit_length() - 1)
+                distance = product * 2.0 ** (exponent - shift - 23) / spread
+                record = raw_record((h(width_value), h(2 * width_value), h(4 * width_value)),
+                                    int(POSITIVE_SCALES[hits[0]]))
+                random_byte = math.floor(float(positions[0][hits[0]]))
+                expected = sums[1] if sticky else sums[0]
+                vectors.append(Vector(f(distance), h(spread), h(width_value), 0xFF, random_byte, record,
+                                      "width_tie",
+                                      check=lambda t, expected=expected: t.width == expected
+                                      and t.band and t.reached == 1))
+    return vectors
+
+
+def cancellation_vectors():
+    """Cone widths width + t * spread that cancel to a single bit, at every normalization shift.
+
+    The width is a power of two 2^e and the product is one binade below it,
+    short of 2^e by 2^(e - 24 + k), so the sum 2^(e - 24 + k) is exact and its
+    normalization shift is 24 - k. The sign alternates with k. The thresholds
+    bracket the sum and the band is off, so a sum off by one binade changes
+    the LOD.
+    """
+    vectors = []
+    for k in range(24):
+        sign = -1.0 if k % 2 else 1.0
+        e = max(-14, 10 - k) + k % 3
+        power = 2.0 ** e
+        total = 2.0 ** (e - 24 + k)
+        if sign > 0:
+            thresholds, reached = (total, 1.5 * total, 4 * total), 1
+        else:
+            thresholds, reached = (-4 * total, -1.5 * total, -total), 3
+        record = raw_record([h(value) for value in thresholds], 0x0000)
+        vectors.append(Vector(f(-sign * (power - total)), h(1.0), h(sign * power), 0xFF, 255, record,
+                              "near_cancellation",
+                              check=lambda t, reached=reached, total=sign * total: t.width == np.float32(total)
+                              and t.reached == reached and t.lod == reached and not t.band))
+    return vectors
+
+
 # Random vectors for the cone/LOD unit
 
 def special_or_random16(rng):
@@ -690,7 +819,7 @@ class Run:
             if index not in self.records:
                 return index
 
-    def new_record(self, slice_=None, set_=None, shape=None, record=None):
+    def new_record(self, slice_=None, set_=None, shape=None, record=None, transform=None):
         rng = self.rng
         if slice_ is None:
             slice_ = rng.randrange(SLICES)
@@ -701,7 +830,9 @@ class Run:
             shape = shape or lod_shape(rng)
             record = shape_record(shape, random_mask(rng))
         self.shapes[index] = shape
-        self.records[index] = give_roots(record, rng, self.roots, self.transforms.pop())
+        if transform is None:
+            transform = self.transforms.pop()
+        self.records[index] = give_roots(record, rng, self.roots, transform)
         return index
 
     def change_record(self, index):
@@ -959,6 +1090,28 @@ def build_merge():
     for number in range(480):
         run.request(rng.choice(crowded), rng.randrange(4))
 
+    run.section("pinned sets: five records in one set of every slice at once, the first with 30 lookups waiting")
+    for round_, set_ in enumerate((56, 57, 58, 59)):
+        groups = [[run.new_record(slice_, set_) for _ in range(5)] for slice_ in range(SLICES)]
+        order = [group[number] for number in range(5) for group in groups]
+        order += [group[0] for group in groups] * 30
+        for number, index in enumerate(order):
+            run.request(index, number % 4)
+
+    # One section each, on one port and one slice, so that every round starts with all entries free and the
+    # k first misses take entries 0 to k - 1 before the five records take the next ones. A set used again
+    # is full, so its old lines are replaced in pseudo-LRU order and the entries land on other ways.
+    for held_entries in range(16):
+        set_ = (18, 19, 44, 45)[held_entries % 4]
+        for slice_ in range(SLICES):
+            port = (held_entries + slice_) % 4
+            run.section(f"pinned lines after {held_entries} first misses in other sets: five records of slice "
+                        f"{slice_} set {set_} on port {port}, the first with 30 lookups waiting")
+            others = [run.new_record(slice_, 20 + number) for number in range(held_entries)]
+            group = [run.new_record(slice_, set_) for _ in range(5)]
+            for index in others + group + group[:1] * 30:
+                run.request(index, port)
+
     run.section("300 requests to three records (slow L1)")
     three = [run.new_record(3, 60), run.new_record(1, 60), run.new_record(3, 61)]
     for number in range(300):
@@ -1084,6 +1237,15 @@ def build_fp_edges():
         index = rng.choice(sensitive)
         run.request(index, number % 4,
                     vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
+
+    run.section("width ties, difference ties and near-path cancellations, each through every slice")
+    for number, vector in enumerate(width_tie_vectors() + difference_tie_vectors() + cancellation_vectors()):
+        transform = run.transforms.pop()
+        for slice_ in range(SLICES):
+            # The four copies share a transform index, and each has roots of its own
+            index = run.new_record(slice_, rng.randrange(SETS), record=vector.record, transform=transform)
+            run.shapes[index] = None
+            run.request(index, (number + slice_) % 4, vector=replace(vector, record=run.records[index]))
     return run
 
 
