@@ -40,7 +40,8 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
   set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $driver] != 1} continue
   set master [get_property $driver ref_name]
   if {![regexp {^(\w+?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $master -> base flavour]} continue
   set strongest $master
