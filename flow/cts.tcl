@@ -122,9 +122,9 @@ sta::redirect_file_end
 # and it has the whole shift cycle to settle.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

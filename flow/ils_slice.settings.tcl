@@ -53,6 +53,7 @@ set clock_cluster_diameter 60
 # Timing repair
 # The 10 ps of hold margin covers the step from estimated to extracted parasitics.
 set setup_margin 0
+set repair_tns_percent 100
 set hold_margin 10
 set hold_buffer_percent 20
 # After routing, hold is repaired again on extracted wires with the same margin,

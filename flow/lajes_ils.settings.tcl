@@ -58,6 +58,9 @@ set clock_cluster_diameter 60
 
 # Timing repair
 set setup_margin 0
+# Setup repair works on the worst tenth of the failing endpoints, because the top still
+# misses by far more than repair can recover and a full pass takes hours.
+set repair_tns_percent 10
 set hold_margin 10
 set hold_buffer_percent 20
 set route_hold_margin 5

@@ -85,7 +85,7 @@ foreach bterm [$block getBTerms] {
   puts "Buffered input [$bterm getName]"
 }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
