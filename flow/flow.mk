@@ -104,7 +104,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/detail_route.tcl,$(SLICE_DIR)/logs/route.log)
 $(SLICE_DIR)/route_repair.odb: $(SLICE_DIR)/route.odb flow/route_repair.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/route_repair.tcl,$(SLICE_DIR)/logs/route_repair.log)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/route_repair.odb flow/finish.tcl
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/route_repair.odb flow/finish.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/finish.tcl,$(SLICE_DIR)/logs/finish.log)
 %/final.png: %/final.odb flow/layout_image.py
 	$(PICTURE) $*/final.shapes $@
@@ -138,7 +138,7 @@ slice-scan-sim: $(SCAN_NETLIST)
 # so that the top can start early; make slice-views builds the routed ones.
 ABSTRACT_DB ?= $(if $(wildcard $(SLICE_DIR)/final.odb),$(SLICE_DIR)/final.odb,$(SLICE_DIR)/place.odb)
 abstract_env := $(slice_env) ABSTRACT_DB=$(ABSTRACT_DB)
-$(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib: $(ABSTRACT_DB) flow/abstract.tcl
+$(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib &: $(ABSTRACT_DB) flow/abstract.tcl
 	$(call logged,$(abstract_env) CORNER=SS $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_slow.log)
 $(SLICE_DIR)/ils_slice.typical.lib: $(ABSTRACT_DB) flow/abstract.tcl
 	$(call logged,$(abstract_env) CORNER=TT $(OPENROAD) flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_typical.log)
