@@ -189,11 +189,20 @@ pending list.
      - no row for ``ils_slice`` in ``runs/signoff.csv``
 
 The first run was stopped after the timing checks, so its other checks were
-not read. The clock slew comes from leaf clusters of up to 60 um, which the
-tree's settings allow and which one BUFx12 drives too slowly on the routed
-wires (``u_fill/held_data[0]_reg/CLK``, leaf ``clkbuf_leaf_9_u_fill/fill_clk``
-with 25 sinks). The fix is a smaller cluster diameter and a new tree and
-route, which was not run. The remaining hold miss is on an input port path
+not read. The clock slew was read again in the flow on ``final.odb`` with the TT
+views and the final SPEF. Seventy clock pins are over 60 ps, on six leaves.
+Three of them carry the SRAM clock pins that the tree stage hangs on the
+nearest leaf, and the SRAM pins load them heavily::
+
+   clknet_leaf_41_clk_regs    two tag macros   83.2 fF   32 pins over
+   clknet_leaf_40_clk_regs    one tag macro    51.4 fF   10 pins over
+   clknet_leaf_15_clk_regs    u_data_low       48.5 fF    8 pins over
+   clknet_leaf_6_u_fill/fill_clk               31.9 fF    9 pins over
+
+The ``fill_clk`` leaves have up to 24 fF of wire, from clusters up to 60 um
+across. The fix is a buffer of its own for each SRAM, driven from the leaf
+buffer's input net, and a smaller cluster diameter, followed by a new route.
+Neither was run. The remaining hold miss is on an input port path
 that the flow reads about 10 ps better than sign-off does. Its cause is not
 confirmed.
 
