@@ -30,21 +30,21 @@ Stages
      - +9.9
      - 0
      - +11.6
-     - 30,920
+     - 33,314
      - 54%
      - 47 s
    * - scan stitching
      - +8.6
      - 0
      - +11.6
-     - 30,920
+     - 33,314
      - 54%
      - 23 s
    * - clock tree, before repair
      - -35.4
      - -60.4
      - -54.6
-     - 31,550
+     - 33,944
      - 55%
      -
    * - clock tree, after repair
