@@ -139,7 +139,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
 $(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/route_repair.odb flow/finish.tcl
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route_repair.odb flow/finish.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
