@@ -110,8 +110,11 @@ Findings of the first review
      - medium
      - The north and south port registers are each on one balanced clock
        branch.
-     - Not built yet: the clock tree and its insertion-delay script come with
-       the first full pass.
+     - ``scripts/targets/port_registers.tcl`` reports the spread of each
+       edge's port registers about their mean on a database after the tree
+       (on a trial tree of the top, the north port registers lay 87 ps early to
+       93 ps late and failed, run record "lajes_ils: first clock trees"), and ``signoff run --only timing`` on the
+       top judges port skew once the top is routed.
 
 Findings of the second review
 -----------------------------

@@ -136,8 +136,45 @@ The DRC count is the detailed router's.
      - 0
      - 104.5 x 136.1 um, 39,059 cells, 58%
      - ``ils_slice-route.rst``
+   * - ``ils_slice``, 07edb4d (rate RTL), flow of 79a00cd
+     - clock tree
+     - +2.2
+     - 0
+     - +5.6 (4,896 hold buffers)
+     - not read
+     - not run
+     - 28,374 cells at synthesis
+     - ``ils_slice-route.rst`` (second route)
+   * - ``ils_slice``, same run
+     - global route
+     - -54.9
+     - -687.2
+     - -56.8 (``RSZ-0064``)
+     - 0
+     - not run
+     -
+     - ``ils_slice-route.rst`` (second route)
+   * - ``ils_slice``, same run
+     - detailed route
+     - -49.4
+     - -604.2
+     - -37.8
+     - 0
+     - not read
+     -
+     - ``ils_slice-route.rst`` (second route)
+   * - ``lajes_ils``, cd7d061
+     - placement; tree failed (``DPL-0036``)
+     - -760.1
+     - -694,217
+     - +11.7
+     - not read
+     - not run
+     - 268.3 x 281.9 um, 58,189 cells at synthesis
+     - ``lajes_ils-cts.rst``
 
-``lajes_ils-rate.rst`` records the changes that raised the workload rate.
+``lajes_ils-rate.rst`` records the changes that raised the workload rate, and
+``lajes_ils-cts.rst`` the first clock trees of the top.
 The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).

@@ -214,3 +214,36 @@ after the last script change. The SRAM views are typical only, so every
 path through an SRAM is an estimate. The kit has no antenna rules, so the
 antenna checks report nothing. The SRAMs have no layout in the kit, so the
 GDS holds empty cells for them.
+
+Second route, on the rate RTL
+-----------------------------
+
+The partition was routed again with the RTL of the rate changes (commit
+07edb4d: one-slot fill, earlier credits) and the same stage scripts at eight
+threads, through ``make build/ils_slice/route.odb`` and then ``make
+slice-final``. Placement gave WNS -2.8 ps and hold +13.4 ps. After that the
+run went worse than the first:
+
+.. code-block:: text
+
+   Timing at cts_before_repair: WNS -25.5 ps, TNS -172.6 ps, worst hold -61.6 ps
+   [INFO RSZ-0046] Found 3039 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4896 hold buffers.
+   Timing at global_route: WNS -54.9 ps, TNS -687.2 ps, worst hold -56.8 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Timing at route: WNS -49.4 ps, TNS -604.2 ps, worst hold -37.8 ps
+   [INFO RSZ-0032] Inserted 1297 hold buffers.
+
+The worst hold path at global route runs from ``u_issue/miss_seen_reg``,
+clocked at 166 ps, to ``u_queue/lane0_word[24]_reg``, clocked at 261 ps. The
+tree clocks some registers about 95 ps apart, and the hold buffers that make
+up for it fill the rows, so the hold repair at global route reached its
+buffer limit and the repair after detailed routing added 1,297 more. The
+router then needed many passes to clear the change (2,106 violations after
+the first pass, 286 after the fourteenth). The cause to work on is the
+tree's spread (clock gates on shallow trees of their own, SRAM clock pins on
+register leaves, clusters 60 um across), not more repair.
+
+The detailed route's log of this run was overwritten when a make run that
+would have repeated the stage was stopped. Its timing line above was read
+before that, and its final router count was not.

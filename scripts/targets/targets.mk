@@ -23,3 +23,23 @@ CTS_DB ?= $(SLICE_DIR)/cts.odb
 targets-clock: $(CTS_DB)
 	DATABASE=$(CTS_DB) FLOW_DIR=flow SETTINGS=flow/ils_slice.settings.tcl \
 	  $(TARGET_RUN) scripts/targets/clock_taps.tcl | grep -E '^(PASS|FAIL|INFO [0-9])'; exit $${PIPESTATUS[0]}
+
+# Port register spread on the top after its tree
+TOP_CTS_DB ?= $(TOP_DIR)/cts.odb
+.PHONY: targets-ports
+targets-ports: $(TOP_CTS_DB)
+	DATABASE=$(TOP_CTS_DB) FLOW_DIR=flow SETTINGS=flow/lajes_ils.settings.tcl $(top_env) \
+	  $(TARGET_RUN) scripts/targets/port_registers.tcl | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
+
+# Flat timing across both levels, each mode at the slow and fast corners
+FLAT_DIR := build/flat
+.PHONY: flat-timing
+flat-timing: $(TOP_DIR)/final.v $(SLICE_DIR)/final.v
+	@failed=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+	  SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_SPEF=$(SLICE_DIR)/final.spef \
+	  MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt FLOW_DIR=flow \
+	  $(TARGET_RUN) scripts/flat_timing.tcl | grep -E '^(RESULT|FAIL)' || failed=1; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; done; exit $$failed
