@@ -100,10 +100,16 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Choose the oldest entry whose slice register is empty
-  // It leaves the buffer in that cycle, to the crossbar if granted and into
-  // the slice register if not. The grant only sets the register's valid bit,
-  // so it reaches neither a clock enable nor ready.
+  // Free a slice register the cycle after its grant
+  // The crossbar registers its pops at the spine center, so a register that
+  // was granted still holds its request for one cycle and is treated as
+  // empty then. No path from these registers reaches the crossbar and
+  // returns within one cycle.
+  wire [3:0] slice_held = slice_valid & ~pop;
+
+  // Choose the oldest entry whose slice register is free
+  // It leaves the buffer in that cycle, offered to the crossbar around the
+  // slice register, which loads it whether or not it is granted.
   wire [3:0]   movable;
   wire [3:0]   chosen;
   wire [134:0] oldest;
@@ -114,7 +120,7 @@ module ils_port_input #(
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
       wire [3:0] older_movable;
 
-      assign movable[e] = occupied[e] && !slice_valid[entry_word[e][81:80]];
+      assign movable[e] = occupied[e] && !slice_held[entry_word[e][81:80]];
       assign older_movable[0] = movable[0] && order[e];
       assign older_movable[1] = movable[1] && order[4 + e];
       assign older_movable[2] = movable[2] && order[8 + e];
@@ -155,14 +161,14 @@ module ils_port_input #(
         if (reset) begin
           slice_valid[s] <= 1'b0;
         end else if (load) begin
-          slice_valid[s] <= !pop[s];
+          slice_valid[s] <= 1'b1;
         end else if (pop[s]) begin
           slice_valid[s] <= 1'b0;
         end
       end
 
-      assign head_valid[s] = slice_valid[s] | load;
-      assign head_word[135 * s +: 135] = slice_valid[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
+      assign head_valid[s] = slice_held[s] | load;
+      assign head_word[135 * s +: 135] = slice_held[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
     end
   endgenerate
 

@@ -33,8 +33,8 @@ module ils_request_crossbar (
       reg          lane1_valid_q;
       reg  [134:0] lane0_word;
       reg  [134:0] lane1_word;
-      reg  [3:0]   grant_lane0;
-      reg  [3:0]   grant_lane1;
+      wire [3:0]   grant_lane0;
+      wire [3:0]   grant_lane1;
       wire [3:0]   request;
 
       // Find the ports that hold a request for this slice
@@ -43,36 +43,45 @@ module ils_request_crossbar (
       assign request[2] = head_valid[8 + s];
       assign request[3] = head_valid[12 + s];
 
-      // Grant the first two requests from the priority port on
-      integer   offset;
-      reg [1:0] candidate;
-      reg       first_found;
-      reg       second_found;
+      // Rank every port behind the priority port
+      // Bit q of ahead[p] is set while port q comes before port p in this
+      // cycle's round, so the grants below are flat terms of the requests.
+      wire [3:0] ahead [0:3];
+      wire [3:0] first;
+      wire [3:0] second;
 
-      always @(*) begin
-        grant_lane0 = 4'b0000;
-        grant_lane1 = 4'b0000;
-        first_found = 1'b0;
-        second_found = 1'b0;
-        for (offset = 0; offset < 4; offset = offset + 1) begin
-          candidate = priority_port + offset[1:0];
-          if (request[candidate]) begin
-            if (!first_found) begin
-              first_found = 1'b1;
-              grant_lane0[candidate] = credit_one;
-            end else if (!second_found) begin
-              second_found = 1'b1;
-              grant_lane1[candidate] = credit_two;
-            end
-          end
+      genvar q;
+      for (q = 0; q < 4; q = q + 1) begin : g_rank
+        wire [3:0] waiting = request & ahead[q];
+
+        assign ahead[q] = rank_mask(priority_port, q[1:0]);
+        assign first[q] = request[q] && waiting == 4'b0000;
+        assign second[q] = request[q] && waiting != 4'b0000 && (waiting & (waiting - 4'b0001)) == 4'b0000;
+      end
+
+      // Grant the first two requests from the priority port on
+      assign grant_lane0 = first & {4{credit_one}};
+      assign grant_lane1 = second & {4{credit_two}};
+
+      assign grant[4 * s +: 4] = grant_lane0 | grant_lane1;
+
+      // Register the pops at the spine center
+      // A port sees its grant a cycle late and frees the slice register then,
+      // so the grant never returns to the north end within one cycle.
+      reg [3:0] granted;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          granted <= 4'b0000;
+        end else begin
+          granted <= grant[4 * s +: 4];
         end
       end
 
-      assign grant[4 * s +: 4] = grant_lane0 | grant_lane1;
-      assign pop[s] = grant[4 * s];
-      assign pop[4 + s] = grant[4 * s + 1];
-      assign pop[8 + s] = grant[4 * s + 2];
-      assign pop[12 + s] = grant[4 * s + 3];
+      assign pop[s] = granted[0];
+      assign pop[4 + s] = granted[1];
+      assign pop[8 + s] = granted[2];
+      assign pop[12 + s] = granted[3];
 
       // Move the priority past the last port granted
       always @(posedge clk) begin
@@ -142,6 +151,20 @@ module ils_request_crossbar (
       assign lane1_data[135 * s +: 135] = lane1_word;
     end
   endgenerate
+
+  // Ports ahead of one port in a round that starts at the priority port
+  function [3:0] rank_mask;
+    input [1:0] start;
+    input [1:0] port;
+    reg   [1:0] distance;
+    integer     other;
+    begin
+      distance = port - start;
+      for (other = 0; other < 4; other = other + 1) begin
+        rank_mask[other] = (other[1:0] - start) < distance;
+      end
+    end
+  endfunction
 
   function [1:0] port_of;
     input [3:1] onehot;
