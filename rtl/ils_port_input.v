@@ -1,8 +1,6 @@
 // Request port input stage
 
-module ils_port_input #(
-  parameter [1:0] PORT = 2'd0
-) (
+module ils_port_input (
   input          clk,
   input          reset,
   input          scan_en,
@@ -11,8 +9,8 @@ module ils_port_input #(
   output         req_ready,
   input  [127:0] req_data,
   output reg     accepted,
-  output [3:0]   head_valid,
-  output [539:0] head_word,
+  output [7:0]   offer_valid,
+  output [1063:0] offer_word,
   input  [3:0]   pop,
   input          retire
 );
@@ -24,29 +22,36 @@ module ils_port_input #(
   reg  [15:0]  older;
   reg  [2:0]   count;
   reg          ready_q;
+  (* keep *)
+  reg          ready_out;
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
-  reg  [3:0]   slice_valid;
+  reg          direct;
   wire [134:0] entry_word [0:3];
+  wire [3:0]   direct_open;
+  wire [3:0]   direct_take;
 
-  // Register the acceptance and nothing else behind req_valid
+  // Register the acceptance and the direct offer behind req_valid
   // The request ports leave a gate or two behind req_valid, so the entry
   // valid bits, the age order, the slot and the counts take the transfer
-  // from this flop one cycle later. Until then the entry that was loaded
-  // counts as occupied through the arrived bits.
+  // from these flops one cycle later. Until then the entry that was loaded
+  // counts as occupied through the arrived bits, unless the request went
+  // straight to an offer slot.
   always @(posedge clk) begin
     if (reset) begin
       accepted <= 1'b0;
+      direct <= 1'b0;
     end else begin
       accepted <= req_valid & ready_q & unit_ready;
+      direct <= direct_take != 4'b0000;
     end
   end
 
-  assign req_ready = ready_q & unit_ready;
+  assign req_ready = ready_out & unit_ready;
 
-  wire [3:0] arrived = written & {4{accepted}};
+  wire [3:0] arrived = written & {4{accepted & !direct}};
   wire [3:0] occupied = entry_valid | arrived;
-  wire [2:0] count_now = count + {2'd0, accepted};
+  wire [2:0] count_now = count + {2'd0, accepted & !direct};
   wire [6:0] slot_now = tail_slot + {6'd0, accepted};
   wire [7:0] outstanding_now = outstanding + {7'd0, accepted};
 
@@ -100,75 +105,109 @@ module ils_port_input #(
     end
   endgenerate
 
-  // Free a slice register the cycle after its grant
-  // The crossbar registers its pops at the spine center, so a register that
-  // was granted still holds its request for one cycle and is treated as
-  // empty then. No path from these registers reaches the crossbar and
-  // returns within one cycle.
-  wire [3:0] slice_held = slice_valid & ~pop;
+  // Find the slices with a free offer slot
+  // Each slice has two offer slots, and the crossbar pops the older one. Its
+  // pops are registered at the spine center, so a slot is freed the cycle
+  // after its grant, and two slots keep one port sending to one slice every
+  // cycle.
+  wire [3:0] slice_free;
 
-  // Choose the oldest entry whose slice register is free
-  // It leaves the buffer in that cycle, offered to the crossbar around the
-  // slice register, which loads it whether or not it is granted.
-  wire [3:0]   movable;
-  wire [3:0]   chosen;
-  wire [134:0] oldest;
-  wire [1:0]   oldest_slice;
-  wire         move;
+  // Pick each slice's oldest entry
+  // The choice uses the entries alone, so the pops reach only the clock
+  // enables and valid bits. Every slice with a free slot takes its oldest
+  // entry, and a slice without entries is open to the arriving request.
+  // Only the slot valid bits and the write slots take req_valid and the
+  // slice bits, through two gates, which keeps a request that meets an
+  // empty slice at one cycle in the port.
+  wire [3:0] pending;
+  wire [3:0] load;
+  wire [3:0] moved;
+  wire [2:0] moves;
+  wire [3:0] head [0:3];
+  wire [3:0] departs [0:3];
 
+  genvar s;
   generate
-    for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
-      wire [3:0] older_movable;
+    for (s = 0; s < 4; s = s + 1) begin : g_pick
+      wire [3:0] waiting;
+      wire [3:0] older_waiting;
 
-      assign movable[e] = occupied[e] && !slice_held[entry_word[e][81:80]];
-      assign older_movable[0] = movable[0] && order[e];
-      assign older_movable[1] = movable[1] && order[4 + e];
-      assign older_movable[2] = movable[2] && order[8 + e];
-      assign older_movable[3] = movable[3] && order[12 + e];
-      assign chosen[e] = movable[e] && (older_movable == 4'b0000);
+      for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+        assign waiting[e] = occupied[e] && entry_word[e][81:80] == s;
+        assign older_waiting[e] = (waiting & {order[12 + e], order[8 + e], order[4 + e], order[e]}) != 4'b0000;
+        assign head[s][e] = waiting[e] && !older_waiting[e];
+      end
+
+      assign pending[s] = waiting != 4'b0000;
+      assign load[s] = pending[s] && slice_free[s];
+      assign departs[s] = head[s] & {4{slice_free[s]}};
+      assign direct_open[s] = slice_free[s] && !pending[s];
+      assign direct_take[s] = req_valid && ready_q && unit_ready && direct_open[s] && req_data[81:80] == s;
     end
   endgenerate
 
-  assign oldest = ({135{chosen[0]}} & entry_word[0]) |
-                  ({135{chosen[1]}} & entry_word[1]) |
-                  ({135{chosen[2]}} & entry_word[2]) |
-                  ({135{chosen[3]}} & entry_word[3]);
-  assign oldest_slice = oldest[81:80];
-  assign move = movable != 4'b0000;
+  assign moved = departs[0] | departs[1] | departs[2] | departs[3];
+  assign moves = {2'd0, load[0]} + {2'd0, load[1]} + {2'd0, load[2]} + {2'd0, load[3]};
 
-  // Hold one request per slice, offered to the crossbar out of order
-  genvar s;
+  // Offer two slots per slice, written in turn and read in turn
+  genvar slot;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slice
-      wire        load;
-      wire        slice_clk;
-      reg [132:0] word;
+      reg  [1:0] slot_valid;
+      reg        write_slot;
+      reg        read_slot;
+      wire       fill;
+      wire [132:0] oldest;
 
-      assign load = move && (oldest_slice == s);
+      assign slice_free[s] = slot_valid != 2'b11 || pop[s];
+      assign fill = load[s] || direct_take[s];
+      assign oldest = ({133{head[s][0]}} & entry_pick(entry_word[0])) |
+                      ({133{head[s][1]}} & entry_pick(entry_word[1])) |
+                      ({133{head[s][2]}} & entry_pick(entry_word[2])) |
+                      ({133{head[s][3]}} & entry_pick(entry_word[3]));
 
-      ils_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(scan_en),
-        .gated_clk(slice_clk)
-      );
+      for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
+        wire        slot_clk;
+        reg [132:0] word;
 
-      always @(posedge slice_clk) begin
-        word <= {oldest[134:128], oldest[127:82], oldest[79:0]};
+        ils_clock_gate u_gate (
+          .clk(clk),
+          .enable(slice_free[s] && write_slot == slot),
+          .test_enable(scan_en),
+          .gated_clk(slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          if (direct_open[s]) begin
+            word <= {slot_now, req_data[127:82], req_data[79:0]};
+          end else begin
+            word <= oldest;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (reset) begin
+            slot_valid[slot] <= 1'b0;
+          end else if (fill && write_slot == slot) begin
+            slot_valid[slot] <= 1'b1;
+          end else if (pop[s] && read_slot == slot) begin
+            slot_valid[slot] <= 1'b0;
+          end
+        end
+
+        assign offer_valid[2 * s + slot] = slot_valid[slot];
+        assign offer_word[133 * (2 * s + slot) +: 133] = word;
       end
 
       always @(posedge clk) begin
         if (reset) begin
-          slice_valid[s] <= 1'b0;
-        end else if (load) begin
-          slice_valid[s] <= 1'b1;
-        end else if (pop[s]) begin
-          slice_valid[s] <= 1'b0;
+          write_slot <= 1'b0;
+          read_slot <= 1'b0;
+        end else begin
+          write_slot <= write_slot ^ fill;
+          read_slot <= read_slot ^ pop[s];
         end
       end
-
-      assign head_valid[s] = slice_held[s] | load;
-      assign head_word[135 * s +: 135] = slice_held[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
     end
   endgenerate
 
@@ -180,9 +219,9 @@ module ils_port_input #(
       count <= 3'd0;
       tail_slot <= 7'd0;
     end else begin
-      entry_valid <= occupied & ~(chosen & {4{move}});
+      entry_valid <= occupied & ~moved;
       older <= order;
-      count <= count_now - {2'd0, move};
+      count <= count_now - moves;
       tail_slot <= slot_now;
     end
   end
@@ -209,15 +248,28 @@ module ils_port_input #(
 
   assign outstanding_claimed = {1'b0, outstanding_now} + {8'd0, ready_q};
   assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
-  assign entries_claimed = count_now + {2'd0, ready_q} - {2'd0, move};
+  assign entries_claimed = count_now + {2'd0, ready_q} - moves;
   assign buffer_free = entries_claimed < ENTRIES;
 
+  // Keep a second ready flop for the output pin alone
+  // The internal copy drives the entry and slot logic, so the pin's copy can
+  // sit at the north edge within the pin's short output budget.
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b1;
+      ready_out <= 1'b1;
     end else begin
       ready_q <= buffer_free && room;
+      ready_out <= buffer_free && room;
     end
   end
+
+  // Drop the slice bits from an entry
+  function [132:0] entry_pick;
+    input [134:0] word;
+    begin
+      entry_pick = {word[134:82], word[79:0]};
+    end
+  endfunction
 
 endmodule

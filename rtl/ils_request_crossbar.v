@@ -5,8 +5,8 @@
 module ils_request_crossbar (
   input           clk,
   input           reset,
-  input  [15:0]   head_valid,
-  input  [2159:0] head_word,
+  input  [31:0]   offer_valid,
+  input  [4255:0] offer_word,
   output [15:0]   pop,
   input  [3:0]    queue_credit,
   output [3:0]    lane0_valid,
@@ -37,11 +37,20 @@ module ils_request_crossbar (
       wire [3:0]   grant_lane1;
       wire [3:0]   request;
 
-      // Find the ports that hold a request for this slice
-      assign request[0] = head_valid[s];
-      assign request[1] = head_valid[4 + s];
-      assign request[2] = head_valid[8 + s];
-      assign request[3] = head_valid[12 + s];
+      // Read each port's older slot for this slice
+      // The port frees a slot a cycle after its grant, so the crossbar keeps
+      // its own read slot per port and never looks at a slot in flight.
+      reg  [3:0]   read_slot;
+      wire [134:0] word [0:7];
+
+      genvar p;
+      for (p = 0; p < 4; p = p + 1) begin : g_port
+        localparam [1:0] PORT = p;
+
+        assign word[2 * p] = {PORT, offer_word[1064 * p + 266 * s +: 133]};
+        assign word[2 * p + 1] = {PORT, offer_word[1064 * p + 266 * s + 133 +: 133]};
+        assign request[p] = read_slot[p] ? offer_valid[8 * p + 2 * s + 1] : offer_valid[8 * p + 2 * s];
+      end
 
       // Rank every port behind the priority port
       // Bit q of ahead[p] is set while port q comes before port p in this
@@ -66,15 +75,17 @@ module ils_request_crossbar (
       assign grant[4 * s +: 4] = grant_lane0 | grant_lane1;
 
       // Register the pops at the spine center
-      // A port sees its grant a cycle late and frees the slice register then,
-      // so the grant never returns to the north end within one cycle.
+      // A port sees its grant a cycle late and frees the slot then, so the
+      // grant never returns to the north end within one cycle.
       reg [3:0] granted;
 
       always @(posedge clk) begin
         if (reset) begin
           granted <= 4'b0000;
+          read_slot <= 4'b0000;
         end else begin
           granted <= grant[4 * s +: 4];
+          read_slot <= read_slot ^ grant[4 * s +: 4];
         end
       end
 
@@ -121,17 +132,34 @@ module ils_request_crossbar (
       assign credit_two = held_two | (held_single & queue_credit[s]);
 
       // Register the lanes at the spine center
+      wire [7:0]   pick_lane0;
+      wire [7:0]   pick_lane1;
       wire [134:0] lane0_select;
       wire [134:0] lane1_select;
 
-      assign lane0_select = ({135{grant_lane0[0]}} & head_word[135 * s +: 135]) |
-                            ({135{grant_lane0[1]}} & head_word[135 * (4 + s) +: 135]) |
-                            ({135{grant_lane0[2]}} & head_word[135 * (8 + s) +: 135]) |
-                            ({135{grant_lane0[3]}} & head_word[135 * (12 + s) +: 135]);
-      assign lane1_select = ({135{grant_lane1[0]}} & head_word[135 * s +: 135]) |
-                            ({135{grant_lane1[1]}} & head_word[135 * (4 + s) +: 135]) |
-                            ({135{grant_lane1[2]}} & head_word[135 * (8 + s) +: 135]) |
-                            ({135{grant_lane1[3]}} & head_word[135 * (12 + s) +: 135]);
+      for (p = 0; p < 4; p = p + 1) begin : g_pick
+        assign pick_lane0[2 * p] = grant_lane0[p] && !read_slot[p];
+        assign pick_lane0[2 * p + 1] = grant_lane0[p] && read_slot[p];
+        assign pick_lane1[2 * p] = grant_lane1[p] && !read_slot[p];
+        assign pick_lane1[2 * p + 1] = grant_lane1[p] && read_slot[p];
+      end
+
+      assign lane0_select = ({135{pick_lane0[0]}} & word[0]) |
+                            ({135{pick_lane0[1]}} & word[1]) |
+                            ({135{pick_lane0[2]}} & word[2]) |
+                            ({135{pick_lane0[3]}} & word[3]) |
+                            ({135{pick_lane0[4]}} & word[4]) |
+                            ({135{pick_lane0[5]}} & word[5]) |
+                            ({135{pick_lane0[6]}} & word[6]) |
+                            ({135{pick_lane0[7]}} & word[7]);
+      assign lane1_select = ({135{pick_lane1[0]}} & word[0]) |
+                            ({135{pick_lane1[1]}} & word[1]) |
+                            ({135{pick_lane1[2]}} & word[2]) |
+                            ({135{pick_lane1[3]}} & word[3]) |
+                            ({135{pick_lane1[4]}} & word[4]) |
+                            ({135{pick_lane1[5]}} & word[5]) |
+                            ({135{pick_lane1[6]}} & word[6]) |
+                            ({135{pick_lane1[7]}} & word[7]);
 
       always @(posedge clk) begin
         lane0_word <= lane0_select;

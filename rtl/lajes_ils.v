@@ -107,17 +107,15 @@ module lajes_ils (
 
   // Port input stages
   wire [3:0]    accept;
-  wire [15:0]   head_valid;
-  wire [2159:0] head_word;
+  wire [31:0]   offer_valid;
+  wire [4255:0] offer_word;
   wire [15:0]   pop;
   wire [3:0]    retire;
 
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_port
-      ils_port_input #(
-        .PORT(p)
-      ) u_input (
+      ils_port_input u_input (
         .clk(clk),
         .reset(port_reset),
         .scan_en(scan_en),
@@ -126,8 +124,8 @@ module lajes_ils (
         .req_ready(req_ready[p]),
         .req_data(req_data[128 * p +: 128]),
         .accepted(accept[p]),
-        .head_valid(head_valid[4 * p +: 4]),
-        .head_word(head_word[540 * p +: 540]),
+        .offer_valid(offer_valid[8 * p +: 8]),
+        .offer_word(offer_word[1064 * p +: 1064]),
         .pop(pop[4 * p +: 4]),
         .retire(retire[p])
       );
@@ -144,8 +142,8 @@ module lajes_ils (
   ils_request_crossbar u_crossbar (
     .clk(clk),
     .reset(center_reset),
-    .head_valid(head_valid),
-    .head_word(head_word),
+    .offer_valid(offer_valid),
+    .offer_word(offer_word),
     .pop(pop),
     .queue_credit(queue_credit),
     .lane0_valid(lane0_valid),
