@@ -451,7 +451,7 @@ Requests that meet
      - At most two requests enter a slice per cycle, chosen round robin among
        the ports. A port that is not granted keeps its request and retries.
    * - Requests of one port to different slices
-     - Each port holds one request per slice ready for the crossbar, so its
+     - Each port holds two requests per slice ready for the crossbar, so its
        requests reach their slices out of order, and a port can send to
        several slices in one cycle. Requests of one port to one slice reach
        it in the order of acceptance. Results still leave in request order.

@@ -15,11 +15,11 @@ module ils_port_input (
   input          retire
 );
 
-  localparam ENTRIES = 4;
+  localparam ENTRIES = 2;
 
-  reg  [3:0]   entry_valid;
-  reg  [3:0]   written;
-  reg  [15:0]  older;
+  reg  [ENTRIES - 1:0]           entry_valid;
+  reg  [ENTRIES - 1:0]           written;
+  reg  [ENTRIES * ENTRIES - 1:0] older;
   reg  [2:0]   count;
   reg          ready_q;
   (* keep *)
@@ -27,7 +27,7 @@ module ils_port_input (
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
   reg          direct;
-  wire [134:0] entry_word [0:3];
+  wire [134:0] entry_word [0:ENTRIES - 1];
   wire [3:0]   direct_open;
   wire [3:0]   direct_take;
 
@@ -49,8 +49,8 @@ module ils_port_input (
 
   assign req_ready = ready_out & unit_ready;
 
-  wire [3:0] arrived = written & {4{accepted & !direct}};
-  wire [3:0] occupied = entry_valid | arrived;
+  wire [ENTRIES - 1:0] arrived = written & {ENTRIES{accepted & !direct}};
+  wire [ENTRIES - 1:0] occupied = entry_valid | arrived;
   wire [2:0] count_now = count + {2'd0, accepted & !direct};
   wire [6:0] slot_now = tail_slot + {6'd0, accepted};
   wire [7:0] outstanding_now = outstanding + {7'd0, accepted};
@@ -59,22 +59,25 @@ module ils_port_input (
   // That entry is loaded whether or not a request arrives, so its clock
   // enable comes from flip-flops and the late request bits reach the data
   // flip-flops directly. Ready guarantees a free entry.
-  wire [3:0] target;
+  wire [ENTRIES - 1:0] target;
 
-  assign target[0] = !occupied[0];
-  assign target[1] = !occupied[1] && occupied[0];
-  assign target[2] = !occupied[2] && (occupied[1:0] == 2'b11);
-  assign target[3] = !occupied[3] && (occupied[2:0] == 3'b111);
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_target
+      localparam [ENTRIES - 1:0] BELOW = (1 << e) - 1;
+
+      assign target[e] = !occupied[e] && (occupied & BELOW) == BELOW;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      written <= 4'b0000;
+      written <= {ENTRIES{1'b0}};
     end else begin
       written <= target;
     end
   end
 
-  genvar e;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire       entry_clk;
@@ -96,12 +99,26 @@ module ils_port_input (
   endgenerate
 
   // Order the entries by age, the arrived entry youngest
-  // Bit 4i + j of the order is set while entry i is older than entry j.
-  wire [15:0] order;
+  // Bit ENTRIES * i + j of the order is set while entry i is older than
+  // entry j.
+  wire [ENTRIES * ENTRIES - 1:0] order;
+  wire [ENTRIES * ENTRIES - 1:0] younger;
 
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_order
-      assign order[4 * e +: 4] = arrived[e] ? 4'b0000 : ((older[4 * e +: 4] & ~arrived) | (arrived & ~(4'b0001 << e)));
+      localparam [ENTRIES - 1:0] SELF = 1 << e;
+
+      assign order[ENTRIES * e +: ENTRIES] = arrived[e] ? {ENTRIES{1'b0}} : ((older[ENTRIES * e +: ENTRIES] & ~arrived) | (arrived & ~SELF));
+    end
+  endgenerate
+
+  // Turn the order around, bit ENTRIES * j + i set while i is older than j
+  genvar other;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_younger
+      for (other = 0; other < ENTRIES; other = other + 1) begin : g_other
+        assign younger[ENTRIES * e + other] = order[ENTRIES * other + e];
+      end
     end
   endgenerate
 
@@ -121,26 +138,26 @@ module ils_port_input (
   // empty slice at one cycle in the port.
   wire [3:0] pending;
   wire [3:0] load;
-  wire [3:0] moved;
-  wire [2:0] moves;
-  wire [3:0] head [0:3];
-  wire [3:0] departs [0:3];
+  wire [ENTRIES - 1:0] moved;
+  wire [2:0]           moves;
+  wire [ENTRIES - 1:0] head [0:3];
+  wire [ENTRIES - 1:0] departs [0:3];
 
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_pick
-      wire [3:0] waiting;
-      wire [3:0] older_waiting;
+      wire [ENTRIES - 1:0] waiting;
+      wire [ENTRIES - 1:0] older_waiting;
 
       for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
         assign waiting[e] = occupied[e] && entry_word[e][81:80] == s;
-        assign older_waiting[e] = (waiting & {order[12 + e], order[8 + e], order[4 + e], order[e]}) != 4'b0000;
+        assign older_waiting[e] = (waiting & younger[ENTRIES * e +: ENTRIES]) != {ENTRIES{1'b0}};
         assign head[s][e] = waiting[e] && !older_waiting[e];
       end
 
-      assign pending[s] = waiting != 4'b0000;
+      assign pending[s] = waiting != {ENTRIES{1'b0}};
       assign load[s] = pending[s] && slice_free[s];
-      assign departs[s] = head[s] & {4{slice_free[s]}};
+      assign departs[s] = head[s] & {ENTRIES{slice_free[s]}};
       assign direct_open[s] = slice_free[s] && !pending[s];
       assign direct_take[s] = req_valid && ready_q && unit_ready && direct_open[s] && req_data[81:80] == s;
     end
@@ -157,14 +174,18 @@ module ils_port_input (
       reg        write_slot;
       reg        read_slot;
       wire       fill;
-      wire [132:0] oldest;
+      reg  [132:0] oldest;
+      integer      index;
 
       assign slice_free[s] = slot_valid != 2'b11 || pop[s];
       assign fill = load[s] || direct_take[s];
-      assign oldest = ({133{head[s][0]}} & entry_pick(entry_word[0])) |
-                      ({133{head[s][1]}} & entry_pick(entry_word[1])) |
-                      ({133{head[s][2]}} & entry_pick(entry_word[2])) |
-                      ({133{head[s][3]}} & entry_pick(entry_word[3]));
+
+      always @(*) begin
+        oldest = 133'd0;
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+          oldest = oldest | ({133{head[s][index]}} & entry_pick(entry_word[index]));
+        end
+      end
 
       for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
         wire        slot_clk;
@@ -214,8 +235,8 @@ module ils_port_input (
   // Track entries, age, slots and outstanding requests
   always @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 4'b0000;
-      older <= 16'd0;
+      entry_valid <= {ENTRIES{1'b0}};
+      older <= {ENTRIES * ENTRIES{1'b0}};
       count <= 3'd0;
       tail_slot <= 7'd0;
     end else begin
