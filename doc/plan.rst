@@ -138,22 +138,24 @@ Sizes and margins
        3.361 lookups per cycle at depths 4, 8 and 12 (testbench workload
        runs), so depth 4 meets 3.2.
    * - Port input buffer
-     - 4 entries, and two offer slots per slice
+     - 2 entries, and two offer slots per slice
      - Every slice with a free slot takes its port's oldest entry for that
-       slice each cycle, so a port blocks only when four requests wait
-       behind slices that are busy. With the in-order two-entry buffer the
-       workload gave 2.951 lookups per cycle, with one register per slice
-       behind it 3.080, and with four entries 3.238 (testbench workload runs
-       at commits 91f4c60, 370b2da and e21ffa1, all at queue depth 4). The
+       slice each cycle, so a port blocks only when both entries wait behind
+       slices that are busy. With the in-order two-entry buffer the workload
+       gave 2.951 lookups per cycle, with one register per slice behind it
+       3.080, and with four entries 3.238 (testbench workload runs at
+       commits 91f4c60, 370b2da and e21ffa1, all at queue depth 4). The
        crossbar grants from the slots' valid flops and registers its pops at
        the spine centre, so a slot is freed the cycle after its grant. Two
-       slots per slice keep one port sending to one slice every cycle, and
-       the workload gives 3.359 (commit 8d8757a). A request whose slice has
-       a free slot and no waiting entry goes straight to the slot, which
-       keeps the hit latency at 12 cycles. Ready is registered and assumes
-       a transfer in every cycle in which it is high. Behind
-       ``req{p}_valid`` are only the acceptance flops and the slot valid
-       bits and write slots, through two gates.
+       slots per slice keep one port sending to one slice every cycle. With
+       the slots the workload gives 3.261, 3.313 and 3.359 at two, three and
+       four entries (testbench workload runs at commit a7296ba), and four
+       entries do not fit the top's free area. A request whose slice has a
+       free slot and no waiting entry goes straight to the slot, which keeps
+       the hit latency at 12 cycles. Ready is registered and assumes a
+       transfer in every cycle in which it is high. Behind ``req{p}_valid``
+       are only the acceptance flops and the slot valid bits and write
+       slots, through two gates.
    * - Return buffer per slice and port
      - 4 entries
      - A credit goes round in at most four cycles: the slice takes it at its

@@ -109,6 +109,16 @@ DRC count yet.
      - 268.3 x 281.9 um, 54,304 own cells
      - ``lajes_ils-rate.rst``
 
+   * - ``lajes_ils``, a7296ba
+     - placement
+     - -375.2
+     - -225,590
+     - +24.5
+     - not read
+     - not run
+     - 268.3 x 281.9 um, 66,824 cells in the scan netlist
+     - ``lajes_ils-place.rst`` (registered offers at the crossbar)
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate.
 The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after

@@ -292,6 +292,100 @@ RTL (for example the return buffers' entry gates went from -49.3 ps to over
 +60 ps with a change elsewhere in the port), so the margins above are
 single-run figures.
 
+Registered offers at the crossbar
+---------------------------------
+
+At commit 1a0e847 the top placed at WNS -760.1 ps and TNS -694,216 ps, and
+every failing endpoint was a crossbar lane register, a port's slice-register
+valid bit or the crossbar's credit count. The worst path ran from
+``g_port[0].u_input/slice_valid[1]`` through the port's pick of its oldest
+entry, about 450 ps of wire buffers, the crossbar grant and the lane select
+into ``u_crossbar/g_slice[*].lane1_word``. Another ran from a port's entry
+through the crossbar grant and back into another port's slice-register valid
+bit, a round trip between the north end and the spine centre in one cycle.
+
+The crossbar now registers its pops at the spine centre, and a port frees an
+offer a cycle after its grant. Each port holds two offer slots per slice, and
+the crossbar grants from the slots' valid flops and its own read slot for each
+port, so the lane registers load from flip-flops through the grant mux. Each
+slice picks its oldest entry from the entries alone, and a request that finds
+its slice with a free slot and no waiting entry goes straight from the port
+into a slot, which keeps the hit latency at 12 cycles. The port buffer is
+down to two entries, because the per-slice pick with four entries took the
+top's own cells past the free area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Bench
+   * - 1a0e847
+     - before
+     - -760.1
+     - -694,216
+     - +11.7
+     - pass, 3.295, latency 12
+   * - de01fbb
+     - pops registered, offers still bypass the slice register
+     - -450.7
+     - -388,586
+     - +11.9
+     - pass, 3.295, latency 12
+   * - trial, not committed
+     - two slots per slice, no straight path, four entries
+     - -208.0
+     - -84,429
+     - +11.1
+     - latency run fails at 13 cycles, 3.337
+   * - 8d8757a
+     - per-slice pick, straight path, four entries
+     - not placed
+     - not placed
+     - not placed
+     - pass, 3.359, latency 12
+   * - a7296ba
+     - as 8d8757a with two entries
+     - -375.2
+     - -225,590
+     - +24.5
+     - pass, 3.261, latency 12
+
+At 8d8757a global placement stopped with ``GPL-0301`` (utilization 102.2%).
+At a7296ba the scan netlist holds 66,824 cells (10,981 um2) against 58,179
+(10,078 um2) at 1a0e847, and legalization stretched the wire length by 39%
+against 1% before. No crossbar register fails any more. The 400 worst
+endpoints of a7296ba group as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints (count in the 400)
+     - Slack (ps)
+     - Path
+   * - ``g_port[*].u_input/tail_slot``, ``outstanding``, ``slot_valid``,
+       ``read_slot``, ``write_slot``, ``count``, ``written`` (about 80)
+     - -375.2
+     - From ``u_reset/fill_q``: about 1,100 ps of wire buffers of the port
+       reset to the port registers.
+   * - ``req3_ready``, ``req1_ready``, ``req2_ready``
+     - -364.3
+     - From ``u_reset/g_port_ready[3].u_flag/ready`` to the pin.
+   * - ``g_port[*].u_input/g_slice[*].g_slot[*].word`` (307)
+     - -208.6
+     - From ``req1_data[76]`` after its 613 ps input delay, about 250 ps of
+       wire buffers to the slot register, which sits toward the crossbar.
+
+The reset and ready paths are wire from single flip-flops in the reset unit,
+and grew with the crowding. The slot words fail on the straight path from
+the request pins. Without it (the trial row) the worst slot path came from the
+registered pops through the entry pick at -119.2 ps and the worst endpoint
+was ``req0_ready`` at -208.0 ps, but a hit took 13 cycles, which the
+specification's 14 allows and the testbench's exact check of 12 does not.
+
 Not checked
 -----------
 
