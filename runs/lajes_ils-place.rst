@@ -385,6 +385,9 @@ the request pins. Without it (the trial row) the worst slot path came from the
 registered pops through the entry pick at -119.2 ps and the worst endpoint
 was ``req0_ready`` at -208.0 ps, but a hit took 13 cycles, which the
 specification's 14 allows and the testbench's exact check of 12 does not.
+A placement with three entries (73.4% start utilization of the top's own
+area) was stopped after 30 minutes in detailed placement, so it gives no
+figures.
 
 Not checked
 -----------
