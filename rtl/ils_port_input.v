@@ -1,8 +1,6 @@
 // Request port input stage
 
-module ils_port_input #(
-  parameter [1:0] PORT = 2'd0
-) (
+module ils_port_input (
   input          clk,
   input          reset,
   input          scan_en,
@@ -11,42 +9,49 @@ module ils_port_input #(
   output         req_ready,
   input  [127:0] req_data,
   output reg     accepted,
-  output [3:0]   head_valid,
-  output [539:0] head_word,
+  output [7:0]   offer_valid,
+  output [1063:0] offer_word,
   input  [3:0]   pop,
   input          retire
 );
 
-  localparam ENTRIES = 4;
+  localparam ENTRIES = 2;
 
-  reg  [3:0]   entry_valid;
-  reg  [3:0]   written;
-  reg  [15:0]  older;
+  reg  [ENTRIES - 1:0]           entry_valid;
+  reg  [ENTRIES - 1:0]           written;
+  reg  [ENTRIES * ENTRIES - 1:0] older;
   reg  [2:0]   count;
   reg          ready_q;
+  (* keep *)
+  reg          ready_out;
   reg  [6:0]   tail_slot;
   reg  [7:0]   outstanding;
-  reg  [3:0]   slice_valid;
-  wire [134:0] entry_word [0:3];
+  reg          direct;
+  wire [134:0] entry_word [0:ENTRIES - 1];
+  wire [3:0]   direct_open;
+  wire [3:0]   direct_take;
 
-  // Register the acceptance and nothing else behind req_valid
+  // Register the acceptance and the direct offer behind req_valid
   // The request ports leave a gate or two behind req_valid, so the entry
   // valid bits, the age order, the slot and the counts take the transfer
-  // from this flop one cycle later. Until then the entry that was loaded
-  // counts as occupied through the arrived bits.
+  // from these flops one cycle later. Until then the entry that was loaded
+  // counts as occupied through the arrived bits, unless the request went
+  // straight to an offer slot.
   always @(posedge clk) begin
     if (reset) begin
       accepted <= 1'b0;
+      direct <= 1'b0;
     end else begin
       accepted <= req_valid & ready_q & unit_ready;
+      direct <= direct_take != 4'b0000;
     end
   end
 
-  assign req_ready = ready_q & unit_ready;
+  assign req_ready = ready_out & unit_ready;
 
-  wire [3:0] arrived = written & {4{accepted}};
-  wire [3:0] occupied = entry_valid | arrived;
-  wire [2:0] count_now = count + {2'd0, accepted};
+  wire [ENTRIES - 1:0] arrived = written & {ENTRIES{accepted & !direct}};
+  wire [ENTRIES - 1:0] occupied = entry_valid | arrived;
+  wire [2:0] count_now = count + {2'd0, accepted & !direct};
   wire [6:0] slot_now = tail_slot + {6'd0, accepted};
   wire [7:0] outstanding_now = outstanding + {7'd0, accepted};
 
@@ -54,22 +59,25 @@ module ils_port_input #(
   // That entry is loaded whether or not a request arrives, so its clock
   // enable comes from flip-flops and the late request bits reach the data
   // flip-flops directly. Ready guarantees a free entry.
-  wire [3:0] target;
+  wire [ENTRIES - 1:0] target;
 
-  assign target[0] = !occupied[0];
-  assign target[1] = !occupied[1] && occupied[0];
-  assign target[2] = !occupied[2] && (occupied[1:0] == 2'b11);
-  assign target[3] = !occupied[3] && (occupied[2:0] == 3'b111);
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_target
+      localparam [ENTRIES - 1:0] BELOW = (1 << e) - 1;
+
+      assign target[e] = !occupied[e] && (occupied & BELOW) == BELOW;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      written <= 4'b0000;
+      written <= {ENTRIES{1'b0}};
     end else begin
       written <= target;
     end
   end
 
-  genvar e;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       wire       entry_clk;
@@ -91,92 +99,150 @@ module ils_port_input #(
   endgenerate
 
   // Order the entries by age, the arrived entry youngest
-  // Bit 4i + j of the order is set while entry i is older than entry j.
-  wire [15:0] order;
+  // Bit ENTRIES * i + j of the order is set while entry i is older than
+  // entry j.
+  wire [ENTRIES * ENTRIES - 1:0] order;
+  wire [ENTRIES * ENTRIES - 1:0] younger;
 
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_order
-      assign order[4 * e +: 4] = arrived[e] ? 4'b0000 : ((older[4 * e +: 4] & ~arrived) | (arrived & ~(4'b0001 << e)));
+      localparam [ENTRIES - 1:0] SELF = 1 << e;
+
+      assign order[ENTRIES * e +: ENTRIES] = arrived[e] ? {ENTRIES{1'b0}} : ((older[ENTRIES * e +: ENTRIES] & ~arrived) | (arrived & ~SELF));
     end
   endgenerate
 
-  // Choose the oldest entry whose slice register is empty
-  // It leaves the buffer in that cycle, to the crossbar if granted and into
-  // the slice register if not. The grant only sets the register's valid bit,
-  // so it reaches neither a clock enable nor ready.
-  wire [3:0]   movable;
-  wire [3:0]   chosen;
-  wire [134:0] oldest;
-  wire [1:0]   oldest_slice;
-  wire         move;
-
+  // Turn the order around, bit ENTRIES * j + i set while i is older than j
+  genvar other;
   generate
-    for (e = 0; e < ENTRIES; e = e + 1) begin : g_choose
-      wire [3:0] older_movable;
-
-      assign movable[e] = occupied[e] && !slice_valid[entry_word[e][81:80]];
-      assign older_movable[0] = movable[0] && order[e];
-      assign older_movable[1] = movable[1] && order[4 + e];
-      assign older_movable[2] = movable[2] && order[8 + e];
-      assign older_movable[3] = movable[3] && order[12 + e];
-      assign chosen[e] = movable[e] && (older_movable == 4'b0000);
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_younger
+      for (other = 0; other < ENTRIES; other = other + 1) begin : g_other
+        assign younger[ENTRIES * e + other] = order[ENTRIES * other + e];
+      end
     end
   endgenerate
 
-  assign oldest = ({135{chosen[0]}} & entry_word[0]) |
-                  ({135{chosen[1]}} & entry_word[1]) |
-                  ({135{chosen[2]}} & entry_word[2]) |
-                  ({135{chosen[3]}} & entry_word[3]);
-  assign oldest_slice = oldest[81:80];
-  assign move = movable != 4'b0000;
+  // Find the slices with a free offer slot
+  // Each slice has two offer slots, and the crossbar pops the older one. Its
+  // pops are registered at the spine center, so a slot is freed the cycle
+  // after its grant, and two slots keep one port sending to one slice every
+  // cycle.
+  wire [3:0] slice_free;
 
-  // Hold one request per slice, offered to the crossbar out of order
+  // Pick each slice's oldest entry
+  // The choice uses the entries alone, so the pops reach only the clock
+  // enables and valid bits. Every slice with a free slot takes its oldest
+  // entry, and a slice without entries is open to the arriving request.
+  // Only the slot valid bits and the write slots take req_valid and the
+  // slice bits, through two gates, which keeps a request that meets an
+  // empty slice at one cycle in the port.
+  wire [3:0] pending;
+  wire [3:0] load;
+  wire [ENTRIES - 1:0] moved;
+  wire [2:0]           moves;
+  wire [ENTRIES - 1:0] head [0:3];
+  wire [ENTRIES - 1:0] departs [0:3];
+
   genvar s;
   generate
+    for (s = 0; s < 4; s = s + 1) begin : g_pick
+      wire [ENTRIES - 1:0] waiting;
+      wire [ENTRIES - 1:0] older_waiting;
+
+      for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+        assign waiting[e] = occupied[e] && entry_word[e][81:80] == s;
+        assign older_waiting[e] = (waiting & younger[ENTRIES * e +: ENTRIES]) != {ENTRIES{1'b0}};
+        assign head[s][e] = waiting[e] && !older_waiting[e];
+      end
+
+      assign pending[s] = waiting != {ENTRIES{1'b0}};
+      assign load[s] = pending[s] && slice_free[s];
+      assign departs[s] = head[s] & {ENTRIES{slice_free[s]}};
+      assign direct_open[s] = slice_free[s] && !pending[s];
+      assign direct_take[s] = req_valid && ready_q && unit_ready && direct_open[s] && req_data[81:80] == s;
+    end
+  endgenerate
+
+  assign moved = departs[0] | departs[1] | departs[2] | departs[3];
+  assign moves = {2'd0, load[0]} + {2'd0, load[1]} + {2'd0, load[2]} + {2'd0, load[3]};
+
+  // Offer two slots per slice, written in turn and read in turn
+  genvar slot;
+  generate
     for (s = 0; s < 4; s = s + 1) begin : g_slice
-      wire        load;
-      wire        slice_clk;
-      reg [132:0] word;
+      reg  [1:0] slot_valid;
+      reg        write_slot;
+      reg        read_slot;
+      wire       fill;
+      reg  [132:0] oldest;
+      integer      index;
 
-      assign load = move && (oldest_slice == s);
+      assign slice_free[s] = slot_valid != 2'b11 || pop[s];
+      assign fill = load[s] || direct_take[s];
 
-      ils_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(scan_en),
-        .gated_clk(slice_clk)
-      );
+      always @(*) begin
+        oldest = 133'd0;
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+          oldest = oldest | ({133{head[s][index]}} & entry_pick(entry_word[index]));
+        end
+      end
 
-      always @(posedge slice_clk) begin
-        word <= {oldest[134:128], oldest[127:82], oldest[79:0]};
+      for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
+        wire        slot_clk;
+        reg [132:0] word;
+
+        ils_clock_gate u_gate (
+          .clk(clk),
+          .enable(slice_free[s] && write_slot == slot),
+          .test_enable(scan_en),
+          .gated_clk(slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          if (direct_open[s]) begin
+            word <= {slot_now, req_data[127:82], req_data[79:0]};
+          end else begin
+            word <= oldest;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (reset) begin
+            slot_valid[slot] <= 1'b0;
+          end else if (fill && write_slot == slot) begin
+            slot_valid[slot] <= 1'b1;
+          end else if (pop[s] && read_slot == slot) begin
+            slot_valid[slot] <= 1'b0;
+          end
+        end
+
+        assign offer_valid[2 * s + slot] = slot_valid[slot];
+        assign offer_word[133 * (2 * s + slot) +: 133] = word;
       end
 
       always @(posedge clk) begin
         if (reset) begin
-          slice_valid[s] <= 1'b0;
-        end else if (load) begin
-          slice_valid[s] <= !pop[s];
-        end else if (pop[s]) begin
-          slice_valid[s] <= 1'b0;
+          write_slot <= 1'b0;
+          read_slot <= 1'b0;
+        end else begin
+          write_slot <= write_slot ^ fill;
+          read_slot <= read_slot ^ pop[s];
         end
       end
-
-      assign head_valid[s] = slice_valid[s] | load;
-      assign head_word[135 * s +: 135] = slice_valid[s] ? {PORT, word} : {PORT, oldest[134:128], oldest[127:82], oldest[79:0]};
     end
   endgenerate
 
   // Track entries, age, slots and outstanding requests
   always @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 4'b0000;
-      older <= 16'd0;
+      entry_valid <= {ENTRIES{1'b0}};
+      older <= {ENTRIES * ENTRIES{1'b0}};
       count <= 3'd0;
       tail_slot <= 7'd0;
     end else begin
-      entry_valid <= occupied & ~(chosen & {4{move}});
+      entry_valid <= occupied & ~moved;
       older <= order;
-      count <= count_now - {2'd0, move};
+      count <= count_now - moves;
       tail_slot <= slot_now;
     end
   end
@@ -203,15 +269,28 @@ module ils_port_input #(
 
   assign outstanding_claimed = {1'b0, outstanding_now} + {8'd0, ready_q};
   assign room = retire ? (outstanding_claimed <= 9'd128) : (outstanding_claimed <= 9'd127);
-  assign entries_claimed = count_now + {2'd0, ready_q} - {2'd0, move};
+  assign entries_claimed = count_now + {2'd0, ready_q} - moves;
   assign buffer_free = entries_claimed < ENTRIES;
 
+  // Keep a second ready flop for the output pin alone
+  // The internal copy drives the entry and slot logic, so the pin's copy can
+  // sit at the north edge within the pin's short output budget.
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b1;
+      ready_out <= 1'b1;
     end else begin
       ready_q <= buffer_free && room;
+      ready_out <= buffer_free && room;
     end
   end
+
+  // Drop the slice bits from an entry
+  function [132:0] entry_pick;
+    input [134:0] word;
+    begin
+      entry_pick = {word[134:82], word[79:0]};
+    end
+  endfunction
 
 endmodule
