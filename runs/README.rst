@@ -181,6 +181,15 @@ The DRC count is the detailed router's.
      - not run
      - 268.3 x 281.9 um, 66,824 cells in the scan netlist
      - ``lajes_ils-place.rst`` (registered offers at the crossbar)
+   * - ``lajes_ils``, a7296ba with the flow of bf37ed4
+     - placement; tree failed (``DPL-0036``, 978 cells)
+     - -364.3
+     - -221,016
+     - +25.4
+     - not read
+     - not run
+     - 70.5% start utilization of the top's own area
+     - ``lajes_ils-cts.rst``
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate, and
 ``lajes_ils-cts.rst`` the first clock trees of the top. The other records in this folder explain single flow faults: the threshold
