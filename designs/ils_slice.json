@@ -71,7 +71,18 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=peak",
+   "+test=latency",
+   "+test=conflicts",
+   "+test=merge",
+   "+test=race",
+   "+test=reset_core",
+   "+test=reset_reg",
+   "+test=registers",
+   "+test=fp_edges",
+   "+test=reorder",
+   "+test=credits"
   ]
  },
  "spec": "doc/plan.rst",
