@@ -551,42 +551,48 @@ POSITIVE_SCALES = np.arange(0x0400, 0x7C00, dtype=np.uint16)
 
 
 def difference_tie_vectors():
-    """Cone widths whose difference from a negative threshold is an exact tie.
+    """Cone widths whose difference from a negative threshold is an exact tie, or just above one.
 
     w is positive and a binades below the threshold's magnitude, with the bits
-    shifted out reading exactly one half, so w - threshold rounds to even. The
-    scale is searched so that rounding the other way moves floor(p) up by one,
-    and the random byte sits at floor(p), so a wrong sticky bit in the
-    alignment changes the LOD. Ties are placed at alignments 2 to 12 for each
-    of the three thresholds.
+    shifted out reading exactly one half, so w - threshold rounds to even, or
+    one half and the highest bit that only the sticky bit holds, so it rounds
+    up. The scale is searched so that rounding the other way moves floor(p)
+    by one, and the random byte sits at the lower floor(p), so a wrong sticky
+    bit in the alignment changes the LOD. Ties are placed at alignments 2 to
+    21 for each of the three thresholds. Further down too few bits of w reach
+    the sum for a scale to tell the two roundings apart.
     """
     scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
     vectors = []
     for level in range(3):
-        for shift in range(2, 13):
-            rng = random.Random(level * 100 + shift)
-            while True:
-                # Pick the threshold magnitude and w with the tie below bit shift
-                threshold = rng.randrange(1024, 2048)
-                significand = rng.randrange(1 << 23, 1 << 24) >> shift << shift | 1 << (shift - 1)
-                even = (threshold << 13) + (significand >> shift)
-                if even & 1 or even >= 1 << 24:
+        for shift in range(2, 22):
+            for sticky in (False, True):
+                if sticky and shift < 3:
                     continue
-                low = np.float32(even * 2.0 ** -23)
-                high = np.float32((even + 1) * 2.0 ** -23)
-                hits = np.nonzero((low * scales >= 1) & (low * scales < 255)
-                                  & (np.floor(low * scales) != np.floor(high * scales)))[0]
-                if len(hits):
-                    break
-            magnitude = threshold / 1024.0
-            thresholds = ((-magnitude, 64.0, 128.0), (-2 * magnitude, -magnitude, 64.0),
-                          (-4 * magnitude, -2 * magnitude, -magnitude))[level]
-            record = raw_record([h(value) for value in thresholds], int(POSITIVE_SCALES[hits[0]]))
-            position = float(low * scales[hits[0]])
-            width = float(np.float32(significand * 2.0 ** (-23 - shift)))
-            vectors.append(Vector(*exact_width(width), 0xFF, math.floor(position), record, "difference_tie",
-                                  check=lambda t, level=level: t.band and t.reached == level + 1
-                                  and t.lod == level))
+                rng = random.Random(level * 100 + shift + 1000 * sticky)
+                low_bits = 1 << (shift - 1) | (1 << (shift - 3) if sticky else 0)
+                while True:
+                    # Pick the threshold magnitude and w with the tie below bit shift
+                    threshold = rng.randrange(1024, 2048)
+                    significand = rng.randrange(1 << 23, 1 << 24) >> shift << shift | low_bits
+                    even = (threshold << 13) + (significand >> shift)
+                    if even & 1 or even >= 1 << 24:
+                        continue
+                    low = np.float32(even * 2.0 ** -23)
+                    high = np.float32((even + 1) * 2.0 ** -23)
+                    hits = np.nonzero((low * scales >= 1) & (low * scales < 255)
+                                      & (np.floor(low * scales) != np.floor(high * scales)))[0]
+                    if len(hits):
+                        break
+                magnitude = threshold / 1024.0
+                thresholds = ((-magnitude, 64.0, 128.0), (-2 * magnitude, -magnitude, 64.0),
+                              (-4 * magnitude, -2 * magnitude, -magnitude))[level]
+                record = raw_record([h(value) for value in thresholds], int(POSITIVE_SCALES[hits[0]]))
+                position = float(low * scales[hits[0]])
+                width = float(np.float32(significand * 2.0 ** (-23 - shift)))
+                vectors.append(Vector(*exact_width(width), 0xFF, math.floor(position), record, "difference_tie",
+                                      check=lambda t, level=level, sticky=sticky: t.band
+                                      and t.reached == level + 1 and t.lod == level + sticky))
     return vectors
 
 
@@ -671,6 +677,106 @@ def cancellation_vectors():
                               "near_cancellation",
                               check=lambda t, reached=reached, total=sign * total: t.width == np.float32(total)
                               and t.reached == reached and t.lod == reached and not t.band))
+    return vectors
+
+
+def product_tie_vectors(count):
+    """Products t * spread whose bits below the rounding point read one half, or up to 15 units off it.
+
+    The width is zero, so the cone width is the rounded product. The significand
+    product has its leading bit in either place, and the spread's significand
+    is drawn from every value, so every row of the significand product is
+    exercised. The threshold is the FP16 value at or below the product, and the
+    scale is searched so that the two float32 neighbours of the exact product
+    give different floor(p), with the random byte at the lower one. A product
+    rounded the wrong way, or off by a few units of its lowest bit near a tie,
+    then changes the LOD.
+    """
+    scales = POSITIVE_SCALES.view(np.float16).astype(np.float32)
+    rng = random.Random(0x7E5)
+    vectors = []
+    while len(vectors) < count:
+        # Step the distance significand until the bits below the rounding point read the target
+        spread_significand = rng.randrange(1 << 10, 1 << 11)
+        start = rng.randrange(1 << 23, 1 << 24)
+        length = (start * spread_significand).bit_length()
+        below = length - 24
+        target = (1 << (below - 1)) + rng.randrange(-15, 16)
+        distance_significand = None
+        for step in range(1 << below):
+            candidate = start + step
+            exact = candidate * spread_significand
+            if candidate >= 1 << 24 or exact.bit_length() != length:
+                break
+            if exact % (1 << below) == target:
+                distance_significand = candidate
+                break
+        if distance_significand is None:
+            continue
+
+        # Place the product and find a scale that tells its two neighbours apart
+        exponent = rng.randrange(-3, 4)
+        spread_exponent = rng.randrange(-2, 2)
+        unit = 2.0 ** (below + exponent + spread_exponent - 33)
+        exact = distance_significand * spread_significand
+        lower = np.float32((exact >> below) * unit)
+        upper = np.float32(((exact >> below) + 1) * unit)
+        threshold_bits = h(float(lower))
+        while h_value(threshold_bits) > float(lower):
+            threshold_bits -= 1
+        threshold = np.float32(h_value(threshold_bits))
+        if not threshold > 0:
+            continue
+        positions = [(value - threshold) * scales for value in (lower, upper)]
+        hits = np.nonzero((positions[0] >= 0) & (positions[1] < 255)
+                          & (np.floor(positions[0]) != np.floor(positions[1])))[0]
+        if not len(hits):
+            continue
+        pick = hits[rng.randrange(len(hits))]
+        record = raw_record((threshold_bits, h(4 * float(threshold))), int(POSITIVE_SCALES[pick]))
+        record = replace(record, thresholds=record.thresholds + (h(16 * float(threshold)),))
+        distance = distance_significand * 2.0 ** (exponent - 23)
+        spread = spread_significand * 2.0 ** (spread_exponent - 10)
+        vectors.append(Vector(f(distance), h(spread), h(0.0), 0xFF, math.floor(float(positions[0][pick])), record,
+                              "product_tie", check=lambda t: t.band and t.reached == 1))
+    return vectors
+
+
+def borrow_vectors():
+    """Near-path differences whose borrow runs through the low bits of the width.
+
+    The product has the other sign and equals the width less 2^j of the
+    width's FP16 ulps (j from 0 to 9), plus a few bits below the width's last
+    place, one to thirteen of them. The width is the larger operand and the
+    difference cancels at least one bit, so it takes the near path, and the
+    borrow out of the bits below the width crosses every bit between them and
+    the place of 2^j. The thresholds bracket the cone width within 1.6% and the
+    band is off, so a difference off by one carry changes the LOD. Both signs
+    of the width are used.
+    """
+    rng = random.Random(0xB0)
+    vectors = []
+    for j in range(10):
+        for negative in (False, True):
+            for _ in range(6):
+                while True:
+                    width = h_value(rng.randrange(0x0800, 0x7800))
+                    ulp = 2.0 ** (math.floor(math.log2(width)) - 10)
+                    below = rng.randrange(1, 1 << rng.randrange(1, 14)) * ulp * 2.0 ** -13
+                    product = width - ulp * 2 ** j + below
+                    if not 0 < product < width or float(np.float32(product)) != product:
+                        continue
+                    total = float(model.add(np.float32(width), np.float32(-product)))
+                    lower = h_value(h(total * (1 - 2 ** -6)))
+                    upper = h_value(h(total * (1 + 2 ** -6)))
+                    if lower < total < upper and lower >= 2.0 ** -14 and upper <= 60000.0:
+                        break
+                sign = -1.0 if negative else 1.0
+                thresholds = (-upper, -lower, 60000.0) if negative else (lower, upper, 60000.0)
+                record = raw_record([h(value) for value in thresholds], 0x0000)
+                vectors.append(Vector(f(-sign * product), h(1.0), h(sign * width), 0xFF, rng.randrange(256), record,
+                                      "near_borrow",
+                                      check=lambda t: t.reached == 1 and t.lod == 1 and not t.band))
     return vectors
 
 
@@ -1244,14 +1350,24 @@ def build_fp_edges():
         run.request(index, number % 4,
                     vector=sensitive_vector(rng, run.shapes[index], run.records[index]))
 
-    run.section("width ties, difference ties and near-path cancellations, each through every slice")
-    for number, vector in enumerate(width_tie_vectors() + difference_tie_vectors() + cancellation_vectors()):
-        transform = run.transforms.pop()
+    # Too few transform indices are left for one per record, so the rest are shared in turn, and every record
+    # keeps roots of its own
+    shared = list(run.transforms)
+    run.section("width ties, difference ties, near-path cancellations and borrows, each through every slice")
+    ties = width_tie_vectors() + difference_tie_vectors() + cancellation_vectors() + borrow_vectors()
+    for number, vector in enumerate(ties):
+        transform = shared[number % len(shared)]
         for slice_ in range(SLICES):
-            # The four copies share a transform index, and each has roots of its own
             index = run.new_record(slice_, rng.randrange(SETS), record=vector.record, transform=transform)
             run.shapes[index] = None
             run.request(index, (number + slice_) % 4, vector=replace(vector, record=run.records[index]))
+
+    run.section("product ties, one record each, slices in turn")
+    for number, vector in enumerate(product_tie_vectors(800)):
+        transform = shared[(len(ties) + number) % len(shared)]
+        index = run.new_record(number % SLICES, rng.randrange(SETS), record=vector.record, transform=transform)
+        run.shapes[index] = None
+        run.request(index, rng.randrange(4), vector=replace(vector, record=run.records[index]))
     return run
 
 
