@@ -272,7 +272,9 @@ format of 135 bits:
    * - ``slice_reset``
      - in
      - 1
-     - Synchronous reset, active high, from the top's reset tree.
+     - Synchronous reset, active high, from the top's reset tree. A pulse
+       of one cycle resets the slice as fully as a longer one, so every line
+       is invalid after it, also when it cuts a fill short.
    * - ``reset_done``
      - out
      - 1
@@ -300,6 +302,7 @@ format of 135 bits:
      - in
      - 1, 135, 4
      - A parked request replayed for miss-tracking entry ``replay_entry``.
+       The data and entry are read only while ``replay_valid`` is high.
    * - ``replay_credit``
      - out
      - 1

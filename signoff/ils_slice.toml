@@ -34,6 +34,13 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
 
+# Partition bench: replays held behind a full result queue, and one-cycle resets
+[[extra_bench]]
+top = "ils_slice_tb"
+files = ["tb/ils_slice_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+test=replay_wait", "+test=short_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
