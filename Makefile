@@ -24,6 +24,7 @@ unit-tests:
 	DEPTHS=8 sh tests/unit/run_slice.sh
 	sh tests/unit/run_miss_unit.sh
 	sh tests/unit/run_top_smoke.sh
+	THREADS=2 tb/run_slice_bench.sh
 	tests/fourstate/run_fourstate.sh
 
 # Reference model and vectors
