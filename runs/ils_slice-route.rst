@@ -368,4 +368,6 @@ second route's clock slew miss is gone. Setup slack is -13.9 ps at SS
 (``lane0_valid`` to ``u_issue_gate/u_icg/ENA``) and hold -11.9 ps at FF (40
 endpoints, the queue branches above). Input port buffers are over the slew
 limit (worst 380.5 ps at SS) and ``scan_en`` has no port buffer, both of
-which the stopped repair stage fixes. Mutants stay open.
+which the stopped repair stage fixes. Mutants stay open here. They were
+answered later with better tests, without a change to the RTL (run record
+"ils_slice: mutants", 29 of 30 and 20 of 20 at d4b4def).
