@@ -375,7 +375,10 @@ The slice issues one operation per cycle into its tag stage, in this order of
 priority: a fill's slot, a replay, a lookup. A lookup issues only while
 ``lookup_hold`` is low, the slice holds a miss credit and the result path can
 take its result. A miss credit that a hit frees or that the top returns can
-be used in the next cycle.
+be used in the next cycle, so a lookup that waits for a credit issues in the
+cycle after ``miss_credit`` is high. A lookup that arrives on lane 0 while
+nothing waits and the slice can issue is issued in the cycle in which it
+arrives.
 
 A fill takes one slot. Before it, the slice chooses a way of the fill's set
 from the valid, pin and pseudo-LRU flip-flops: an invalid way that is not

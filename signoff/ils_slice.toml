@@ -34,12 +34,12 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
 
-# Partition bench: replays held behind a full result queue, and one-cycle resets
+# Partition bench: replays held behind a full result queue, one-cycle resets and a returned miss credit
 [[extra_bench]]
 top = "ils_slice_tb"
 files = ["tb/ils_slice_tb.sv"]
 inc = ["rtl"]
-plusargs = ["+test=replay_wait", "+test=short_reset"]
+plusargs = ["+test=replay_wait", "+test=short_reset", "+test=miss_credit"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -120,6 +120,9 @@ module ils_slice_tb;
   int          return_owed [PORTS];
   bit          return_held [PORTS];
   int          miss_owed;
+  bit          miss_held = 0;
+  longint      lane_cycle = 0;
+  longint      miss_cycle = 0;
   logic [63:0] expected_result [PORTS][SLOTS];
   bit          result_waiting [PORTS][SLOTS];
   int          results_waiting = 0;
@@ -200,6 +203,7 @@ module ils_slice_tb;
       if (miss_valid) begin
         misses_seen++;
         miss_owed++;
+        miss_cycle = cycle;
         if (expected_miss.size() == 0) begin
           fail($sformatf("unexpected miss %034h", miss_data));
         end else begin
@@ -228,10 +232,12 @@ module ils_slice_tb;
         return_owed[port]--;
       end
     end
-    miss_credit = 1'b0;
-    if (!slice_reset && reset_done && miss_owed > 0) begin
-      miss_credit = 1'b1;
-      miss_owed--;
+    if (!miss_held) begin
+      miss_credit = 1'b0;
+      if (!slice_reset && reset_done && miss_owed > 0) begin
+        miss_credit = 1'b1;
+        miss_owed--;
+      end
     end
   end
 
@@ -274,6 +280,7 @@ module ils_slice_tb;
       tick();
     end
     queue_credits--;
+    lane_cycle = cycle;
     lane0_valid = 1'b1;
     lane0_data = word;
     tick();
@@ -418,6 +425,58 @@ module ils_slice_tb;
     end
   endtask
 
+  // A lookup that waits for a miss credit issues in the cycle after the credit returns, one cycle later than a
+  // lookup that arrives on an idle slice
+  task automatic run_miss_credit();
+    logic [134:0] word;
+    longint       idle_latency;
+    longint       credit_cycle;
+    int           misses_before;
+    reset_slice(4);
+
+    // Time a miss from its lane cycle on an idle slice
+    word = lookup_word(3, 0, 12'h300, 34'({$urandom, $urandom}));
+    expected_miss.push_back(word);
+    send_lookup(word);
+    wait_results("idle miss");
+    idle_latency = miss_cycle - lane_cycle;
+    $display("PROGRESS idle miss: lane in cycle %0d, miss in cycle %0d", lane_cycle, miss_cycle);
+    repeat (10) tick();
+
+    // Use up the four miss credits, then queue a fifth lookup
+    miss_held = 1;
+    miss_credit = 1'b0;
+    for (int slot = 1; slot <= `ILS_MISS_BUFFER_DEPTH; slot++) begin
+      word = lookup_word(3, slot, 12'h300 + 12'(slot), 34'({$urandom, $urandom}));
+      expected_miss.push_back(word);
+      send_lookup(word);
+    end
+    wait_results("misses that use up the credits");
+    word = lookup_word(3, 5, 12'h305, 34'({$urandom, $urandom}));
+    expected_miss.push_back(word);
+    send_lookup(word);
+    misses_before = misses_seen;
+    repeat (30) tick();
+    if (misses_seen != misses_before) begin
+      fail("a lookup issued without a miss credit");
+    end
+
+    // Return one credit and time the waiting lookup from it
+    miss_credit = 1'b1;
+    credit_cycle = cycle;
+    miss_owed--;
+    tick();
+    miss_credit = 1'b0;
+    wait_results("lookup that waits for its credit");
+    $display("PROGRESS credit in cycle %0d, waiting lookup's miss in cycle %0d, idle miss latency %0d", credit_cycle,
+             miss_cycle, idle_latency);
+    if (miss_cycle - credit_cycle != idle_latency + 1) begin
+      fail($sformatf("miss %0d cycles after the credit, expected %0d", miss_cycle - credit_cycle, idle_latency + 1));
+    end
+    miss_held = 0;
+    repeat (20) tick();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "replay_wait";
@@ -427,6 +486,7 @@ module ils_slice_tb;
     case (test)
       "replay_wait": run_replay_wait();
       "short_reset": run_short_reset();
+      "miss_credit": run_miss_credit();
       default: fail($sformatf("unknown test %0s", test));
     endcase
 

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Build and run the partition testbench
 #
-# Usage: tb/run_slice_bench.sh [run ...]    (no run names: both)
+# Usage: tb/run_slice_bench.sh [run ...]    (no run names: all three)
 # PERIOD_NS sets the clk period (default 0.943), BUILD the output folder (default build/slice_bench),
 # THREADS the build's jobs (default 2).
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-RUNS=(replay_wait short_reset)
+RUNS=(replay_wait short_reset miss_credit)
 PERIOD_NS=${PERIOD_NS:-0.943}
 BUILD=${BUILD:-build/slice_bench}
 THREADS=${THREADS:-2}
