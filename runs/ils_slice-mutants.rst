@@ -31,7 +31,9 @@ next to a rounding tie of the product. Mutant 23 forces a carry in the
 near-path subtractor when the width and the product agree on eight bits
 above a borrow. Two control survivors cannot be reached through the top: the
 top never changes the replay bus while its valid is low (91), and it never
-gives the slice a reset of one cycle (98).
+gives the slice a reset of one cycle (98). Mutant 11 counts a miss credit
+that the top returns one cycle late, which changes only the cycle of an
+issue, and no run checked that cycle.
 
 Fix
 ---
@@ -42,10 +44,12 @@ and checked against the reference model: difference ties from 2 to 21
 binades with a sticky variant, near-path borrows, and product ties within 15
 units of a rounding tie. A partition bench (``tb/ils_slice_tb.sv``, an extra
 bench of the partition's configuration) holds two replays in the replay
-buffer while the bus changes, and resets the slice for one cycle at every
-offset from a fill. The plan now says that the replay bus is read only with
-its valid, and that a one-cycle ``slice_reset`` is a full reset. No RTL was
-changed.
+buffer while the bus changes, resets the slice for one cycle at every offset
+from a fill, and times a lookup that waits for a returned miss credit
+against a lookup on an idle slice. The plan now says that the replay bus is
+read only with its valid, that a one-cycle ``slice_reset`` is a full reset,
+and in which cycle a waiting lookup and a lookup on an idle slice issue. No
+RTL was changed.
 
 Before the new vectors were committed, each group was run on a copy of the
 cone/LOD unit with the mutant written in by hand (outside the repository),
@@ -56,19 +60,26 @@ and the mutated bench that the sign-off check builds was run with the new
    14  SUMMARY fp_edges: 27735 cycles, 9981 lookups accepted, 9981 results checked, 0 dropped by reset, 7 mismatches
    23  SUMMARY fp_edges: 27735 cycles, 9981 lookups accepted, 9981 results checked, 0 dropped by reset, 180 mismatches
 
-The same bench without a mutant passes ``fp_edges`` (0 mismatches), and the
-partition bench passes both runs on the plain RTL.
+The same bench without a mutant passes ``fp_edges`` (0 mismatches). The
+partition bench passes its three runs on the plain RTL. Built on the
+mutated netlist, its ``miss_credit`` run gives for mutant 11::
+
+   PROGRESS credit in cycle 58, waiting lookup's miss in cycle 63, idle miss latency 3
+   ERROR cycle 64: miss 5 cycles after the credit, expected 4
 
 Result
 ------
 
-``signoff run signoff/ils_slice.toml --only mutants --out build/mutants-after -j 2``
-at d4b4def::
+``signoff run signoff/ils_slice.toml --only mutants --out build/mutants-final -j 2``
+at dff1ec9::
 
-   PASS  mutants      2 of 2 items passed, 284 s
+   PASS  mutants      2 of 2 items passed, 345 s
+           note: all: set aside by rule, without proof, and redrawn: 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: all: 96.7% by the design's own bench alone, which is what binds at a release
-           note: survivor 11 (all): rtl/ils_slice_issue.v:43: miss_credit_now stuck at 0 ...
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The same check at d4b4def, before the ``miss_credit`` run, passed with
+mutant 11 as its only survivor.
 
 .. list-table::
    :header-rows: 1
@@ -91,18 +102,30 @@ at d4b4def::
      - 18 of 20 (90%)
    * - d4b4def
      - the twelve runs with the new ``fp_edges`` vectors, and the partition
-       bench
+       bench's ``replay_wait`` and ``short_reset``
      - 29 of 30 (97%)
      - 20 of 20 (100%)
+   * - dff1ec9
+     - as at d4b4def, and ``miss_credit``
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+
+The function checks were run beside it. ``signoff run
+signoff/ils_slice.toml --only design,bench`` passed its twelve runs with the
+new vectors (``bench_lookups_per_cycle`` 3.241, peak 4, hit latency 13), and
+so did ``signoff run signoff/lajes_ils.toml --only lock,design,bench``,
+whose lock comparison was not applicable in this checkout. The top's
+mutants check at b75c7ac, with the new vectors, still catches 28 of 30 and
+18 of 20.
 
 Still open
 ----------
 
-Mutant 11 survives. A miss credit that the top returns counts one cycle late
-for the next issue, which changes only the timing of a lookup that waits for
-a credit, and no bench checks the slice's issue cycle against its credits.
 Only the default draw was run, and ``--seed`` draws were not tried. The
 partition bench counts for mutants and coverage but not at a release, where
-the top bench alone gives 29 of 30 and 18 of 20. The partition's full
+the top bench alone gives 29 of 30 and 18 of 20. The partition's coverage
+and gate-level simulation were not rerun with the new runs, and its full
 sign-off run was not repeated, so its other open checks stand as listed in
-``signoff/pending``.
+``signoff/pending``. The top's survivor 91 (the tag RAM read enable of
+slice 1 held high) lies in the partition's RTL but is not in the
+partition's draw, and was not looked at.

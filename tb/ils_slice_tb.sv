@@ -151,7 +151,8 @@ module ils_slice_tb;
     return {2'(port), 7'(slot), tag, index, REQUEST_FIELDS};
   endfunction
 
-  // Every record has thresholds 2, 4 and 8 and no band, and the requests give a cone width of 1.0 + 0.0, so LOD 0 is chosen
+  // Give every record thresholds 2, 4 and 8 and no band. Every request has a cone width of 0 + 1.0 * 1.0, so LOD 0
+  // is chosen.
   function automatic logic [255:0] make_record(logic [11:0] transform, logic [39:0] root);
     logic [255:0] record;
     record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
