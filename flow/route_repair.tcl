@@ -19,10 +19,15 @@ foreach corner $::session_corners {
 }
 write_timing_reports $reports route_repair_before extracted
 
-# Note where every cell stands
+# Note every cell's master, place and pin nets
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
 # Repair slew and hold on the extracted wires
@@ -86,34 +91,109 @@ foreach bterm [$block getBTerms] {
 }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
+
+# Legalize only new and resized cells
+# Every other cell is locked, so that legalization leaves the routed cells and
+# their wires where they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location orient
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "Locked [llength $locked] unchanged cells for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set_case_analysis 0 [get_ports scan_en]
 
-# Drop the wires of every net on a new or moved cell
-# The router then routes those nets again from fresh guides and leaves the rest.
+# Drop the wires of every net whose pins changed or moved
+# A cell that is new, removed, resized, moved or reconnected marks the nets on its
+# pins before and after the repair. The router keeps every other net's wires.
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} continue
+    foreach {pin net} [lindex $old 3] {
+      dict set dirty $net 1
     }
   }
+  foreach {pin net} $pins {
+    dict set dirty $net 1
+  }
 }
-dict for {name net} $dirty {
+dict for {name old} $before {
+  foreach {pin net} [lindex $old 3] {
+    dict set dirty $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "Rerouting [dict size $dirty] nets on new or moved cells"
+puts "Dropped the wires of $destroyed nets whose pins changed or moved"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+
+# Count the nets left for the router
+# The incremental global route also drops the wires of nets that it reroutes.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+}
+puts "Nets to route after the repair: $unrouted"
 
 # Route the changed nets
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $reports/route_repair.drc.rpt -output_maze $out/logs/maze_repair.log -verbose 1
+
+# Nets on untouched neighbours can lose their pin access when a new cell lands
+# next to them, and the router then stops with DRT-1231. Drop those nets' wires
+# too and route again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/route_repair.drc.rpt -output_maze $out/logs/maze_repair.log -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || $pins eq "" || [incr attempts] > 3} {
+    error "detailed route after repair failed: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net NULL
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Dropped the wires of [$net getName] for $pin, which has no access point"
+    }
+  }
+}
 set violations 0
 if {[file exists $reports/route_repair.drc.rpt]} {
   set channel [open $reports/route_repair.drc.rpt]
