@@ -30,25 +30,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
-# Repair slew and hold on the extracted wires
-# Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+# List the pins over the slew limit
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    lappend pins $pin
+  }
+  return $pins
+}
 
-# Upsize the drivers of what repair_design leaves over the slew limit
-# On extracted wires repair_design judges a long net by its estimate and can leave
-# it over the limit, so its driver takes the strongest cell of its kind.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $driver] != 1} continue
-  set master [get_property $driver ref_name]
-  if {![regexp {^(\w+?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $master -> base flavour]} continue
+# Find the strongest cell of a master's kind and threshold voltage
+proc strongest_cell {master} {
+  if {![regexp {^(\w+?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $master -> base flavour]} {
+    return $master
+  }
   set strongest $master
   set best 0
   foreach cell [get_lib_cells */${base}x*$flavour] {
@@ -59,25 +57,41 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
       set strongest $name
     }
   }
-  if {$strongest ne $master} {
-    replace_cell [get_full_name $driver] $strongest
-    puts "Slew at $pin: [get_full_name $driver] from $master to $strongest"
-  }
+  return $strongest
 }
 
-# Buffer every input port that still drives logic directly
+# Repair slew and hold on the extracted wires
+# Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+
+# Buffer every input port that still drives logic directly or over the slew limit
 # buffer_ports skipped inputs under case analysis at placement, such as scan_en.
-set block [ord::get_db_block]
+# Placement ignores the pins, so a port buffer can stand far from its pin, and the
+# port's own driver then runs the whole wire. A new buffer at the pin takes it over.
+set slew_pins [slew_violators]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [get_clocks -quiet [$bterm getName]] ne ""} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set slow 0
+  foreach iterm $loads {
+    if {[lsearch -exact $slew_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] >= 0} {
+      set slow 1
+    }
+  }
+  if {!$slow && [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set name "input_[string map {[ _ ] _} [$bterm getName]]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set master $buffer_master
+  if {$slow} {
+    set master [[ord::get_db] findMaster [strongest_cell $port_buffer]]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
@@ -87,8 +101,25 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect $inner
   $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts "Buffered input [$bterm getName]"
+  puts "Buffered input [$bterm getName] with [$master getName]"
 }
+
+# Upsize the drivers of what is still over the slew limit
+# On extracted wires repair_design judges a long net by its estimate and can leave
+# it over the limit, so its driver takes the strongest cell of its kind.
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $driver] != 1} continue
+  set master [get_property $driver ref_name]
+  set strongest [strongest_cell $master]
+  if {$strongest ne $master} {
+    replace_cell [get_full_name $driver] $strongest
+    puts "Slew at $pin: [get_full_name $driver] from $master to $strongest"
+  }
+}
+
+# Repair hold, then setup
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
 
@@ -214,5 +245,34 @@ write_db $out/route_repair.odb
 # Time on extracted wires
 extract_all_corners $out/route_repair.spef
 check_constrained
+write_timing_reports $reports route_repair_routed extracted
+
+# Recover setup on the extracted wires by threshold voltage alone
+# The repair above counts no wire on the nets that it adds, so the reroute can cost
+# setup. The kit's flavours of a cell share every pin and obstruction shape, so a
+# swap leaves the wires as they are. The swaps go into the saved database, which
+# still holds the router's patches.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    dict set swaps [$inst getName] $master
+  }
+}
+puts "Threshold voltage swaps: [dict size $swaps]"
+if {[dict size $swaps]} {
+  set saved [odb::dbDatabase_create]
+  odb::read_db $saved $out/route_repair.odb
+  set saved_block [[$saved getChip] getBlock]
+  dict for {name master} $swaps {
+    [$saved_block findInst $name] swapMaster [$saved findMaster $master]
+  }
+  odb::write_db $saved $out/route_repair.odb
+}
 write_timing_reports $reports route_repair extracted
 puts [format "Repair on extracted wires took %d s" [expr {[clock seconds] - $start}]]
