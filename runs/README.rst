@@ -172,6 +172,24 @@ The DRC count is the detailed router's.
      - 0
      - 4,990 hold buffers at the tree, 522 delay buffers
      - ``ils_slice-route.rst`` (third route)
+   * - ``ils_slice``, same databases, repair of a3912cb
+     - repair after routing, GDS
+     - -16.2
+     - -34.5
+     - +7.5
+     - not read
+     - 0
+     - 550 hold buffers, 562 cells legalized
+     - ``ils_slice-route.rst`` (repair after routing)
+   * - ``ils_slice``, same databases, repair of 9e841a4
+     - repair after routing, GDS, views, sign-off
+     - +0.8 (sign-off -16.2)
+     - 0 (sign-off -111.3)
+     - +7.6 (sign-off passes)
+     - not read
+     - 0
+     - 567 hold buffers, 588 cells legalized, 9 threshold voltage swaps
+     - ``ils_slice-route.rst`` (repair after routing)
    * - ``lajes_ils``, cd7d061
      - placement; tree failed (``DPL-0036``)
      - -760.1

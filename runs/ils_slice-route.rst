@@ -369,3 +369,170 @@ second route's clock slew miss is gone. Setup slack is -13.9 ps at SS
 endpoints, the queue branches above). Input port buffers are over the slew
 limit (worst 380.5 ps at SS) and ``scan_en`` has no port buffer, both of
 which the stopped repair stage fixes. Mutants stay open.
+
+Repair after routing, on the changed nets only
+----------------------------------------------
+
+The third route's repair on extracted wires was run again on the same
+databases (copied from the third route's build and dated in stage order, so
+that make ran only the repair, fill, GDS and views). It ran through ``make
+slice-final THREADS=4`` and ``make slice-views THREADS=4``.
+
+In the stopped run, ``detailed_placement`` after the repair was free to move
+every cell, and it moved cells all over the partition to make room for the
+550 hold buffers (2,029 um of displacement in all, up to 14.6 um). The stage
+then dropped the wires of every net on a moved cell, 4,784 nets. The router
+keeps the wires of untouched nets fixed in its first passes, so the rerouted
+nets met them everywhere, and it started from 21,078 violations.
+
+The repair now notes each cell's master, place, orientation and pin nets
+before it starts. Before legalization every unchanged cell is set LOCKED,
+so that only new, resized and moved cells are placed, and every cell is set
+PLACED again after it. The wires are then dropped only on nets whose pins
+changed, on the cells that are new, removed, resized, moved or reconnected,
+counting each such cell's nets before and after the repair. Should the
+router stop with ``DRT-1231`` on an untouched neighbour, that net's wires
+are dropped too and the route is run again (this did not happen in either
+run).
+
+The first run of this script (commit a3912cb) legalized 562 cells with
+37,925 locked, dropped the wires of 1,227 nets and left 1,900 nets to route,
+which counts the new nets and those that the incremental global route
+rerouted. The router converged::
+
+   [INFO DRT-0199]   Number of violations = 6868.
+   [INFO DRT-0199]   Number of violations = 923.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route after repair: 0 violations left
+
+Timing, however, came out worse than before the repair, at -16.2 ps, and 14
+pins stayed over the slew limit. Both have a cause of their own.
+
+- The repair counts no wire on the nets that it adds (``EST-0027``, no
+  estimated parasitics), so its hold buffers look faster than they route.
+  The worst path ran from ``fill_entry[2]`` through five hold buffers, four
+  of them new, two of which drive 11 to 12 fF once routed.
+- The ``fill_data`` port buffers stand at x = 20 um beside the data macros,
+  84 um from their pins on the east edge, because placement ignores the
+  pins. The port's own driver (the SDC's BUFx4) then runs the whole wire, and
+  ``repair_design`` does not repair a net driven by a port (``input880/A``
+  at 382.0 ps).
+
+Estimating the added nets from placement under the SPEF was tried
+(``estimate_parasitics -placement`` before ``read_spef``, which gave the
+SPEF's -11.7 and -20.1 ps unchanged). The setup repair then stopped with
+``GRT-0703`` in three variants of the stage, because the estimator takes its
+parasitics from the global router once the router holds routes. It is not
+in the flow.
+
+The second run (commit 9e841a4) gives an input whose load is over the slew
+limit a new buffer at its pin, the strongest of the port buffer's kind
+(BUFx24, nine ``fill_data`` inputs). After the reroute and extraction it
+recovers setup by threshold voltage swaps only (``repair_timing -setup
+-sequence vt_swap``). The kit's L, R and SL views of a cell have the same
+pin and obstruction shapes, so a swap leaves every wire where it is, and the
+swaps are written into the saved database, which still holds the router's
+patches. Nine cells were swapped, all of them to the SL flavour of the same
+cell.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 567 hold buffers.
+   Locked 37925 unchanged cells for legalization
+   Dropped the wires of 1245 nets whose pins changed or moved
+   Nets to route after the repair: 1892
+   [INFO DRT-0199]   Number of violations = 6601.
+   [INFO DRT-0199]   Number of violations = 0.
+   Timing at route_repair_routed: WNS -85.1 ps, TNS -125.3 ps, worst hold 7.6 ps
+   Threshold voltage swaps: 9
+   Timing at final: WNS 0.8 ps, TNS 0.0 ps, worst hold 7.6 ps
+
+Before the swaps the worst path ran from ``fill_data[253]`` through hold
+buffers to ``u_fill/held_data[253]`` (-85.1 ps). After them the stage read
+-9.4 ps on ``res_data[43]``, and the final stage, which opens the saved
+database in a session of its own, read +0.8 ps. Both sessions read the SDC
+before the parasitics, and the SDC then picks its reference register for the
+port budgets (the one nearest the mean clock arrival) on clock arrivals
+without wires. The two sessions picked different registers, and neither is
+the one that sign-off picks on extracted wires (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third route, repair stopped
+     - First run (a3912cb)
+     - Second run (9e841a4)
+   * - Cells legalized after the repair
+     - 38,487 (all)
+     - 562
+     - 588
+   * - Nets rerouted
+     - 4,784 dropped
+     - 1,900
+     - 1,892
+   * - Router violations after its first pass, and at the end
+     - 21,078, 2,663 after four passes (stopped)
+     - 6,868, 0 after nine passes
+     - 6,601, 0 after nine passes
+   * - Stage run time
+     - stopped after 53 min
+     - 2,605 s
+     - 2,182 s
+   * - Flow WNS, TNS, hold at SS and FF (ps)
+     - -11.7, -26.0, -20.1
+     - -16.2, -34.5, +7.5
+     - +0.8, 0, +7.6
+   * - Flow slew pins over 320 ps
+     - 22, worst 380.5 ps
+     - 14, worst 382.0 ps
+     - 4, worst 325.3 ps (``hold6134/A``)
+
+``signoff run signoff/ils_slice.toml --out build/signoff-slice -j 4 --record``
+on the second run's final database (commit 9e841a4) ended with SIGNOFF FAIL
+after 1,579 s: 23 checks passed, among them drc, lvs, routing, placement,
+gatesim, equiv, clocks, ir and power (36.8 mW). Hold passes at every corner,
+and ``scan_en`` has its port buffer. Setup, slew and mutants remain::
+
+   fail setup/func/SS: -0.01618 ns (at least 0), fill_data[119] to u_fill/held_data[119]_reg/D; 13 of 9333 endpoints miss
+   fail slew/func/SS: 4 pins over; worst hold6134/A 0.3253 ns (at most 0.32)
+   fail all: 50 % (at least 85), 15 of 30 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third route, repair stopped (537b4b1)
+     - Repair after routing (9e841a4)
+   * - setup at SS
+     - -13.9 ps, 5 endpoints
+     - -16.2 ps, 13 endpoints
+   * - hold
+     - -4.4 ps at TT, -11.9 ps at FF
+     - passes at SS, TT and FF
+   * - slew
+     - 22 pins at SS, worst 380.5 ps
+     - 4 pins at SS, worst 325.3 ps
+   * - port buffers
+     - ``scan_en`` without a buffer
+     - passes
+   * - mutants
+     - 53%
+     - 50%
+
+Sign-off times the ports from ``issue_word[109]_reg``, whose clock arrives
+at 322.8 ps at SS, while the repair stage took a register at 305.8 ps. Input paths therefore read about 17 ps worse in sign-off, and all
+of the 13 failing endpoints lie behind input ports. A timing session on the
+second run's ``route_repair.odb`` that read the SDC a second time after the
+SPEF picked ``u_results/ring[2].word[6]_reg`` and read -17.2 ps on 13
+endpoints, the worst of them the same as sign-off's, so the flow can see the miss once it reads its constraints on
+extracted wires. The four slew pins were under the limit before the repair,
+and the reroute took them over by at most 5.3 ps. The repair judges slew
+before the reroute only, so nothing caught them.
+
+The layout picture ``ils_slice-route.png`` now shows this run's final
+database.
+
+Not checked: the hold-buffer share of cell area after this repair, and the
+scan shift simulation on the new netlist (``make slice-scan-sim``).
