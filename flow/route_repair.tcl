@@ -12,26 +12,11 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 
-# Read constraints on extracted wires
-# The port budgets count from the registers' mean clock arrival, which the SDC finds
-# as it is read. Read before the parasitics, it took a register 17 ps ahead of the
-# mean at SS, so the repair timed the ports against too early a clock. The SPEF is read
-# again after the SDC, whose output loads it would otherwise miss.
-proc read_constraints_on {spef} {
-  global func_sdc
-  foreach corner $::session_corners {
-    read_spef -corner $corner $spef
-  }
-  read_checked_sdc $func_sdc
-  set_propagated_clock [all_clocks]
-  foreach corner $::session_corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Read the routed stage's parasitics
 # Extracting here would drop the router's patches, which the next route then reads as opens.
-read_constraints_on $out/route.spef
+foreach corner $::session_corners {
+  read_spef -corner $corner $out/route.spef
+}
 write_timing_reports $reports route_repair_before extracted
 
 # Note every cell's master, place and pin nets
@@ -259,7 +244,6 @@ write_db $out/route_repair.odb
 
 # Time on extracted wires
 extract_all_corners $out/route_repair.spef
-read_constraints_on $out/route_repair.spef
 check_constrained
 write_timing_reports $reports route_repair_routed extracted
 
