@@ -190,6 +190,15 @@ The DRC count is the detailed router's.
      - 0
      - 567 hold buffers, 588 cells legalized, 9 threshold voltage swaps
      - ``ils_slice-route.rst`` (repair after routing)
+   * - ``ils_slice``, same databases, repair of ffc1a2b
+     - repair after routing (stopped in fill)
+     - -43.2
+     - -81.4
+     - +8.0
+     - not read
+     - 0
+     - 413 hold buffers, 3 threshold voltage swaps
+     - ``ils_slice-route.rst`` (repair after routing, third run)
    * - ``lajes_ils``, cd7d061
      - placement; tree failed (``DPL-0036``)
      - -760.1

@@ -531,7 +531,30 @@ extracted wires. The four slew pins were under the limit before the repair,
 and the reroute took them over by at most 5.3 ps. The repair judges slew
 before the reroute only, so nothing caught them.
 
-The layout picture ``ils_slice-route.png`` now shows this run's final
+A third run (commit ffc1a2b) read the SDC again after each SPEF in the
+stage. The timing before the repair then matched the earlier sign-off run
+(WNS -14.2 ps, hold -11.9 ps at FF, against -13.9 and -11.9 ps). The repair
+added 413 hold buffers (350 endpoints), and its setup repair resized nine
+cells and ended at -2.3 ps. The router rerouted 1,429 nets and converged
+(3,471 violations after the first pass, none after the seventh), but the
+routed timing was worse::
+
+   Timing at route_repair_routed: WNS -43.2 ps, TNS -108.0 ps, worst hold 8.0 ps
+   Threshold voltage swaps: 3
+   Timing at route_repair: WNS -43.2 ps, TNS -81.4 ps, worst hold 8.0 ps
+
+The worst path is ``lane0_valid`` to ``u_issue_gate/u_icg/ENA``. The setup
+repair had upsized that port's buffer (``input1134``, BUFx3 to BUFx6f), and
+after the reroute the port net carries 23.4 fF (15.5 fF in the second run),
+so the port's own driver takes 65.8 ps and gives 166.4 ps of slew. The run
+was stopped in its fill stage, the change was taken back (commit caf9915),
+and the build folder holds the second run's databases again. A session that
+tried the threshold voltage swaps on the second run's database with the
+corrected reference crashed in the global router's callback (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), so whether swaps alone would close the
+13 endpoints is not known.
+
+The layout picture ``ils_slice-route.png`` shows the second run's final
 database.
 
 Not checked: the hold-buffer share of cell area after this repair, and the
