@@ -557,5 +557,10 @@ corrected reference crashed in the global router's callback (signal 11 in
 The layout picture ``ils_slice-route.png`` shows the second run's final
 database.
 
-Not checked: the hold-buffer share of cell area after this repair, and the
-scan shift simulation on the new netlist (``make slice-scan-sim``).
+On the second run's final database, ``make targets
+TARGET_DB=build/ils_slice/final.odb`` passed (hold buffers 7.72% of cell
+area, 5,330 buffers and 388.6 of 5,034.9 um2; SLVT 0.5%, 181 of 38,513
+cells; the floorplan check), and ``make slice-scan-sim`` passed on its
+netlist (202 or 203 checked bits a chain, none wrong) and caught the cut
+chain (99 wrong bits on chain 2). The hold buffers now sit 0.28 points under
+their 8% bar.
