@@ -392,7 +392,7 @@ PLACED again after it. The wires are then dropped only on nets whose pins
 changed, on the cells that are new, removed, resized, moved or reconnected,
 counting each such cell's nets before and after the repair. Should the
 router stop with ``DRT-1231`` on an untouched neighbour, that net's wires
-are dropped too and the route is run again (this did not happen in either
+are dropped too and the route is run again (this did not happen in any
 run).
 
 The first run of this script (commit a3912cb) legalized 562 cells with
@@ -411,27 +411,26 @@ pins stayed over the slew limit. Both have a cause of their own.
 
 - The repair counts no wire on the nets that it adds (``EST-0027``, no
   estimated parasitics), so its hold buffers look faster than they route.
-  The worst path ran from ``fill_entry[2]`` through five hold buffers, four
-  of them new, two of which drive 11 to 12 fF once routed.
+  The worst path ran from ``fill_entry[2]`` through five hold buffers, all
+  of them added by this repair, two of which drive 11 to 12 fF once routed.
 - The ``fill_data`` port buffers stand at x = 20 um beside the data macros,
   84 um from their pins on the east edge, because placement ignores the
   pins. The port's own driver (the SDC's BUFx4) then runs the whole wire, and
-  ``repair_design`` does not repair a net driven by a port (``input880/A``
-  at 382.0 ps).
+  ``repair_design`` left those nets alone (``input880/A`` at 382.0 ps).
 
 Estimating the added nets from placement under the SPEF was tried
 (``estimate_parasitics -placement`` before ``read_spef``, which gave the
 SPEF's -11.7 and -20.1 ps unchanged). The setup repair then stopped with
-``GRT-0703`` in three variants of the stage, because the estimator takes its
-parasitics from the global router once the router holds routes. It is not
-in the flow.
+``GRT-0703`` in three variants of the stage, probably because the estimator
+takes its parasitics from the global router once the router holds routes.
+It is not in the flow.
 
 The second run (commit 9e841a4) gives an input whose load is over the slew
 limit a new buffer at its pin, the strongest of the port buffer's kind
 (BUFx24, nine ``fill_data`` inputs). After the reroute and extraction it
 recovers setup by threshold voltage swaps only (``repair_timing -setup
 -sequence vt_swap``). The kit's L, R and SL views of a cell have the same
-pin and obstruction shapes, so a swap leaves every wire where it is, and the
+size, pins and metal obstructions, so a swap leaves every wire where it is, and the
 swaps are written into the saved database, which still holds the router's
 patches. Nine cells were swapped, all of them to the SL flavour of the same
 cell.
