@@ -249,7 +249,7 @@ write_timing_reports $reports route_repair_routed extracted
 
 # Recover setup on the extracted wires by threshold voltage alone
 # The repair above counts no wire on the nets that it adds, so the reroute can cost
-# setup. The kit's flavours of a cell share every pin and obstruction shape, so a
+# setup. The kit's flavours of a cell share every pin and metal shape, so a
 # swap leaves the wires as they are. The swaps go into the saved database, which
 # still holds the router's patches.
 set masters {}
