@@ -1,5 +1,7 @@
 name,figure,value
+ils_slice,bench_hit_latency_cycles,13
 ils_slice,bench_lookups_per_cycle,3.241
+ils_slice,bench_peak_lookups_per_cycle,4
 ils_slice,cell_area_um2,4965.47
 ils_slice,core_area_um2,13656
 ils_slice,die_area_um2,14111.3
