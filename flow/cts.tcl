@@ -123,7 +123,17 @@ sta::redirect_file_end
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+# Let hold repair take the level's delay cells
+# Repair prunes delay cells from its buffer list unless pruning is off.
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+  set_opt_config -disable_buffer_pruning true
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_cells]} {
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $hold_cells
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set_case_analysis 0 [get_ports scan_en]

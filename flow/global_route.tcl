@@ -27,7 +27,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+# Route with a bounded number of overflow iterations where the level allows it
+# Each overflow iteration at the top takes minutes; the detailed router clears a residue of a
+# few hundred gcells, and the count left is reported for the run record.
+set congestion_options {-congestion_iterations 50}
+if {[info exists route_congestion_iterations]} {
+  set congestion_options [list -congestion_iterations $route_congestion_iterations -allow_congestion]
+}
+global_route {*}$congestion_options -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_timing_reports $reports global_route_before_repair global-route
 
@@ -41,7 +48,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+# Let hold repair take the level's delay cells
+# Repair prunes delay cells from its buffer list unless pruning is off.
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+  set_opt_config -disable_buffer_pruning true
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_cells]} {
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $hold_cells
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 global_route -start_incremental

@@ -35,6 +35,55 @@ foreach iterm [concat $partition_pins $sram_pins] {
   $iterm disconnect
 }
 
+# Find the registers behind each clock gate, through the buffers of a built tree
+proc gated_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+
+# Move each clock gate to the centre of its registers
+# Placement leaves a gate near its enable logic, up to 100 um from its registers, and the
+# builder then gives that branch a tree 260 ps deep where a local one takes about 130.
+set moved 0
+foreach gate $clock_gates {
+  set registers [gated_registers $gate]
+  if {![llength $registers]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $registers]
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+detailed_placement
+puts "Clock gates moved to their registers: $moved"
+
 # Build the top's own trees from the clock ports
 # The builder balances the branches behind the clock gates only when it traces through them
 # from the root itself.
@@ -164,6 +213,68 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
+# Delay the early clock gates to the top's register median
+# The builder balances the gated branches only coarsely, so their means spread over about
+# 120 ps. A buffer chain ahead of each early gate's clock pin brings its registers up to
+# the median, and the shift links between branches then need far fewer hold buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc register_median {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+set gate_target [register_median]
+set gate_groups {}
+foreach gate $clock_gates {
+  set registers [gated_registers $gate]
+  if {[llength $registers]} {
+    dict set gate_groups $gate $registers
+  }
+}
+set delay_master [$db findMaster $htree_delay_buffer]
+set gate_stages 0
+for {set round 0} {$round < $htree_delay_limit} {incr round} {
+  set added 0
+  dict for {gate registers} $gate_groups {
+    if {[mean_arrival $registers] >= $gate_target - $htree_delay_step / 2.0} continue
+    set clock_pin [$gate findITerm CLK]
+    set input [$clock_pin getNet]
+    set name "[$gate getName]_delay$round"
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set box [$gate getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    incr added
+  }
+  if {!$added} break
+  incr gate_stages $added
+  estimate_parasitics -placement
+}
+puts [format "Clock gates: %d delay buffers in %d rounds against the median %.1f ps" \
+  $gate_stages $round $gate_target]
+detailed_placement
+
 # Delay the partition taps to the top's registers
 # The partitions' own registers sit the partition's internal latency (max_clock_tree_path
 # in its slow view) after their taps, while the top's registers sit at the end of the
@@ -182,18 +293,6 @@ proc internal_latency {} {
     }
   }
   return $latency
-}
-proc register_median {} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend arrivals $arrival
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

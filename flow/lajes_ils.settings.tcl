@@ -7,9 +7,9 @@ set shift_sdc constraints/lajes_ils.shift.sdc
 
 # Outline
 # The die holds two columns of partitions around the spine, with one channel between rows.
-# The spine is 10 um wider than the plan's 60 um, because the top's own cells filled 70.5%
-# of a 60 um spine before the tree and legalization after the tree failed.
-set spine_width 70.0
+# The spine is 24 um wider than the plan's 60 um. At 70 um the top's own cells filled 74% of
+# the free area at placement and global routing overflowed south of the parked-request macros.
+set spine_width 84.0
 set channel_height 12.0
 set partition_places {SW R0 SE MY NW MX NE R180}
 
@@ -33,11 +33,14 @@ set tap_distance 25.0
 set min_row_width 6.0
 
 # Placement
+# Routability-driven placement spreads logic from where the router estimates overflow.
 set place_density 0.55
+set place_routability 1
 
 # Routing
 set min_clock_routing_layer M4
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set routing_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_congestion_iterations 15
 
 # Scan
 # The top's own chains are 0 to 3; the partitions stitch their own.
@@ -73,6 +76,9 @@ set hold_margin 10
 # 40% of the instances.
 set hold_buffer_percent 40
 set route_hold_margin 5
+# Hold repair may use the kit's delay cells, which the rest of the flow keeps out. With
+# buffers alone it stopped at -102 ps after 12,941 of them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

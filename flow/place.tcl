@@ -19,8 +19,18 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 buffer_ports
 
-# Place globally for timing
-global_placement -timing_driven -skip_io -density $place_density
+# Place globally for timing, and for routing where the level asks for it
+# The routability mode estimates congestion with the global router, so it needs the
+# level's routing layers and adjustments first.
+set placement_modes {-timing_driven}
+if {[info exists place_routability] && $place_routability} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  lappend placement_modes -routability_driven
+}
+global_placement {*}$placement_modes -skip_io -density $place_density
 estimate_parasitics -placement
 write_timing_reports $reports global_place
 
