@@ -13,7 +13,7 @@ test:
 	scripts/ci.sh
 
 test-function:
-	scripts/run_steps.sh model-tests unit-tests bench mutants
+	scripts/run_steps.sh model-tests unit-tests bench mutants coverage
 
 test-flow:
 	scripts/run_steps.sh flow-ci early-slice top-scan early-top

@@ -174,3 +174,30 @@ Findings of the second review
        synchronized into ``reg_clk`` to hold off new accesses, and an access
        that the core reset interrupts is performed after the reset.
      - ``reset_core`` (a register write across ``rst_n``), ``reset_reg``.
+
+Changes to the floorplan after the reviews
+------------------------------------------
+
+The plan's spine was sized for a top of about 17,000 cells. The top that
+meets the rate and the period has 64,697 of its own, and these changes
+follow from the runs below. They have not been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - On a 60 um spine the legalization after the clock tree left 978 cells
+       without a site. On 70 um the cells needed 74% of the free area at
+       placement, and global routing left 25,095 gcells of overflow after
+       three iterations, most of it at the lower ends of the parked-request
+       macros.
+     - high
+     - The spine is 84 um, and the die 292.5 x 281.9 um, still near square.
+     - The floorplan check in CI (spine within 10 um of 84 um), and run
+       record "lajes_ils: routing" (2,055 gcells after three iterations).

@@ -31,9 +31,9 @@ lanes and results at the north end, and the clock pin at mid height.
        width 1.3
      - 103.2 x 134.5 um (run "ils_slice: first placement")
    * - Spine
-     - about 60 um, north edge to south edge, widened to 70 um for the top's
+     - about 60 um, north edge to south edge, widened to 84 um for the top's
        own cells
-     - 70.0 um
+     - 84.2 um
    * - Channel between north and south partitions
      - at most 12 um
      - 10.8 um
@@ -183,13 +183,15 @@ Sizes and margins
      - One port at 0.8 lookups per cycle, behind a miss of 60 cycles and its
        replays, has fewer than 128 requests outstanding.
    * - Spine width
-     - 70 um
+     - 84 um
      - The top's own cells (66,834 at synthesis, commit a7296ba) filled
        70.5% of the free area of a 60 um spine, and the legalization after
        the clock tree then failed with 978 cells unplaced at the north end
-       (run "lajes_ils: first clock trees"). At 70 um the same cells start
-       at 61.1% (run "lajes_ils: placement on the wider spine"), and the
-       legalization after the tree passes.
+       (run "lajes_ils: first clock trees"). At 70 um the tree legalized,
+       but the placer needed 74% of the free area and global routing
+       overflowed around the parked-request macros. At 84 um the placer
+       needs 60% and the overflow fell from 25,095 to 2,055 gcells after
+       three iterations (run "lajes_ils: routing").
    * - Miss buffer per slice
      - 4 entries
      - The slice's miss credits. A slice issues a lookup only while it holds
