@@ -274,7 +274,9 @@ format of 135 bits:
    * - ``slice_reset``
      - in
      - 1
-     - Synchronous reset, active high, from the top's reset tree.
+     - Synchronous reset, active high, from the top's reset tree. A pulse
+       of one cycle resets the slice as fully as a longer one, so every line
+       is invalid after it, also when it cuts a fill short.
    * - ``reset_done``
      - out
      - 1
@@ -302,6 +304,7 @@ format of 135 bits:
      - in
      - 1, 135, 4
      - A parked request replayed for miss-tracking entry ``replay_entry``.
+       The data and entry are read only while ``replay_valid`` is high.
    * - ``replay_credit``
      - out
      - 1
@@ -374,7 +377,10 @@ The slice issues one operation per cycle into its tag stage, in this order of
 priority: a fill's slot, a replay, a lookup. A lookup issues only while
 ``lookup_hold`` is low, the slice holds a miss credit and the result path can
 take its result. A miss credit that a hit frees or that the top returns can
-be used in the next cycle.
+be used in the next cycle, so a lookup that waits for a credit issues in the
+cycle after ``miss_credit`` is high. A lookup that arrives on lane 0 while
+nothing waits and the slice can issue is issued in the cycle in which it
+arrives.
 
 A fill takes one slot. Before it, the slice chooses a way of the fill's set
 from the valid, pin and pseudo-LRU flip-flops: an invalid way that is not
