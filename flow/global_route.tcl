@@ -40,31 +40,35 @@ write_timing_reports $reports global_route_before_repair global-route
 
 # Repair on the routed wires, then route again what moved
 # Free scan_en as in the tree stage, so that the shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-# Let hold repair take the level's delay cells
-# Repair prunes delay cells from its buffer list unless pruning is off.
-if {[info exists hold_cells]} {
-  unset_dont_use $hold_cells
-  set_opt_config -disable_buffer_pruning true
+# A level may leave this repair to the stage after detailed routing, where each
+# incremental route at the top took over half an hour with its residual overflow.
+if {![info exists global_route_repair] || $global_route_repair} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_design -slew_margin 5 -cap_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  # Let hold repair take the level's delay cells
+  # Repair prunes delay cells from its buffer list unless pruning is off.
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+    set_opt_config -disable_buffer_pruning true
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[info exists hold_cells]} {
+    set_opt_config -disable_buffer_pruning false
+    set_dont_use $hold_cells
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+  set_case_analysis 0 [get_ports scan_en]
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-if {[info exists hold_cells]} {
-  set_opt_config -disable_buffer_pruning false
-  set_dont_use $hold_cells
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-puts [format "Worst hold with scan_en free: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
-set_case_analysis 0 [get_ports scan_en]
 
 # Check antennas on the guides
 # The kit's technology LEF carries no antenna rules and the library no diode, so this
