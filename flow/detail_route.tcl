@@ -12,7 +12,14 @@ set_propagated_clock [all_clocks]
 
 # Route on the level's own layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $reports/route.drc.rpt -output_maze $out/logs/maze.log -drc_report_iter_step 10 -verbose 1
+# Bound the router's passes where the level asks for it
+# At the top each pass takes 8 to 16 minutes, and the violations left go to the run record.
+set route_options {}
+if {[info exists route_passes]} {
+  lappend route_options -droute_end_iter $route_passes
+}
+detailed_route -output_drc $reports/route.drc.rpt -output_maze $out/logs/maze.log -drc_report_iter_step 10 -verbose 1 \
+  {*}$route_options
 
 # Count what the router left
 set violations 0
