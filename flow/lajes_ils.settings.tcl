@@ -43,7 +43,6 @@ set routing_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 15
 # Timing repair waits for the extracted wires after detailed routing.
 set global_route_repair 0
-set route_passes 5
 
 # Scan
 # The top's own chains are 0 to 3; the partitions stitch their own.
