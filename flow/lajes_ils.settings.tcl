@@ -78,6 +78,7 @@ set hold_margin 10
 # 40% of the instances.
 set hold_buffer_percent 40
 set route_hold_margin 5
+set port_buffer BUFx4_ASAP7_75t_L
 # Hold repair may use the kit's delay cells, which the rest of the flow keeps out. With
 # buffers alone it stopped at -102 ps after 12,941 of them.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

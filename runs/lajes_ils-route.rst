@@ -60,3 +60,34 @@ The same three-iteration route on the 84 um spine:
 
 The rest lies beside the parked macros (vertical) and along the partition
 pin fields at both edges of the spine (horizontal).
+
+Global and detailed routing
+---------------------------
+
+The tree stage at c44d6b7 (5 threads) used the delay cells for hold. Global
+routing with an adjustment of 0.15 on every layer and 15 overflow iterations
+left 111 gcells of overflow (89 on M6, 25 on M4). The repair that followed it
+ran an incremental route that was still in its maze routing after more than
+half an hour, on this and on the database with buffers for hold, so both
+runs were stopped. The repair now waits for the extracted wires (e177d3b),
+and the stage took 1,718 s at 4 threads.
+
+.. code-block:: text
+
+   Total          5716657       1847945           32.33%   5 /  1 / 111
+   Timing at global_route: WNS -96.0 ps, TNS -272.9 ps, worst hold -76.4 ps
+
+Detailed routing at 8 threads converged in twelve passes and 4,575 s, with a
+peak of 17.1 GB:
+
+.. code-block:: text
+
+   violations after each pass: 47354 11250 9050 646 163 61 41 41 6 3 3 0
+   Detailed route: 0 violations left
+   Timing at route: WNS -48.3 ps, TNS -636.2 ps, worst hold -101.3 ps
+
+The worst setup path runs from ``req1_data[90]`` to an entry register of
+port 1, whose input buffer the placement left far from its pin. The worst
+hold paths are shift links from the crossbar's lane words of slice 1 into
+the offer slots of port 1 for slice 3, whose gated branch arrives about
+170 ps after the crossbar registers.
