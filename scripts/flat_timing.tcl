@@ -1,6 +1,9 @@
 # Flat timing across both levels
 
-source $::env(FLOW_DIR)/platform.tcl
+# Runs in OpenSTA, which links a netlist without a technology
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set macro_masters {fakeram7_64x28 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set vt_tags {L R SL}
 foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF CORNER MODE REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
@@ -45,7 +48,7 @@ foreach copy $copies {
 }
 set spef_log [sta::redirect_string_end]
 puts -nonewline $spef_log
-set spef_faults [regexp -all -line {^\[WARNING STA-[0-9]+\]|^Error} $spef_log]
+set spef_faults [regexp -all -line {^\[WARNING STA-[0-9]+\]|^Warning [0-9]+:|^Error} $spef_log]
 if {$spef_faults} {
   puts "FAIL $spef_faults warnings or errors while reading the parasitics"
   exit 1
@@ -76,6 +79,22 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts [format "RESULT mode %s corner %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" \
   $mode $corner $setup $total $hold $hold_total]
+
+# Report register-to-register paths on their own
+# The ports above are timed against ideal clocks, while the specification's port budgets
+# count from the mean clock arrival at the port registers, so only these compare with
+# the level runs.
+proc worst_register_slack {delay} {
+  set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    puts "FAIL no register-to-register path for $delay"
+    exit 1
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+puts [format "RESULT mode %s corner %s registers only: setup WNS %.1f ps hold WNS %.1f ps" \
+  $mode $corner [worst_register_slack max] [worst_register_slack min]]
 
 # Measure the clock at every register across both levels, in ps
 # Skew through the hierarchy is the spread of clk arrivals over every top and partition

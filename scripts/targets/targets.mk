@@ -40,7 +40,7 @@ flat-timing: $(TOP_DIR)/final.v $(SLICE_DIR)/final.v
 	  TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
 	  SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_SPEF=$(SLICE_DIR)/final.spef \
 	  MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt FLOW_DIR=flow \
-	  $(TARGET_RUN) scripts/flat_timing.tcl | grep -E '^(RESULT|FAIL)' || failed=1; \
+	  sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl | grep -E '^(RESULT|FAIL)' || failed=1; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	done; done; exit $$failed
 
