@@ -263,8 +263,54 @@ The DRC count is the detailed router's.
      - not run
      - 14,466 hold buffers
      - ``lajes_ils-cts.rst`` (clock tree on the registered requests)
+   * - ``lajes_ils``, 2b16297 tree, 70 um spine
+     - global route, 3 overflow iterations
+     - not read
+     - not read
+     - not read
+     - 25,095 gcells
+     - not run
+     - 278.6 x 281.9 um
+     - ``lajes_ils-route.rst`` (overflow south of the parked-request macros)
+   * - ``lajes_ils``, c44d6b7, 84 um spine
+     - placement
+     - -40.0
+     - -122.5
+     - +24.1
+     - not read
+     - not run
+     - 292.5 x 281.9 um, 51.5% start utilization
+     - ``lajes_ils-route.rst`` (fixes)
+   * - ``lajes_ils``, same run
+     - clock tree
+     - -3.1
+     - -6.1
+     - -61.7
+     - not read
+     - not run
+     - 11,731 delay cells for hold (8.71% of cell area)
+     - ``lajes_ils-route.rst`` (fixes)
+   * - ``lajes_ils``, e177d3b
+     - global route, no repair
+     - -96.0
+     - -272.9
+     - -76.4
+     - 111 gcells
+     - not run
+     - 292.5 x 281.9 um
+     - ``lajes_ils-route.rst`` (global and detailed routing)
+   * - ``lajes_ils``, same run
+     - detailed route and fill, no repair after routing
+     - -48.3
+     - -639.2
+     - -101.3
+     - none
+     - 0
+     - 85,145 own cells
+     - ``lajes_ils-route.rst`` (global and detailed routing)
 
-``lajes_ils-rate.rst`` records the changes that raised the workload rate, and
+``lajes_ils-rate.rst`` records the changes that raised the workload rate,
+``lajes_ils-route.rst`` the top's congestion and routing, and
 ``lajes_ils-cts.rst`` the first clock trees of the top. The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).

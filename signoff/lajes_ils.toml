@@ -69,3 +69,40 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Clock-domain crossings between clk and reg_clk, and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.cross_request_reg", "u_registers.cross_acknowledge_reg", "u_reset.u_ready.ready_reg"]
+reason = "register request, acknowledge and unit ready, each into two flip-flops of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_sync.meta_reg", "u_reset.u_reg_sync.reset_n_reg"]
+modes = ["func"]
+reason = "reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta_reg", "u_reset.u_core_sync.reset_n_reg"]
+modes = ["func"]
+reason = "clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the ready flags clear at once on rst_n and set only from the synchronized reset, so their release is synchronous"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.cross_address[*]_reg", "u_register_port.cross_write_data[*]_reg", "u_register_port.cross_write_reg"]
+reason = "held while the request is high and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cross_read_data[*]_reg"]
+to = ["u_register_port.reg_rdata[*]_reg"]
+reason = "held while the acknowledge is high and read in reg_clk only after the synchronized acknowledge"
