@@ -111,13 +111,13 @@ Findings of the first review
      - The north and south port registers are each on one balanced clock
        branch.
      - ``scripts/targets/port_registers.tcl`` reports the spread of each
-       edge's port registers about their mean on a database after the tree
-       (on the tree of the top at 2b16297, the north port registers lay
-       39.1 ps early to 18.3 ps late and fail, and the south ones 18.2 ps
-       early to 19.7 ps late, run record "lajes_ils: clock tree on
-       the registered requests"). The port registers are not yet on branches
-       of their own. ``signoff run --only timing`` on the top judges port skew
-       once the top is routed.
+       edge's port registers about their mean on a database after the tree.
+       On the tree of c44d6b7 the north port registers lie 11.5 ps early to
+       9.4 ps late and the south ones 12.2 ps early to 18.0 ps late, both
+       within the bar (at 2b16297 the north ones failed at 39.1 ps early).
+       The port registers are not on branches of their own. The top's full
+       sign-off run at 6487bc5 passes port skew except one scan chain end
+       register, 47.9 ps late against 47.15 ps.
 
 Findings of the second review
 -----------------------------
@@ -156,7 +156,9 @@ Findings of the second review
      - medium
      - The top's power analysis takes each partition's power from the
        partition's own workload run, drawn at its supply pins.
-     - Not built yet: the first full pass runs the drop analysis.
+     - The top's full sign-off run at 6487bc5 draws each partition at its
+       own workload power and reads 2.11% drop on VDD and 2.38% on VSS
+       against 2%, worst inside the north-east partition (open).
    * - S4
      - The event that returns an L1 request credit was not defined. If the L1
        returned it with the data, four credits would allow only 1.3 lookups

@@ -91,3 +91,103 @@ port 1, whose input buffer the placement left far from its pin. The worst
 hold paths are shift links from the crossbar's lane words of slice 1 into
 the offer slots of port 1 for slice 3, whose gated branch arrives about
 170 ps after the crossbar registers.
+
+.. image:: lajes_ils-route.png
+   :width: 400
+   :alt: Routed top
+
+Sign-off
+--------
+
+The routed database went to fill, the final views and the GDS (merged with
+the partition's GDS of 9e841a4) without the repair after routing, whose
+incremental global route at the top was again still in its maze routing
+after about 20 minutes and was stopped. ``signoff run signoff/lajes_ils.toml``
+ran in full at 6487bc5 on that layout with the partition's views of
+9e841a4 (their LEF and clock tree latency are those that the top was built
+on):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  size         1 of 2 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  structure    6 of 6 items passed, 75 s
+   PASS  design       14 of 14 items passed, 114 s
+   FAIL  crossings    1 of 2 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 184 s
+   PASS  parasitics   3 of 3 items passed, 519 s
+   FAIL  electrical   0 of 13 items passed, 520 s
+   FAIL  slack        34 of 42 items passed, 523 s
+   PASS  corners      11 of 11 items passed, 523 s
+   PASS  coverage     4 of 4 items passed, 630 s
+   PASS  lvs          7 of 7 items passed, 874 s
+   PASS  bench        16 of 16 items passed, 876 s
+   PASS  routing      6 of 6 items passed, 1061 s
+   PASS  macros       15 of 15 items passed, 1106 s
+   PASS  power        4 of 4 items passed, 1333 s
+   FAIL  gatesim      0 of 24 items passed, 1364 s
+   PASS  rtl          6 of 6 items passed, 1481 s
+   FAIL  ir           0 of 2 items passed, 1590 s
+   PASS  exceptions   3 of 3 items passed, 1863 s
+   FAIL  clocks       13 of 16 items passed, 1863 s
+   PASS  constrained  19 of 19 items passed, 1863 s
+   PASS  sdc          21 of 21 items passed, 1865 s
+   PASS  mutants      2 of 2 items passed, 2606 s
+   FAIL  drc          3 of 5 items passed, 2630 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL lajes_ils (not signed off): 20 passed; failed: gatesim, size, crossings, ir, drc, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss has a row in ``signoff/pending``. The crossings check failed
+because the top's configuration listed no crossing. The entries added after
+the run (the register port's handshake and held data, and the raw resets)
+pass in ``signoff run --only crossings``. The gate-level runs stop at time 0
+on an assertion in the partition's RTL, which checks the partition's
+credit counts while its reset is low. Sign-off starts the top's netlist at
+random, so the partition can see reset low before the top's reset registers
+have acted.
+
+The DRC deck ran on 174 of the die's 870 windows. It found 74,363 V6
+spacing markers in the power grid's via arrays, where the top joins its M5
+straps and the partitions' M5 pins to M8, and 1,121 markers of the M6
+maximum vertical width near the die's centre row, which were not examined.
+Static IR drop, with each partition drawn at its own workload power, is
+2.11% on VDD and 2.38% on VSS against 2%, worst inside the north-east
+partition. The ``levels`` check stays open because the partition's own run
+is open.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both final netlists with the top's SPEF and the
+partition's SPEF on each of the four copies (OpenSTA, 2 threads, about two
+minutes a run):
+
+.. code-block:: text
+
+   RESULT mode func corner SS setup WNS -561.5 ps TNS -277321.9 ps hold WNS -417.2 ps TNS -459133.6 ps
+   RESULT mode func corner SS registers only: setup WNS -481.2 ps hold WNS -101.3 ps
+   RESULT clk registers 35791 insertion 632.3 ps earliest 432.5 ps skew 199.8 ps
+   RESULT mode func corner FF setup WNS -226.9 ps TNS -5507.4 ps hold WNS -258.9 ps TNS -285098.3 ps
+   RESULT mode func corner FF registers only: setup WNS -226.9 ps hold WNS -85.5 ps
+   RESULT clk registers 35791 insertion 397.0 ps earliest 262.8 ps skew 134.2 ps
+   RESULT mode shift corner SS setup WNS 1174.0 ps TNS 0.0 ps hold WNS -417.2 ps TNS -459939.3 ps
+   RESULT mode shift corner SS registers only: setup WNS 8575.8 ps hold WNS -101.3 ps
+   RESULT mode shift corner FF setup WNS 2558.3 ps TNS 0.0 ps hold WNS -258.9 ps TNS -285649.2 ps
+   RESULT mode shift corner FF registers only: setup WNS 8830.1 ps hold WNS -85.5 ps
+
+Between registers, hold in the flat run equals the top's own run at SS and
+FF (-101.3 and -85.5 ps), and the worst paths are the same shift links. Setup
+is far worse flat (-481.2 ps at SS against -67.2 ps, and -226.9 ps at FF
+where the top's own run passes): the fill broadcast from
+the miss unit into the partitions is driven by one inverter per bit, and a
+partition's input buffer switches 1.1 ns after that inverter. The top's own
+run, which times the partition by its Liberty view, reads these paths as far
+better, and why the view hides them was not examined. The ports in the flat run are timed against ideal clocks, so
+their figures are not the specification's. Across both levels the latest
+register clock arrives at 632.3 ps at SS, over the 595 ps bar, and the
+spread is 199.8 ps, against 569.3 and 146.8 ps that the target script reads
+on the top's tree with the partitions counted at their tap plus their view's
+latency.

@@ -14,3 +14,19 @@ ils_slice,setup_slack_ns,-0.01618
 ils_slice,synth_cells,28368
 ils_slice,timed_endpoints,19140
 ils_slice,wire_length_um,257516
+lajes_ils,bench_hit_latency_cycles,13
+lajes_ils,bench_lookups_per_cycle,3.241
+lajes_ils,bench_peak_lookups_per_cycle,4
+lajes_ils,cell_area_um2,13659.6
+lajes_ils,core_area_um2,82439.8
+lajes_ils,die_area_um2,82439.8
+lajes_ils,excepted_endpoints,1052
+lajes_ils,exceptions,18
+lajes_ils,hold_slack_ns,-0.101334
+lajes_ils,max_delays_ns,15.943
+lajes_ils,period_ns,0.943
+lajes_ils,power_mw,215.725
+lajes_ils,setup_slack_ns,-0.067242
+lajes_ils,synth_cells,64697
+lajes_ils,timed_endpoints,80060
+lajes_ils,wire_length_um,1.06948e+06
