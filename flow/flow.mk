@@ -30,7 +30,7 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
 
 .PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-global-route \
   slice-route slice-final slice-scan-sim slice-views \
-  slice-abstract slice-check \
+  slice-abstract slice-check top-scan-sim \
   top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-final \
   top-check flow-ci
 
@@ -156,6 +156,12 @@ slice-scan-sim: $(SCAN_NETLIST)
 	  --work $(SLICE_DIR)/scan_sim
 	$(PYTHON) tests/scan/run_scan.py --broken --netlist $(SCAN_NETLIST) --chains $(SLICE_DIR)/scan_chains.txt \
 	  --work $(SLICE_DIR)/scan_sim_broken
+
+# Scan shift through the top's own chains, with the partition's netlist linked in
+top-scan-sim:
+	cat $(TOP_DIR)/final.v $(SLICE_DIR)/final.v > $(TOP_DIR)/scan_sim_netlist.v
+	$(PYTHON) tests/scan/run_scan.py --netlist $(TOP_DIR)/scan_sim_netlist.v --chains $(TOP_DIR)/scan_chains.txt \
+	  --top lajes_ils --work $(TOP_DIR)/scan_sim
 
 # Partition abstract, one corner a session
 # The views come from the routed database once it exists, and from placement before,

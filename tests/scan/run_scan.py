@@ -78,6 +78,9 @@ def write_bench(work, top, ports, chains):
     for direction, width, name in ports:
         if name in (CLOCK_PORT, ENABLE_PORT, "scan_in", "scan_out"):
             connections.append(f".{name}({name})")
+        elif direction == "input" and name.endswith("_clk"):
+            # Shift every clock together, since the chains also pass through the reg_clk flops
+            connections.append(f".{name}({CLOCK_PORT})")
         elif direction == "input":
             value = "{%s{1'b0}}" % (int(width[1:].split(":")[0]) + 1) if width else "1'b0"
             connections.append(f".{name}({value})")
