@@ -78,6 +78,13 @@ set hold_margin 10
 # 40% of the instances.
 set hold_buffer_percent 40
 set route_hold_margin 5
+set route_repair_congestion_iterations 3
+# The clock slew limit is 60 ps at TT. The slow corner's clock edges were 6 to 16% slower in
+# the first sign-off run, so the repair after routing rebuffers every clock sink over 58 ps at SS.
+set clock_sink_slew 58
+set clock_leaf_span 25
+set clock_leaf_sinks 12
+set clock_chain_step 80
 set port_buffer BUFx4_ASAP7_75t_L
 # Hold repair may use the kit's delay cells, which the rest of the flow keeps out. With
 # buffers alone it stopped at -102 ps after 12,941 of them.

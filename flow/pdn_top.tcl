@@ -29,11 +29,17 @@ if {($die_width - 0.312 - $pairs * 2.976) / 2.0 < 0.3} {
 }
 set strap_offset [format %.3f [expr {($die_width - 0.312 - $pairs * 2.976) / 2.0}]]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset $strap_offset
-add_pdn_stripe -grid core -layer $lower_layer -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# The M8 pairs stand every 5.4 um, because the partitions take their current through
+# their M5 pins, and at 10.8 um the run along those pins dropped 2.4%.
+add_pdn_stripe -grid core -layer $lower_layer -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer $upper_layer -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers [list M5 $lower_layer]
+# Keep each stack from M5 to M8 within 640 nm of M6 height and its cuts 45 nm apart,
+# as the deck's M6 width and V6 spacing rules need. Eight rows of 80 nm pitch give
+# 592 nm, which also avoids M6's banned multiples of 64 nm.
+set stack_options {-cut_pitch {0.08 0.08} -max_rows 8}
+add_pdn_connect -grid core -layers [list M5 $lower_layer] {*}$stack_options
 # Space the M8 to M9 cuts to the deck's rule; pdngen's default array breaks it.
 add_pdn_connect -grid core -layers [list $lower_layer $upper_layer] -cut_pitch {0.114 0.114}
 
@@ -45,7 +51,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Drop via stacks from M8 to the partitions' M5 supply pins
 # The stacks use M6 and M7 only where an M8 strap crosses an M5 strap.
 define_pdn_grid -name partition -macro -cells ils_slice -voltage_domains CORE
-add_pdn_connect -grid partition -layers [list M5 $lower_layer]
+add_pdn_connect -grid partition -layers [list M5 $lower_layer] {*}$stack_options
 
 pdngen
 check_supply_pins

@@ -6,17 +6,19 @@ set out $::env(LEVEL_DIR)
 set reports $out/reports
 set start [clock seconds]
 load_corners $out/route.odb
+set block [ord::get_db_block]
+
+# Read the routed stage's parasitics ahead of the SDC
+# Extracting here would drop the router's patches, which the next route then reads as opens.
+# The port budgets count from the mean register clock arrival when the SDC is read, so
+# the wires must be in place by then, as in sign-off.
+foreach corner $::session_corners {
+  read_spef -corner $corner $out/route.spef
+}
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set block [ord::get_db_block]
-
-# Read the routed stage's parasitics
-# Extracting here would drop the router's patches, which the next route then reads as opens.
-foreach corner $::session_corners {
-  read_spef -corner $corner $out/route.spef
-}
 write_timing_reports $reports route_repair_before extracted
 
 # Note every cell's master, place and pin nets
@@ -58,6 +60,129 @@ proc strongest_cell {master} {
     }
   }
   return $strongest
+}
+
+# Place a point between two others
+proc clock_step {from to fraction} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+}
+
+# Find a pin's place in microns
+proc pin_place {pin} {
+  if {[sta::object_type $pin] eq "Pin"} {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  } else {
+    set box [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBBox]
+  }
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Split a clock net's sinks into groups of limited span and count
+proc clock_groups {places span count} {
+  set xs {}
+  set ys {}
+  foreach {pin x y} $places {
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $span && [llength $places] / 3 <= $count) || [llength $places] == 3} {
+    return [list $places]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -stride 3 -index $axis $places]
+  set half [expr {([llength $sorted] / 3 / 2) * 3}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+    [clock_groups [lrange $sorted $half end] $span $count]]
+}
+
+# Rebuffer the clock nets whose sinks see a slow edge
+# The tree builder's leaves reach up to 60 um and 30 sinks, and the register clock's root
+# buffer stands far from its pin. Each sink group gets a buffer at its centre, and a long
+# single-load net gets a chain of buffers.
+if {[info exists clock_sink_slew]} {
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_sink_slew} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+  foreach pin [slew_violators] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
+    if {[llength [get_property $sta_pin clocks]] == 0} continue
+    set net [get_nets -of_objects $sta_pin]
+    dict set slow_nets [get_full_name $net] $net
+  }
+  set clock_master [lindex $clock_buffers 0]
+  set added 0
+  dict for {name net} $slow_nets {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} continue
+    set driver [lindex $drivers 0]
+    set source [pin_place $driver]
+
+    # Chain a long single load, or give a short one a stronger driver
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      set target [pin_place $load]
+      set reach [expr {abs([lindex $target 0] - [lindex $source 0]) + abs([lindex $target 1] - [lindex $source 1])}]
+      if {$reach < $clock_chain_step} {
+        if {[sta::object_type $driver] eq "Pin"} {
+          set cell [get_cells -of_objects $driver]
+          set master [get_property $cell ref_name]
+          set strongest [strongest_cell $master]
+          if {$strongest ne $master} {
+            replace_cell [get_full_name $cell] $strongest
+            puts "Clock net $name: driver from $master to $strongest"
+          }
+        }
+        continue
+      }
+      set stages [expr {int(ceil($reach / $clock_chain_step))}]
+      for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set place [clock_step $source $target [expr {($stage - 0.5) / $stages}]]
+        set buffer "clock_fix_$added"
+        insert_buffer -buffer_cell $clock_master -net [get_nets -of_objects $load] -load_pins $load \
+          -location $place -buffer_name $buffer -net_name ${buffer}_net
+        set load [get_pins $buffer/A]
+        incr added
+      }
+      puts "Clock net $name: $stages buffers over [format %.0f $reach] um"
+      continue
+    }
+
+    # Give each compact group of sinks a buffer at its centre
+    set places {}
+    foreach load $loads {
+      lappend places $load {*}[pin_place $load]
+    }
+    set groups [clock_groups $places $clock_leaf_span $clock_leaf_sinks]
+    foreach group $groups {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach {pin px py} $group {
+        lappend pins $pin
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set place [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+      set buffer "clock_fix_$added"
+      insert_buffer -buffer_cell $clock_master -net $net -load_pins $pins -location $place \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+    }
+    puts "Clock net $name: [llength $loads] sinks in [llength $groups] groups"
+  }
+  puts "Clock buffers added: $added"
 }
 
 # Repair slew and hold on the extracted wires
@@ -183,7 +308,14 @@ foreach name [dict keys $dirty] {
   }
 }
 puts "Dropped the wires of $destroyed nets whose pins changed or moved"
-global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+# Bound the incremental route's congestion passes where the routed design still has overflow
+# Each pass reroutes every changed net by maze search, and the top's leftover overflow kept
+# 50 passes going for over half an hour.
+set incremental_options {}
+if {[info exists route_repair_congestion_iterations]} {
+  set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt {*}$incremental_options
 
 # Count the nets left for the router
 # The incremental global route also drops the wires of nets that it reroutes.
