@@ -389,6 +389,20 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
+
+# Move the drivers of pins still over the slew limit to the fastest flavour
+# The reroute lengthens some nets past what the repair saw, and a flavour swap keeps
+# the wires.
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $driver] != 1} continue
+  set master [get_property $driver ref_name]
+  if {![regexp {^(\w+_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+  if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+  replace_cell [get_full_name $driver] ${stem}SL
+  puts "Slew at $pin: [get_full_name $driver] from $master to ${stem}SL"
+}
 set swaps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
