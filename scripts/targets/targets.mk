@@ -31,6 +31,13 @@ targets-ports: $(TOP_CTS_DB)
 	DATABASE=$(TOP_CTS_DB) FLOW_DIR=flow SETTINGS=flow/lajes_ils.settings.tcl $(top_env) \
 	  $(TARGET_RUN) scripts/targets/port_registers.tcl | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
+# Partition supply drop through the top's grid
+TOP_PDN_DB ?= $(TOP_DIR)/pdn.odb
+.PHONY: targets-drop
+targets-drop: $(TOP_PDN_DB)
+	DATABASE=$(TOP_PDN_DB) FLOW_DIR=flow SETTINGS=flow/lajes_ils.settings.tcl $(top_env) \
+	  $(TARGET_RUN) scripts/targets/partition_drop.tcl | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
+
 # Flat timing across both levels, each mode at the slow and fast corners
 FLAT_DIR := build/flat
 .PHONY: flat-timing
