@@ -79,6 +79,7 @@ set hold_margin 10
 set hold_buffer_percent 40
 set route_hold_margin 5
 set route_repair_congestion_iterations 3
+set route_repair_full_route 1
 # The clock slew limit is 60 ps at TT. The slow corner's clock edges were 6 to 16% slower in
 # the first sign-off run, so the repair after routing rebuffers every clock sink over 58 ps at SS.
 set clock_sink_slew 58

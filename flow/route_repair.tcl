@@ -190,7 +190,13 @@ if {[info exists clock_sink_slew]} {
 # Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-global_route -start_incremental
+# Route the whole level again where the routed design leaves no room for patches
+# At the top, the incremental detailed route stopped at about 14,500 shorts in the
+# spine after seven passes and made no progress over the next 57.
+set full_route [expr {[info exists route_repair_full_route] && $route_repair_full_route}]
+if {!$full_route} {
+  global_route -start_incremental
+}
 repair_design -slew_margin 0 -cap_margin 0
 
 # Buffer every input port that still drives logic directly or over the slew limit
@@ -331,14 +337,28 @@ foreach name [dict keys $dirty] {
   }
 }
 puts "Dropped the wires of $destroyed nets whose pins changed or moved"
-# Bound the incremental route's congestion passes where the routed design still has overflow
-# Each pass reroutes every changed net by maze search, and the top's leftover overflow kept
-# 50 passes going for over half an hour.
-set incremental_options {}
-if {[info exists route_repair_congestion_iterations]} {
-  set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
+if {$full_route} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion_route_repair.rpt -verbose
+} else {
+  # Bound the incremental route's congestion passes where the routed design still has overflow
+  # Each pass reroutes every changed net by maze search, and the top's leftover overflow kept
+  # 50 passes going for over half an hour.
+  set incremental_options {}
+  if {[info exists route_repair_congestion_iterations]} {
+    set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt {*}$incremental_options
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt {*}$incremental_options
 
 # Count the nets left for the router
 # The incremental global route also drops the wires of nets that it reroutes.
