@@ -46,7 +46,7 @@ Rules in the stacks
 pdngen built each stack as arrays of two columns and up to 24 rows with 34 nm
 between cuts, so neighbouring V6 cuts stood closer than the deck's 45 nm
 (V6.S.1-2-3). The M6 landing of a stack was as tall as the M8 strap, 1.57 um,
-against the deck's 640 nm maximum vertical width of M6 (M6.W.2). Of the M6 markers, 950 lie in the spine (x = 100 to 190 um),
+against the deck's 640 nm maximum vertical width of M6 (M6.W.2). Of the M6 markers, about 920 lie in the spine (x = 100 to 190 um),
 although the partitions carry the same stacks. Why sign-off reported so few
 over the partitions was not examined.
 
