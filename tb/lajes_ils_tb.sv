@@ -2047,6 +2047,63 @@ module lajes_ils_tb;
     end
   endtask
 
+  task automatic run_reset_in_drain();
+    logic [31:0] data;
+    bit          completed;
+    int          fills;
+    longint      start;
+    longint      read_start;
+    int          held_pending;
+
+    // Hold the next fill
+    u_l1.latency_min = 400;
+    u_l1.latency_max = 400;
+    fills = u_l1.fill_count;
+    start = cycle;
+    while (u_l1.fill_count == fills) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("no fill request to hold the drain open");
+        finish_run();
+      end
+    end
+
+    // Cut the drain's write once the core has taken it
+    fork
+      u_host.access(1, CONTROL, 32'h0, data, completed);
+      begin
+        wait (reg_req);
+        #(REG_PERIOD_NS * 2.5);
+        register_reset(0.0, 3);
+      end
+    join
+    if (completed || !u_host.interrupted) begin
+      fail("the register reset did not interrupt the write that starts the drain");
+    end
+    u_l1.latency_min = 60;
+    u_l1.latency_max = 60;
+
+    // Read while the held fill is still outstanding
+    fork
+      register_read(STATUS, data);
+      begin
+        wait (reg_req);
+        read_start = cycle;
+        held_pending = u_l1.input_queue.size() + u_l1.responses.size();
+      end
+    join
+    $display("DRAIN read started at cycle %0d with %0d fills at the L1, acknowledged at cycle %0d", read_start,
+             held_pending, cycle);
+    if (held_pending == 0) begin
+      fail("the drain ended before the first access after the register reset");
+    end
+    check_status_traffic(data, "first access after a reset during a drain");
+
+    // Check that the cut write was performed once, then restore it
+    register_expect(CONTROL, 32'h0, "CONTROL after a write cut during its drain");
+    register_write(CONTROL, 32'h1);
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] data;
     bit completed;
@@ -2075,6 +2132,11 @@ module lajes_ils_tb;
     register_write(CONTROL, 32'h0);
     register_expect(CONTROL, 32'h0, "CONTROL after the repeated write");
     register_write(CONTROL, 32'h1);
+
+    // Reset during a drain, then a read that reaches the unit before the drain ends
+    // A fill held for 400 cycles keeps the drain of the cut write running, so
+    // the read must wait for it and then be performed as a read of its own.
+    run_reset_in_drain();
 
     // Reset with the acknowledge high and the request held
     wait_accepted(line_count * 3 / 5);
