@@ -87,15 +87,19 @@ of the 6487bc5 run. The draw is the same, because no RTL changed.
      - 28 of 30 (93%)
      - 19 of 20 (95%)
 
-At the same commit ``signoff run signoff/lajes_ils.toml --only
+With the same RTL and bench, ``signoff run signoff/lajes_ils.toml --only
 lock,design,bench`` passed its twelve runs (16 of 16 items,
 ``bench_lookups_per_cycle`` 3.241, peak 4, hit latency 13), and its lock
-comparison was not applicable in this checkout.
+comparison was not applicable in this checkout. ``signoff run
+signoff/lajes_ils.toml --only coverage`` passed with 100% of lines and of
+branches, with the one exclusion as before. The partition, which plays the
+top bench, passed ``--only design,bench`` (15 of 15 items) and ``--only
+mutants`` with 30 of 30 and 20 of 20, and 96.7% and 90.0% with the top
+bench alone, as at dff1ec9.
 
 Still open
 ----------
 
 Only the default draw was run. The three remaining survivors cannot be
-caught by a test, and the bars allow for them. Gate-level simulation, the
-partition's mutants check (which plays ``reset_reg`` as one of the top
-bench's runs) and the full ``make test`` were not run with the new case.
+caught by a test, and the bars allow for them. Gate-level simulation and
+the full ``make test`` were not run with the new case.
