@@ -2053,7 +2053,10 @@ module lajes_ils_tb;
     int          fills;
     longint      start;
     longint      read_start;
-    int          held_pending;
+    bit          held_found;
+    bit          held_pending;
+    logic [35:0] held_index;
+    bit          known [logic [35:0]];
 
     // Hold the next fill
     u_l1.latency_min = 400;
@@ -2061,11 +2064,23 @@ module lajes_ils_tb;
     fills = u_l1.fill_count;
     start = cycle;
     while (u_l1.fill_count == fills) begin
+      known = u_l1.outstanding_index;
       @(posedge clk);
       if (cycle - start > 2000) begin
         fail("no fill request to hold the drain open");
         finish_run();
       end
+    end
+    held_found = 0;
+    foreach (u_l1.outstanding_index[index]) begin
+      if (!known.exists(index)) begin
+        held_index = index;
+        held_found = 1;
+      end
+    end
+    if (!held_found) begin
+      fail("the held fill request was not found at the L1");
+      finish_run();
     end
 
     // Cut the drain's write once the core has taken it
@@ -2089,13 +2104,13 @@ module lajes_ils_tb;
       begin
         wait (reg_req);
         read_start = cycle;
-        held_pending = u_l1.input_queue.size() + u_l1.responses.size();
+        held_pending = u_l1.outstanding_index.exists(held_index);
       end
     join
-    $display("DRAIN read started at cycle %0d with %0d fills at the L1, acknowledged at cycle %0d", read_start,
-             held_pending, cycle);
-    if (held_pending == 0) begin
-      fail("the drain ended before the first access after the register reset");
+    $display("DRAIN read started at cycle %0d with the fill of record %09h %s, acknowledged at cycle %0d", read_start,
+             held_index, choose(held_pending, "outstanding", "returned"), cycle);
+    if (!held_pending) begin
+      fail("the held fill returned before the first access after the register reset, so the drain had ended");
     end
     check_status_traffic(data, "first access after a reset during a drain");
 
