@@ -38,20 +38,27 @@ Fix
 acknowledge high. The L1 holds the next fill for 400 cycles, a ``CONTROL``
 write of 0 is cut by ``reg_rst_n`` 2.5 ``reg_clk`` cycles after its request,
 and the first access after the reset is a ``STATUS`` read. The read must
-start while the held fill is outstanding, and so reach the unit during the
-drain, and it must read ``READY``. ``CONTROL`` must then read 0, which shows
-that the cut write was performed once. No RTL was changed.
+start while the held fill is outstanding, because the drain cannot end while
+its miss entry is open, and it must read ``READY``. ``CONTROL`` must then
+read 0, which shows that the cut write was performed once. No RTL was
+changed.
 
-The case was first run on a copy of the RTL with mutant 109 written in by
-hand, with the drain state's ``if (!request_sync)`` before ``abandoned <=
-1'b1`` written as ``if (!1'b1)``, outside the repository::
+The case was run (at 61d9ef6) on a copy of the RTL with mutant 109 written
+in by hand, with the drain state's ``if (!request_sync)`` before
+``abandoned <= 1'b1`` written as ``if (!1'b1)``, outside the repository::
 
-   DRAIN read started at cycle 678 with 16 fills at the L1, acknowledged at cycle 1128
+   DRAIN read started at cycle 678 with the fill of record dce62be0c outstanding, acknowledged at cycle 1128
    ERROR cycle 1128: first access after a reset during a drain: STATUS reads 00000000
    BENCH FAIL first access after a reset during a drain: STATUS reads 00000000
 
-On the real RTL the same run prints the same ``DRAIN`` line and passes, and
-``tb/run_bench.sh`` passes all twelve runs.
+The check that the held fill is still outstanding was run on a copy of the
+bench whose L1 holds the fill for 20 cycles instead of 400::
+
+   DRAIN read started at cycle 678 with the fill of record dce62be0c returned, acknowledged at cycle 858
+   BENCH FAIL the held fill returned before the first access after the register reset, so the drain had ended
+
+On the real RTL and bench the run prints the first ``DRAIN`` line above and
+passes, and ``tb/run_bench.sh`` passes all twelve runs.
 
 For mutant 5, a Yosys SAT miter of ``ils_crossbar_grant`` against a copy
 with the one bit set found no differing input (``SAT proof finished - no
@@ -64,9 +71,9 @@ Result
 ------
 
 ``signoff run signoff/lajes_ils.toml --only mutants --out
-build/so-mutants -j 2`` at 9bf3b49::
+build/so-mutants2 -j 3`` at 61d9ef6::
 
-   PASS  mutants      2 of 2 items passed, 656 s
+   PASS  mutants      2 of 2 items passed, 507 s
            note: survivor 5 (all): ...
            note: survivor 31 (all): ...
            note: survivor 91 (control): ...
@@ -83,19 +90,20 @@ of the 6487bc5 run. The draw is the same, because no RTL changed.
    * - 6487bc5 (sign-off run)
      - 28 of 30 (93%)
      - 18 of 20 (90%)
-   * - 9bf3b49
+   * - 9bf3b49, and again at 61d9ef6
      - 28 of 30 (93%)
      - 19 of 20 (95%)
 
-With the same RTL and bench, ``signoff run signoff/lajes_ils.toml --only
-lock,design,bench`` passed its twelve runs (16 of 16 items,
-``bench_lookups_per_cycle`` 3.241, peak 4, hit latency 13), and its lock
-comparison was not applicable in this checkout. ``signoff run
-signoff/lajes_ils.toml --only coverage`` passed with 100% of lines and of
-branches, with the one exclusion as before. The partition, which plays the
-top bench, passed ``--only design,bench`` (15 of 15 items) and ``--only
-mutants`` with 30 of 30 and 20 of 20, and 96.7% and 90.0% with the top
-bench alone, as at dff1ec9.
+At 61d9ef6 ``signoff run signoff/lajes_ils.toml --only lock,design,bench``
+passed its twelve runs (16 of 16 items, ``bench_lookups_per_cycle`` 3.241,
+peak 4, hit latency 13), and its lock comparison was not applicable in this
+checkout. ``signoff run signoff/lajes_ils.toml --only coverage`` passed with
+100% of lines and of branches, with the one exclusion as before. Both passed
+at 9bf3b49 as well. The partition, which plays the top bench, passed
+``--only design,bench`` (15 of 15 items) and ``--only mutants`` with 30 of
+30 and 20 of 20, and 96.7% and 90.0% with the top bench alone, as at
+dff1ec9. It was run with the bench of 9bf3b49, before the check on the held
+fill was added.
 
 Still open
 ----------
