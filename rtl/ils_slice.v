@@ -443,9 +443,19 @@ module ils_slice #(
     .stat_cull(stat_cull)
   );
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check replays and the data slot
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(compare_replay & ~((|match) & pin_valid & (pin_set == compare_index[5:0]) & (pin_way == match_way))));
       assert (!(fetch_valid & fill_data_write));
       assert (!(fill_slot & issue_read));

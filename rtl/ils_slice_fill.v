@@ -69,9 +69,19 @@ module ils_slice_fill (
     end
   end
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check the fill credit
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(fill_valid & pending & ~data_write));
       assert (!(tag_slot & ~pending));
     end

@@ -87,9 +87,19 @@ module ils_slice_issue #(
     end
   end
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check the credit counts
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (miss_count <= MISS_CREDITS);
       assert (space <= SPACE_FULL);
     end

@@ -66,9 +66,19 @@ module ils_slice_pins (
   assign check_set = line_set[check_entry];
   assign check_way = line_way[check_entry];
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check release against fill
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(pin_write & release_apply & (pin_entry == release_entry)));
     end
   end

@@ -182,11 +182,21 @@ module ils_slice_queue #(
     end
   end
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check the ring bounds
   wire [4:0] count_next = {{(5-COUNT_WIDTH){1'b0}}, count} + {3'd0, ring_added} - {4'd0, front_from_ring};
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (front_valid | ring_empty);
       assert (count_next <= FULL);
       assert (!(pop & ~head_valid));

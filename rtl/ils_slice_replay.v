@@ -70,9 +70,19 @@ module ils_slice_replay (
   assign head_word = entry_word[0][134:0];
   assign head_entry = entry_word[0][138:135];
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check the replay credits
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(replay_valid & (count == FULL)));
       assert (!(pop & ~head_valid));
     end

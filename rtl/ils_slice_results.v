@@ -100,6 +100,16 @@ module ils_slice_results #(
     end
   endgenerate
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Count return credits per port. A credit that arrives in the cycle of
   // the load is used at once, which keeps the loop through the top at four
   // cycles.
@@ -121,7 +131,7 @@ module ils_slice_results #(
 
       // Check the return credit count
       always @(posedge clk) begin
-        if (!reset) begin
+        if (checks_armed && !reset) begin
           assert (credits <= RETURN_CREDITS);
         end
       end
@@ -154,7 +164,7 @@ module ils_slice_results #(
 
   // Check the queue bounds
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (count <= FULL);
       assert (!(push & (count == FULL)));
     end

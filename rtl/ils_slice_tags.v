@@ -168,9 +168,19 @@ module ils_slice_tags (
     end
   end
 
+  // Arm the checks once reset has been high at an edge
+  // A gate-level run of the top starts every register at random, and reset
+  // can be low at the first edges while this state is still random. Only the
+  // assertions read the flag, so synthesis removes it.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    checks_armed <= checks_armed | reset;
+  end
+
   // Check for a record held in two ways
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(compare_valid & ((match & (match - 4'd1)) != 4'd0)));
       assert (!(fill_slot & ~fill_open));
       assert (!(fill_slot & fill_pinned[chosen_way]));
