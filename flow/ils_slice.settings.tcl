@@ -70,6 +70,7 @@ set hold_buffer_percent 20
 # because sign-off read port hold paths about 6 ps worse than the flow.
 set route_hold_margin 10
 set port_buffer BUFx4_ASAP7_75t_L
+set keep_port_buffers 1
 
 # Fill
 # Fill goes in after routing, so it takes no decap cells, whose shapes can break

@@ -19,6 +19,17 @@ set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Keep the input port buffers at their size
+# A larger buffer loads the port's own wire, which the port budget does not cover.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  foreach port [all_inputs -no_clocks] {
+    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $buffers]} {
+      set_dont_touch $buffers
+    }
+  }
+}
 write_timing_reports $reports route_repair_before extracted
 
 # Note every cell's master, place and pin nets
