@@ -24,7 +24,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # A larger buffer loads the port's own wire, which the port budget does not cover.
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   foreach port [all_inputs -no_clocks] {
-    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} continue
+    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
     if {[llength $buffers]} {
       set_dont_touch $buffers
     }
