@@ -20,18 +20,6 @@ read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# Keep the input port buffers at their size
-# A larger buffer loads the port's own wire, which the port budget does not cover.
-if {[info exists keep_port_buffers] && $keep_port_buffers} {
-  foreach port [all_inputs -no_clocks] {
-    set net [get_nets -quiet [get_full_name $port]]
-    if {$net eq ""} continue
-    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    if {[llength $buffers]} {
-      set_dont_touch $buffers
-    }
-  }
-}
 write_timing_reports $reports route_repair_before extracted
 
 # Note every cell's master, place and pin nets
@@ -257,9 +245,27 @@ foreach pin [slew_violators] {
   }
 }
 
+# Keep the input port buffers at their size through timing repair
+# A larger buffer loads the port's own wire, which the port budget does not cover.
+set kept {}
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} continue
+    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $buffers]} {
+      set_dont_touch $buffers
+      lappend kept {*}$buffers
+    }
+  }
+}
+
 # Repair hold, then setup
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
+if {[llength $kept]} {
+  unset_dont_touch $kept
+}
 
 # Legalize only new and resized cells
 # Every other cell is locked, so that legalization leaves the routed cells and
