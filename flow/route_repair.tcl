@@ -245,26 +245,28 @@ foreach pin [slew_violators] {
   }
 }
 
-# Keep the input port buffers at their size through timing repair
-# A larger buffer loads the port's own wire, which the port budget does not cover.
+# Repair hold, then setup
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Keep the input port buffers at their size through setup repair
+# The repair counts no delay on the port's own wire for a larger load, which sign-off
+# does, so each port buffer that it resizes goes back to its master.
 set kept {}
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   foreach port [all_inputs -no_clocks] {
     set net [get_nets -quiet [get_full_name $port]]
     if {$net eq ""} continue
-    set buffers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    if {[llength $buffers]} {
-      set_dont_touch $buffers
-      lappend kept {*}$buffers
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+      lappend kept [get_full_name $cell] [get_property $cell ref_name]
     }
   }
 }
-
-# Repair hold, then setup
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
-if {[llength $kept]} {
-  unset_dont_touch $kept
+foreach {name master} $kept {
+  if {[get_property [get_cells $name] ref_name] ne $master} {
+    replace_cell $name $master
+    puts "Port buffer $name back to $master"
+  }
 }
 
 # Legalize only new and resized cells
