@@ -249,8 +249,9 @@ foreach pin [slew_violators] {
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Keep the input port buffers at their size through setup repair
-# The repair counts no delay on the port's own wire for a larger load, which sign-off
-# does, so each port buffer that it resizes goes back to its master.
+# Setup repair upsized the partition's port buffers, and the larger load slowed the
+# port's own wire by more than the buffer gained (lane0_valid took 37 ps on its wire
+# into a BUFx3 and 66 ps into a BUFx6f), so each resized port buffer goes back.
 set kept {}
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   foreach port [all_inputs -no_clocks] {
@@ -263,7 +264,8 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
 }
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent
 foreach {name master} $kept {
-  if {[get_property [get_cells $name] ref_name] ne $master} {
+  set cell [get_cells -quiet $name]
+  if {$cell ne "" && [get_property $cell ref_name] ne $master} {
     replace_cell $name $master
     puts "Port buffer $name back to $master"
   }
