@@ -191,3 +191,28 @@ register clock arrives at 632.3 ps at SS, over the 595 ps bar, and the
 spread is 199.8 ps, against 569.3 and 146.8 ps that the target script reads
 on the top's tree with the partitions counted at their tap plus their view's
 latency.
+
+Repair after routing on the new grid
+------------------------------------
+
+The top was rebuilt at 7ddd908 and later from its grid onwards (run record
+"lajes_ils: power grid"). Its global route ended with no overflow, and its
+detailed route with no violations (WNS -98.6 ps, TNS -2,262.5 ps, hold
+-114.0 ps on extracted wires). The repair after routing then added 140 clock
+buffers for sinks over 58 ps of clock slew at SS, 149 buffers for slew and
+2,363 for hold, and resized 35 cells for setup.
+
+Its first incremental detailed route stalled: 60,388 violations after the
+first pass, 14,502 after the seventh, and no change over the next 57 passes,
+almost all shorts and end-of-line spacing in the spine. The repair now drops
+every signal wire and routes the whole top again (26 gcells of overflow, no
+violations after the detailed route).
+
+.. code-block:: text
+
+   Timing at route_repair: WNS -15.2 ps, TNS -269.9 ps, worst hold -53.8 ps
+   Timing at final: WNS -55.3 ps, TNS -714.8 ps, worst hold -50.0 ps
+
+Hold is worse after the full reroute than the repair's +5 ps, because the
+repair timed its new nets without wires. A second hold round was not run.
+No sign-off run on this layout had finished when this was written.
