@@ -2,7 +2,7 @@ name,figure,value
 ils_slice,bench_hit_latency_cycles,13
 ils_slice,bench_lookups_per_cycle,3.241
 ils_slice,bench_peak_lookups_per_cycle,4
-ils_slice,cell_area_um2,4965.47
+ils_slice,cell_area_um2,4840.3
 ils_slice,core_area_um2,13656
 ils_slice,die_area_um2,14111.3
 ils_slice,excepted_endpoints,0
@@ -13,19 +13,19 @@ ils_slice,power_mw,36.8409
 ils_slice,setup_slack_ns,-0.01618
 ils_slice,synth_cells,28368
 ils_slice,timed_endpoints,19140
-ils_slice,wire_length_um,257516
+ils_slice,wire_length_um,247680
 lajes_ils,bench_hit_latency_cycles,13
 lajes_ils,bench_lookups_per_cycle,3.241
 lajes_ils,bench_peak_lookups_per_cycle,4
-lajes_ils,cell_area_um2,13659.6
+lajes_ils,cell_area_um2,13933
 lajes_ils,core_area_um2,82439.8
 lajes_ils,die_area_um2,82439.8
 lajes_ils,excepted_endpoints,1052
 lajes_ils,exceptions,18
-lajes_ils,hold_slack_ns,-0.101334
+lajes_ils,hold_slack_ns,-0.045109
 lajes_ils,max_delays_ns,15.943
 lajes_ils,period_ns,0.943
-lajes_ils,power_mw,215.725
+lajes_ils,power_mw,69.29
 lajes_ils,setup_slack_ns,-0.067242
 lajes_ils,synth_cells,64697
 lajes_ils,timed_endpoints,80060
