@@ -215,4 +215,17 @@ violations after the detailed route).
 
 Hold is worse after the full reroute than the repair's +5 ps, because the
 repair timed its new nets without wires. A second hold round was not run.
-No sign-off run on this layout had finished when this was written.
+The sign-off run of 288a6a5 on this layout (top only, on the partition views
+of e494ca0) ends SIGNOFF FAIL with 21 checks passing:
+
+.. code-block:: text
+
+   PASS  ir           2 of 3 items passed (the stale pending row fails)
+   FAIL  drc          3 of 5 items passed (both stale pending rows fail)
+   fail setup/func/SS: -0.056132 ns, req3_data[96] to g_port[3].u_input/g_entry[1].word[96]_reg/D
+   fail hold/func/SS: -0.045109 ns, req1_data[30] to g_port[1].u_input/g_entry[0].word[30]_reg/D
+   fail slew/func/SS: 94 pins over; worst ...word[92]_reg/D 0.7755 ns (at most 0.32)
+   fail slew/func/TT: 109.97 ps (at most 60), 1 of 18053 pins over
+   fail port_skew/func/SS/clk: 0.058043 ns (at most 0.04715), 52 of 2161 port registers over
+
+IR drop and both grid rules pass, and gate-level simulation passes 24 of 24.
