@@ -4,7 +4,7 @@ source $::env(SETTINGS)
 
 set out $::env(LEVEL_DIR)
 set reports $out/reports
-load_corners $out/route_repair.odb
+load_corners $out/eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]

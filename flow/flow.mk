@@ -29,9 +29,9 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
   BLOCK_LIBS_TT=$(SLICE_DIR)/ils_slice.typical.lib BLOCK_LIBS_FF=$(SLICE_DIR)/ils_slice.fast.lib
 
 .PHONY: slice-synth slice-scan slice-floorplan slice-pdn slice-place slice-stitch slice-cts slice-global-route \
-  slice-route slice-final slice-scan-sim slice-views \
+  slice-route slice-eco slice-final slice-scan-sim slice-views \
   slice-abstract slice-check top-scan-sim \
-  top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-final \
+  top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-eco top-final \
   top-check flow-ci
 
 slice-synth: $(SLICE_DIR)/synth.v
@@ -43,6 +43,7 @@ slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-global-route: $(SLICE_DIR)/global_route.odb
 slice-route: $(SLICE_DIR)/route_repair.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 slice-abstract: $(SLICE_DIR)/ils_slice.lef $(SLICE_DIR)/ils_slice.slow.lib $(SLICE_DIR)/ils_slice.typical.lib \
   $(SLICE_DIR)/ils_slice.fast.lib
@@ -105,9 +106,11 @@ $(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/cts.odb flow/global_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/global_route.tcl,$(SLICE_DIR)/logs/global_route.log)
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/detail_route.tcl,$(SLICE_DIR)/logs/route.log)
-$(SLICE_DIR)/route_repair.odb: $(SLICE_DIR)/route.odb flow/route_repair.tcl
+$(SLICE_DIR)/route_repair.odb: $(SLICE_DIR)/route.odb flow/route_repair.tcl flow/repair_procs.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/route_repair.tcl,$(SLICE_DIR)/logs/route_repair.log)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/route_repair.odb flow/finish.tcl
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.tcl
+	$(call logged,$(slice_env) $(OPENROAD) flow/eco.tcl,$(SLICE_DIR)/logs/eco.log)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/eco.odb flow/finish.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/finish.tcl,$(SLICE_DIR)/logs/finish.log)
 %/final.png: %/final.odb flow/layout_image.py
 	$(PICTURE) $*/final.shapes $@
@@ -137,9 +140,11 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/global_route.tcl,$(TOP_DIR)/logs/global_route.log)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
-$(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl
+$(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route_repair.odb flow/finish.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/finish.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
@@ -147,6 +152,7 @@ top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route_repair.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

@@ -79,3 +79,11 @@ set keep_port_buffers 1
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL* DECAP* FILLER*}
+
+# ECO on the routed database
+# Late port registers move up the clock tree until they sit this far inside the
+# port skew limit (ps); hold buffers leave setup paths only where this much hold
+# remains (ps); hold repair keeps this margin (ps).
+set eco_port_skew_target 8
+set eco_hold_keep 10
+set eco_hold_margin 10

@@ -95,3 +95,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells {TAPCELL* DECAP* FILLER*}
+
+# ECO on the routed database
+# Late port registers move up the clock tree until they sit this far inside the
+# port skew limit (ps); hold buffers leave setup paths only where this much hold
+# remains (ps); hold repair keeps this margin (ps). Clock sinks over the slew
+# below (ps at SS, about 60 ps at TT, sign-off's limit) get a buffer, and the
+# incremental detailed route stops after the passes given.
+set eco_port_skew_target 8
+set eco_hold_keep 15
+set eco_hold_margin 8
+set eco_clock_sink_slew 72
+set eco_route_end_iteration 30

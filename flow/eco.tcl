@@ -1,0 +1,321 @@
+# ECO on the routed database
+# A last round on the repaired, routed and extracted level: port register clocks
+# moved up the tree, hold buffers taken off setup paths that have hold to spare,
+# slow clock sinks, slew, capacitance, hold and setup, then an incremental route
+# of the changed nets only.
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(SETTINGS)
+source $::env(FLOW_DIR)/repair_procs.tcl
+
+set out $::env(LEVEL_DIR)
+set reports $out/reports
+set start [clock seconds]
+load_corners $out/route_repair.odb
+set block [ord::get_db_block]
+
+# Read the repaired level's extraction ahead of the SDC, as the repair does
+foreach corner $::session_corners {
+  read_spef -corner $corner $out/route_repair.spef
+}
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+write_timing_reports $reports eco_before extracted
+set before [cell_snapshot $block]
+global_route -start_incremental
+
+# The registers on port paths, as the names of their clock pins among ARRIVALS
+# These are the endpoints of paths from inputs and the startpoints of paths to outputs.
+proc port_register_clock_pins {arrivals} {
+  set clock_pin_of {}
+  foreach pin [dict keys $arrivals] {
+    dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
+  }
+  set found {}
+  foreach {option ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+    foreach end [find_timing_paths $option $ports -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [expr {$option eq "-from" ? [$end pin] : [get_property $end startpoint]}]
+      if {[sta::object_type $pin] ne "Pin"} continue
+      set name [get_full_name $pin]
+      set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {[dict exists $clock_pin_of $cell]} {
+        dict set found [dict get $clock_pin_of $cell] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The clock input of a cell in the tree, and the cell that drives it
+proc clock_input {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc driving_cell {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+# The register clock pins below a cell of the tree, with their slow-corner arrivals
+proc sinks_below {cell arrivals} {
+  set found {}
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $arrivals $name]} {
+        dict set found $name [dict get $arrivals $name]
+      } else {
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|ICG|HB)} [get_property $load_cell ref_name]]} {
+          set found [dict merge $found [sinks_below $load_cell $arrivals]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Move late port registers up the clock tree
+# Sign-off holds the registers on port paths within a share of the period of the
+# mean register arrival at every corner. A late register's lowest tree cell whose
+# whole subtree fits the window once moved takes its clock from one level higher:
+# its input joins the input net of the cell that drove it, which gains that cell's delay.
+if {[info exists eco_port_skew_target]} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] measured latencies means
+    if {![dict size $means]} continue
+    set period [get_property $clock period]
+    set limit [expr {max(0.05 * $period, 30.0)}]
+    set window [expr {$limit - $eco_port_skew_target}]
+    set mean [sta::time_sta_ui [dict get $means SS]]
+    set arrivals {}
+    dict for {pin corners} $latencies {
+      dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+    }
+    set moved {}
+    set late 0
+    foreach pin [port_register_clock_pins $arrivals] {
+      if {![dict exists $arrivals $pin] || [dict get $arrivals $pin] - $mean <= $window} continue
+      incr late
+      set node [driving_cell [get_pins $pin]]
+      set done 0
+      for {set level 0} {$level < 4 && $node ne "" && !$done} {incr level} {
+        set node_name [get_full_name $node]
+        if {[dict exists $moved $node_name]} {
+          set done 1
+          break
+        }
+        set input [clock_input $node]
+        if {$input eq ""} break
+        set parent [driving_cell $input]
+        if {$parent eq ""} break
+        set parent_input [clock_input $parent]
+        if {$parent_input eq ""} break
+        set gain [expr {[get_property $input arrival_max_rise] - [get_property $parent_input arrival_max_rise]}]
+        set times [dict values [sinks_below $node $arrivals]]
+        set latest [expr {[tcl::mathfunc::max {*}$times] - $gain}]
+        set earliest [expr {[tcl::mathfunc::min {*}$times] - $gain}]
+        if {$latest - $mean <= $window && $mean - $earliest <= $window} {
+          set iterm [sta::sta_to_db_pin $input]
+          set target [[sta::sta_to_db_pin $parent_input] getNet]
+          $iterm disconnect
+          $iterm connect $target
+          dict set moved $node_name 1
+          puts [format "Port skew: %s now on %s, %.1f ps earlier, %d sinks from %+.1f..%+.1f ps to %+.1f..%+.1f ps of the mean" \
+            $node_name [$target getName] $gain [llength $times] [expr {$earliest + $gain - $mean}] \
+            [expr {$latest + $gain - $mean}] [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+          set done 1
+        } else {
+          set node $parent
+        }
+      }
+      if {!$done} {
+        puts "Port skew: no tree cell above $pin fits the window"
+      }
+    }
+    puts [format "Port skew of %s: mean %.1f ps, %d registers over %.1f ps, %d tree cells moved" \
+      $name $mean $late $window [dict size $moved]]
+  }
+}
+
+# Take hold buffers off setup paths that have hold to spare
+# Hold repair at earlier stages timed new nets without wires and buffered some port
+# paths at corners where the hold window has room. A buffer named hold* on a failing
+# setup path goes, while the hold slack at its output stays above the margin after
+# its own fast delay is taken off.
+# Take a buffer out: its loads move to its input net
+# The router's own removal merges the two nets' global routes, which it can't find
+# on a detailed route (GRT-0703), and deleting cells and nets while the incremental
+# route watches crashed the session, so the buffer and its output net are only cut
+# loose here and deleted after the global route.
+proc bypass_buffer {cell} {
+  set name [get_full_name $cell]
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set output_net [get_nets -of_objects [get_pins $name/Y]]
+  if {[llength [get_ports -quiet -of_objects $output_net]]} {
+    return 0
+  }
+  set loads [get_pins -of_objects $output_net -filter "direction == input"]
+  disconnect_pin $input_net [get_pins $name/A]
+  disconnect_pin $output_net [get_pins $name/Y]
+  foreach load $loads {
+    disconnect_pin $output_net $load
+    connect_pin $input_net $load
+  }
+  lappend ::cut_loose $name [get_full_name $output_net]
+  return 1
+}
+set cut_loose {}
+
+# Take hold buffers off setup paths that have hold to spare
+# Hold repair at earlier stages timed new nets without wires and buffered some port
+# paths at corners where the hold window has room. On each failing setup path, the
+# buffers named hold* go in path order until their slow delays cover the miss, while
+# the hold slack at each one's output stays above the margin once the fast delays of
+# the buffers taken so far on the path are off. All are chosen first, on one timing.
+if {[info exists eco_hold_keep]} {
+  set chosen {}
+  # A timing query can free the path objects, so each path is read out as names first.
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![[$end pin] is_top_level_port]} {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+  }
+  foreach endpoint $endpoints {
+    set end [find_timing_paths -to [get_pins $endpoint] -path_delay max]
+    set path_pins {}
+    foreach pin [[$end path] pins] {
+      if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
+        lappend path_pins [get_full_name $pin]
+      }
+    }
+    set need [expr {2.0 - [get_property [get_pins $endpoint] slack_max]}]
+    set gain 0.0
+    set taken 0.0
+    foreach pin_name $path_pins {
+      if {$gain >= $need} break
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set cell_name [get_full_name $cell]
+      if {![string match hold* $cell_name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+      set input [get_pins $cell_name/A]
+      set slow [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      set fast [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {[dict exists $chosen $cell_name]} {
+        set gain [expr {$gain + $slow}]
+        set taken [expr {$taken + $fast}]
+        continue
+      }
+      if {[get_property $pin slack_min] - $taken - $fast < $eco_hold_keep} continue
+      dict set chosen $cell_name $endpoint
+      set gain [expr {$gain + $slow}]
+      set taken [expr {$taken + $fast}]
+    }
+  }
+  set removed 0
+  dict for {name endpoint} $chosen {
+    if {[bypass_buffer [get_cells $name]]} {
+      incr removed
+      puts "Bypassed $name on the setup path to $endpoint"
+    }
+  }
+  puts "Hold buffers taken off setup paths: $removed"
+}
+
+# Rebuffer clock sinks still slow on the routed wires
+if {[info exists eco_clock_sink_slew]} {
+  set clock_sink_slew $eco_clock_sink_slew
+  rebuffer_slow_clock_sinks eco_clock_fix_
+}
+
+# Repair slew and capacitance, then hold and setup
+# Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design -slew_margin 0 -cap_margin 0
+upsize_slew_drivers
+# Hold repair takes plain buffers only. The new nets carry no wires here, and in the
+# first ECO run the delay cells that it chose drove long wires to their loads
+# (866 ps of slew at SS, setup -564.6 ps once routed).
+# Setup repair keeps every buffer, so that it cannot take hold buffers back out.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_setup_keeping_port_buffers -skip_buffer_removal
+
+# Move clock gates that still miss setup at their enable to the fastest flavour
+# Setup repair leaves the gates alone, and the fastest flavour has the shortest
+# setup time on the same footprint.
+set gate_ends {}
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[sta::object_type [$end pin]] eq "Pin" && ![[$end pin] is_top_level_port]} {
+    lappend gate_ends [get_full_name [$end pin]]
+  }
+}
+foreach pin_name $gate_ends {
+  set pin [get_pins $pin_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
+  replace_cell [get_full_name $cell] ${stem}SL
+  puts "Clock gate [get_full_name $cell] from $master to ${stem}SL for setup at [get_full_name $pin]"
+}
+write_timing_reports $reports eco_placed "extracted, with new nets unwired"
+
+legalize_changed $block $before
+set_case_analysis 0 [get_ports scan_en]
+
+# Route the changed nets only
+drop_changed_wires $block $before
+set incremental_options {}
+if {[info exists route_repair_congestion_iterations]} {
+  set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$incremental_options
+foreach {name net} $cut_loose {
+  odb::dbInst_destroy [$block findInst $name]
+  odb::dbNet_destroy [$block findNet $net]
+}
+puts "Nets to route after the ECO: [count_unrouted $block]"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set route_options {}
+if {[info exists eco_route_end_iteration]} {
+  set route_options [list -droute_end_iter $eco_route_end_iteration]
+}
+route_changed_nets $block $reports eco $out/logs/maze_eco.log {*}$route_options
+check_antennas -report_file $reports/eco.antenna.rpt
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+global_connect
+check_supply_pins
+
+# Save before extraction, which drops the router's patches
+write_db $out/eco.odb
+
+# Time on extracted wires, and recover setup and slew by threshold voltage alone
+extract_all_corners $out/eco.spef
+check_constrained
+write_timing_reports $reports eco_routed extracted
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
+slew_flavour_swaps
+save_flavour_swaps $block $masters $out/eco.odb
+write_timing_reports $reports eco extracted
+puts [format "ECO on the routed database took %d s" [expr {[clock seconds] - $start}]]
