@@ -249,11 +249,51 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 0 -cap_margin 0
 upsize_slew_drivers
-# Hold repair takes plain buffers only. The new nets carry no wires here, and in the
-# first ECO run the delay cells that it chose drove long wires to their loads
-# (866 ps of slew at SS, setup -564.6 ps once routed).
-# Setup repair keeps every buffer, so that it cannot take hold buffers back out.
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+# Repair hold with delay cells at the failing pins, where the level names a cell
+# The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
+# put its buffers on long nets, whose driver then ran the wire to the buffer and
+# the buffer the wire to its load (a BUFx2 behind an OAI22x1 took 221 ps at SS
+# once routed, setup -289.5 ps). A delay cell at the failing pin drives only the
+# few microns to it, and the wire in front of it stays as routed. Each pass reads
+# every failing pin on one timing, then gives each a cell while its setup slack
+# keeps the guard.
+proc hold_cells_at_pins {margin guard master passes} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set failing {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {![[$end pin] is_top_level_port]} {
+        lappend failing [get_full_name [$end pin]]
+      }
+    }
+    set chosen {}
+    foreach name $failing {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] < $guard} continue
+      lappend chosen $name
+    }
+    puts "Hold pass $pass: [llength $failing] pins under [format %.1f $margin] ps, [llength $chosen] with setup to spare"
+    if {![llength $chosen]} break
+    foreach name $chosen {
+      set pin [get_pins $name]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set buffer "eco_hold_$added"
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $place -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+    }
+  }
+  puts "Delay cells added at failing hold pins: $added"
+}
+if {[info exists eco_hold_cell]} {
+  hold_cells_at_pins $eco_hold_margin $eco_hold_setup_guard $eco_hold_cell $eco_hold_passes
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 repair_setup_keeping_port_buffers -skip_buffer_removal
 
 # Move clock gates that still miss setup at their enable to the fastest flavour

@@ -107,3 +107,8 @@ set eco_hold_keep 15
 set eco_hold_margin 8
 set eco_clock_sink_slew 72
 set eco_route_end_iteration 30
+# Hold repair in the ECO puts this delay cell at each failing pin, in up to the
+# passes given, while the pin keeps the setup slack below (ps).
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+set eco_hold_setup_guard 25
+set eco_hold_passes 4
