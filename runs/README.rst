@@ -308,6 +308,24 @@ The DRC count is the detailed router's.
      - 0
      - 85,145 own cells
      - ``lajes_ils-route.rst`` (global and detailed routing)
+   * - ``ils_slice``, 288a6a5 (new grid rebuild, ports kept at size)
+     - repair after routing, GDS, views, sign-off (worktree)
+     - -18.8 in the final report (sign-off -0.5)
+     - not read
+     - +9.0 (sign-off passes)
+     - not read
+     - 0
+     - 104.1 x 135.5 um
+     - ``ils_slice-route.rst`` (ECO on the routed database)
+   * - ``ils_slice``, ECO of c7a311c on that layout
+     - ECO on the routed database, GDS, views, sign-off (SIGNOFF PASS)
+     - +7.4 (sign-off +7.4)
+     - 0
+     - +1.8 (sign-off +3.3)
+     - not read
+     - 0
+     - 37 hold buffers, 2 tree cells moved, 1 clock gate to SLVT
+     - ``ils_slice-route.rst`` (ECO on the routed database)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and

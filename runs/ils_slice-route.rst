@@ -565,3 +565,63 @@ cells; the floorplan check), and ``make slice-scan-sim`` passed on its
 netlist (202 or 203 checked bits a chain, none wrong) and caught the cut
 chain (99 wrong bits on chain 2). The hold buffers now sit 0.28 points under
 their 8% bar.
+
+ECO on the routed database
+--------------------------
+
+The partition rebuilt at 288a6a5 (the repair after routing with the
+parasitics read ahead of the SDC and the input port buffers kept at their
+size) ended its sign-off run from the worktree build with SIGNOFF FAIL and
+23 checks passing: setup -0.5 ps at SS on ``replay_valid`` to the enable of
+``u_replay/entries[1].u_gate/u_icg``, and port skew 49.6 ps against 47.15 ps
+on 14 port registers, worst ``u_queue/lane1_word[83]_reg`` at 331.1 ps
+against the mean 281.5 ps.
+
+``flow/eco.tcl`` (commit c7a311c) ran on that repaired and routed database at 4 threads and took 1,561 s. It read that database's extraction
+ahead of the SDC, then:
+
+- moved two leaf buffers of ``u_queue/lane1_clk`` one tree level up
+  (``clkbuf_4_9__f`` and ``clkbuf_4_12__f``, 26.4 ps earlier each), which
+  took their 14 port registers from +47.8 to +49.6 ps of the mean register
+  arrival (281.5 ps at SS) to about +22 ps;
+- inserted 37 hold buffers for 37 endpoints at a margin of 10 ps;
+- moved the clock gate ``u_replay/entries[1].u_gate/u_icg`` from ICGx1 LVT to
+  ICGx1 SLVT, because setup repair could not mend ``replay_valid`` to its
+  enable (-1.8 ps in the flow);
+- legalized the 37 new cells with every other cell locked and routed the 142
+  nets that changed (no violations left).
+
+.. code-block:: text
+
+   Timing at eco_before: WNS -1.8 ps, TNS -1.8 ps, worst hold 2.5 ps
+   Timing at eco_placed: WNS 7.5 ps, TNS 0.0 ps, worst hold 10.0 ps
+   Timing at eco_routed: WNS 7.4 ps, TNS 0.0 ps, worst hold 1.8 ps
+
+A first trial ran on an earlier revision of the script that still let hold
+repair take delay cells and setup repair remove buffers. The recorded run is
+the second, on c7a311c, and its DEF, netlist and views are byte for byte
+those of the trial.
+
+The sign-off run of this layout from the worktree build (no lock) passed 24
+checks and failed only the two pending rows under which nothing failed any
+more and the recorded setup figure. Setup is +7.4 ps at SS, +93.5 at TT and
++139.8 at FF; hold +3.7, +4.5 and +3.3 ps; port skew 33.3 ps at SS against
+47.15 ps (0 of 1,228 port registers over); clock slew 48.6 ps at TT against
+60; IR drop 0.53%; DRC clean.
+
+The sign-off run from the repository's own checkout, with the lock compared,
+on the same layout (commit 4435849, which removed the two rows and took the
+figures into ``runs/signoff.csv``), passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ils_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The layout picture ``ils_slice-route.png`` now shows this ECO's final
+database.
