@@ -97,18 +97,16 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set physical_cells {TAPCELL* DECAP* FILLER*}
 
 # ECO on the routed database
-# Late port registers move up the clock tree until they sit this far inside the
-# port skew limit (ps); hold buffers leave setup paths only where this much hold
-# remains (ps); hold repair keeps this margin (ps). Clock sinks over the slew
-# below (ps at SS, about 60 ps at TT, sign-off's limit) get a buffer, and the
-# incremental detailed route stops after the passes given.
-set eco_port_skew_target 8
-set eco_hold_keep 15
+# Hold repair puts this delay cell at each failing pin, in up to the passes
+# given, while the pin keeps the setup slack below (ps), and keeps the margin
+# (ps); the incremental detailed route stops after the passes given. The
+# clock moves for port skew and the removal of hold buffers from setup paths
+# are left out at the top: in the first three ECO runs both changed long nets
+# that the ECO times without wires, and the routed result was worse (run
+# record "lajes_ils: routing"). The rebuffering of slow clock sinks makes the
+# same kind of change and is left out too.
 set eco_hold_margin 8
-set eco_clock_sink_slew 72
-set eco_route_end_iteration 30
-# Hold repair in the ECO puts this delay cell at each failing pin, in up to the
-# passes given, while the pin keeps the setup slack below (ps).
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_setup_guard 25
 set eco_hold_passes 4
+set eco_route_end_iteration 30

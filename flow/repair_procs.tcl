@@ -287,7 +287,9 @@ proc route_changed_nets {block reports tag maze_log args} {
 # The kit's flavours of a cell share every pin and metal shape, so a swap keeps the wires.
 proc slew_flavour_swaps {} {
   foreach pin [slew_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
+    # A name that holds the hierarchy divider inside a flat cell name matches no pin
+    if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
+    set net [get_nets -of_objects $sta_pin]
     set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
     if {[llength $driver] != 1} continue
     set master [get_property $driver ref_name]
