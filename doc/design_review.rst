@@ -117,7 +117,14 @@ Findings of the first review
        within the bar (at 2b16297 the north ones failed at 39.1 ps early).
        The port registers are not on branches of their own. The top's full
        sign-off run at 6487bc5 passes port skew except one scan chain end
-       register, 47.9 ps late against 47.15 ps.
+       register, 47.9 ps late against 47.15 ps. On the rebuilt top of
+       288a6a5, 52 port registers fail (58.0 ps at SS against 47.15 ps),
+       all behind the clock gate of port 1 entry 0, whose root buffer drives
+       a long wire. An ECO that moved that branch's leaf buffers onto the
+       root net made them about 90 ps later once routed, so the miss stays
+       open. The partition's ECO moved two leaf buffers of its lane 1 queue
+       clock the same way, and its sign-off run passes port skew (36.0 ps
+       worst).
 
 Findings of the second review
 -----------------------------
@@ -157,8 +164,13 @@ Findings of the second review
      - The top's power analysis takes each partition's power from the
        partition's own workload run, drawn at its supply pins.
      - The top's full sign-off run at 6487bc5 draws each partition at its
-       own workload power and reads 2.11% drop on VDD and 2.38% on VSS
-       against 2%, worst inside the north-east partition (open).
+       own workload power and read 2.11% drop on VDD and 2.38% on VSS
+       against 2%, worst inside the north-east partition. On the new grid
+       (run record "lajes_ils: power grid"), the sign-off run at 288a6a5
+       reads 0.82% on VDD and 0.66% on VSS, and passes.
+       ``scripts/targets/partition_drop.tcl`` solves the grid with the
+       partitions drawn at their pins: 1.44% on the new grid, and it fails
+       the old one (2.10% and 2.38%).
    * - S4
      - The event that returns an L1 request credit was not defined. If the L1
        returned it with the data, four credits would allow only 1.3 lookups

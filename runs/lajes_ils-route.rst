@@ -229,3 +229,70 @@ of e494ca0) ends SIGNOFF FAIL with 21 checks passing:
    fail port_skew/func/SS/clk: 0.058043 ns (at most 0.04715), 52 of 2161 port registers over
 
 IR drop and both grid rules pass, and gate-level simulation passes 24 of 24.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` runs on the top's repaired and routed database of 288a6a5,
+on the partition views of its own ECO, at 10 threads. It reads the repair's
+extraction ahead of the SDC (flow timing before: WNS -56.3 ps, TNS -748.4
+ps, hold -44.9 ps). All runs made the same first moves:
+
+- Port skew: the 52 late port registers all hang on the gated clock of
+  ``g_port[1].u_input/g_entry[0]``, whose root buffer drives a long wire to
+  two of its four children (29 ps of wire and 96 ps of slew at SS). Seven
+  leaf buffers of that subtree moved one level up, onto the root's net, 47.7
+  to 52.9 ps earlier each, which took their registers from +51.8..+58.0 ps of
+  the mean (459.7 ps at SS) to +1.4..+7.5 ps.
+- Setup at the request ports: 12 buffers named ``hold*`` on failing setup
+  paths were taken off where the fast corner's hold kept 15 ps.
+- Clock slew: 8 clock buffers for sinks over 72 ps at SS.
+
+The first run freed the delay cells for ``repair_timing -hold`` (750 cells
+for 1,296 endpoints at a margin of 8 ps) and let setup repair remove
+buffers. Its detailed route converged (no violations), but on extracted wires
+setup fell to -564.6 ps: HB4 delay cells drove 34 to 44 fF of wire with up to
+866 ps of slew at SS. The repair had timed their new nets without wires.
+
+The second run used plain buffers (965 for the same endpoints) and kept
+every buffer through setup repair. Routed, setup read -289.5 ps, and -85.6 ps
+after 325 threshold voltage swaps: the hold buffers again sat on long nets,
+as in ``g_port[1].u_input/_2122_`` (an OAI22x1 at 158, 54 um whose loads stand
+80 um away), so the driver ran a wire to the buffer and the buffer a wire to
+its load (221 ps in the BUFx2 at SS).
+
+The third run (commit a18cb3d) puts an HB1 delay cell at each failing hold
+pin instead, in up to four passes on one timing each, while the pin keeps 25
+ps of setup: 2,104 cells for 1,296 pins (528, 174 and 109 pins still under
+the margin before the second, third and fourth pass).
+Its detailed route also converged (22 violations after one of the later passes,
+none at the end), but on extracted wires:
+
+.. code-block:: text
+
+   Timing at eco_placed: WNS -15.1 ps, TNS -42.7 ps, worst hold -20.0 ps
+   Timing at eco_routed: WNS -213.9 ps, TNS -2,429.4 ps, worst hold -138.0 ps
+
+Both misses come from the first two moves, which every run made and which
+the ECO timed without wires on the nets that they changed:
+
+- The seven leaf buffers moved onto the root net of the port 1 entry 0
+  clock made that net's wire far longer, and its registers now clock at
+  640.9 ps at SS (the mean is about 460 ps): hold from ``req1_data[39]`` is
+  -138.0 ps.
+- The hold buffers taken off the request ports' paths had served as
+  repeaters. ``req3_data[102]`` now reaches its registers through one BUFx2
+  that drives 51 fF (339 ps of slew), and setup is -213.9 ps.
+
+The run then stopped in its slew swaps on a clock buffer's name that holds
+the hierarchy divider. The second run's layout, signed off from a worktree
+build without the lock, read setup -103.5 ps at SS (18 endpoints), hold
+-26.7, -31.6 and -42.0 ps at SS, TT and FF (18, 41 and 145 endpoints), 45
+slew pins at SS and 3 capacitance pins; that run was stopped after its IR
+check, so its clocks, DRC and gate-level results were not read.
+
+The fourth run (commit a3a2037) keeps only the parts that change short nets
+or none: delay cells at the failing hold pins, slew and capacitance repair,
+setup repair and the clock gate swap. The clock moves, the hold buffer
+removal and the clock sink rebuffering are left out at the top, so the 52
+late port registers stay as they were.
