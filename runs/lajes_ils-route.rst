@@ -296,3 +296,26 @@ or none: delay cells at the failing hold pins, slew and capacitance repair,
 setup repair and the clock gate swap. The clock moves, the hold buffer
 removal and the clock sink rebuffering are left out at the top, so the 52
 late port registers stay as they were.
+
+The fourth run added 27 buffers for slew and capacitance and 2,122 HB1
+cells at 1,295 failing hold pins (519, 190 and 118 still under the margin
+before the second, third and fourth pass), and rerouted 8,294 nets (23,028
+violations after the first pass, none after the fifth; 1,929 s in all):
+
+.. code-block:: text
+
+   Timing at eco_placed: WNS -13.3 ps, TNS -35.4 ps, worst hold -9.5 ps
+   Timing at eco_routed: WNS -300.9 ps, TNS -2,617.9 ps, worst hold -4.3 ps
+   Threshold voltage swaps: 133
+   Timing at eco: WNS -247.5 ps, TNS -1,212.2 ps, worst hold -4.3 ps
+
+Hold is nearly met, but setup is far worse once routed. The worst path ends
+at ``g_port[1].u_input/g_slice[3].g_slot[1].word[43]_reg``, which
+``g_port[1].u_input/_2187_`` (an OAI22x1 at 151.6, 137.4 um) reaches over 89
+um of wire. Before the ECO that pin had +365.0 ps of setup and +40.9 ps of
+hold at FF in sign-off, but the ECO's session, with SS and FF loaded
+together, read it under its 8 ps margin and put an HB1 cell at it. The
+rerouted net then reads 80.0 fF, and the OAI22x1 gives 1.53 ns of slew at
+SS. The session read 1,295 pins under the margin where sign-off at FF had
+found 473 failing, and why its fast corner reads so much worse than
+sign-off's was not examined.
