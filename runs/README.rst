@@ -327,6 +327,51 @@ The DRC count is the detailed router's.
      - 37 hold buffers, 2 tree cells moved, 1 clock gate to SLVT
      - ``ils_slice-route.rst`` (ECO on the routed database)
 
+   * - ``lajes_ils``, 288a6a5 (new grid)
+     - repair after routing with full reroute, GDS, sign-off (worktree)
+     - -55.3 in the final report (sign-off -56.1)
+     - -714.8
+     - -50.0 (sign-off -45.1)
+     - 26 gcells
+     - 0
+     - 59,937 own cells (sign-off count)
+     - ``lajes_ils-route.rst`` (repair after routing on the new grid)
+   * - ``lajes_ils``, ECO of c7a311c on that layout
+     - ECO on the routed database (first run)
+     - -564.6 routed
+     - -14,261.6
+     - -31.6
+     - not read
+     - 0
+     - 750 delay cells for hold
+     - ``lajes_ils-route.rst`` (ECO on the routed database)
+   * - ``lajes_ils``, second ECO run
+     - ECO, fill, GDS, sign-off (worktree, stopped after IR)
+     - -85.6 (sign-off -103.5)
+     - -657.9
+     - -42.0 (sign-off -42.0)
+     - not read
+     - 0
+     - 965 buffers for hold
+     - ``lajes_ils-route.rst`` (ECO on the routed database)
+   * - ``lajes_ils``, ECO of a18cb3d
+     - ECO on the routed database (third run, stopped in its slew swaps)
+     - -213.9 routed
+     - -2,429.4
+     - -138.0
+     - not read
+     - 0
+     - 2,104 delay cells at hold pins
+     - ``lajes_ils-route.rst`` (ECO on the routed database)
+   * - ``lajes_ils``, ECO of a3a2037
+     - ECO, fill, GDS, sign-off (SIGNOFF FAIL, 22 checks pass)
+     - -247.5 (sign-off -238.4)
+     - -1,212.2
+     - -4.3 (sign-off -4.3)
+     - not read
+     - 0
+     - 2,122 delay cells at hold pins, 27 buffers for slew
+     - ``lajes_ils-route.rst`` (ECO on the routed database)
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and
 ``lajes_ils-cts.rst`` the first clock trees of the top. The other records in this folder explain single flow faults: the threshold

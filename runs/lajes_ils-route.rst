@@ -319,3 +319,27 @@ rerouted net then reads 80.0 fF, and the OAI22x1 gives 1.53 ns of slew at
 SS. The session read 1,295 pins under the margin where sign-off at FF had
 found 473 failing, and why its fast corner reads so much worse than
 sign-off's was not examined.
+
+The sign-off run from this repository at db9b797, with the lock compared,
+on the fourth run's layout and the partition of its own ECO, ends SIGNOFF
+FAIL with 22 checks passing:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   fail setup/func/SS: -0.23842 ns, req3_data[97] to g_port[3].u_input/g_entry[0].word[97]_reg/D; 22 of 39575 endpoints miss
+   fail hold/func/FF: -0.004304 ns, ...slice_buffer[3]...stored[34]_reg/QN to ...slice_buffer[1]...stored[58]_reg/SI; 4 of 39531 endpoints miss
+   fail slew/func/SS: 75 pins over; worst g_port[1].u_input/g_slice[3].g_slot[1].word[43]_reg/D 1.53 ns (at most 0.32)
+   fail gatesim final/test=workload: fails from seed2: ils_slice_issue.v:103: Assertion failed in lajes_ils_tb.dut.u_u_slice0.u_issue
+   fail macros lef/ils_slice: 11 differences from the LEF that the layout was made with
+   fail port_skew/func/SS/clk: 0.058967 ns (at most 0.04715), 52 of 2161 port registers over
+   fail slew/func/TT: 113.11 ps (at most 60), 1 of 18053 pins over
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed (1.43%)
+   fail pending/ils_slice: nothing fails under the pending row lajes_ils:levels:ils_slice: remove the row
+   SIGNOFF FAIL lajes_ils (not signed off): 22 passed; failed: gatesim, macros, slack, levels, record; open: size, clocks, electrical
+
+The levels failure is only the stale pending row, now removed. The layout
+picture ``lajes_ils-route.png`` shows this layout. The gate-level failure
+appeared with this layout; whether the ECO's cells or the partition's new
+views cause it was not examined.
