@@ -326,7 +326,6 @@ The DRC count is the detailed router's.
      - 0
      - 37 hold buffers, 2 tree cells moved, 1 clock gate to SLVT
      - ``ils_slice-route.rst`` (ECO on the routed database)
-
    * - ``lajes_ils``, 288a6a5 (new grid)
      - repair after routing with full reroute, GDS, sign-off (worktree)
      - -55.3 in the final report (sign-off -56.1)
@@ -372,6 +371,7 @@ The DRC count is the detailed router's.
      - 0
      - 2,122 delay cells at hold pins, 27 buffers for slew
      - ``lajes_ils-route.rst`` (ECO on the routed database)
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and
 ``lajes_ils-cts.rst`` the first clock trees of the top. The other records in this folder explain single flow faults: the threshold
