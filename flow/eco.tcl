@@ -22,6 +22,16 @@ read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 write_timing_reports $reports eco_before extracted
+
+# A level may keep its repaired route as it is
+# The repaired route already ends on threshold voltage swaps, and any other change
+# here reroutes nets that this stage times without wires.
+if {[info exists eco_pass_through] && $eco_pass_through} {
+  write_db $out/eco.odb
+  puts [format "ECO on the routed database: none, the repaired route kept as it is (%d s)" \
+    [expr {[clock seconds] - $start}]]
+  exit
+}
 set before [cell_snapshot $block]
 global_route -start_incremental
 

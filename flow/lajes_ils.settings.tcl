@@ -35,6 +35,14 @@ set min_row_width 6.0
 # Placement
 # Routability-driven placement spreads logic from where the router estimates overflow.
 set place_density 0.55
+# Global placement keeps the port entry registers and their clock gates in this
+# box in the spine, between the reorder buffers, 40 to 85 um from the request
+# pins. At placement, on the partition's placement views, the request inputs kept
+# 136.3 ps of setup against 32.9 without the box, the result outputs 157.7 against
+# 88.0 and the fill outputs 42.1 against 241.1 (WNS -29.5 against -27.5 ps). Boxes
+# nearer the north edge took room from the result logic (results -129.2 ps at
+# 256 to 280 um, -60.1 ps at 218 to 240 um).
+set place_regions {request_entries g_port*u_input/g_entry* {120.0 196.0 172.0 240.0}}
 set place_routability 1
 
 # Routing
@@ -97,14 +105,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set physical_cells {TAPCELL* DECAP* FILLER*}
 
 # ECO on the routed database
-# Hold repair puts this delay cell at each failing pin, in up to the passes
-# given, while the pin keeps the setup slack below (ps), and keeps the margin
-# (ps); the incremental detailed route stops after the passes given. The
-# clock moves for port skew and the removal of hold buffers from setup paths
-# are left out at the top: in the first three ECO runs both changed long nets
-# that the ECO times without wires, and the routed result was worse (run
-# record "lajes_ils: routing"). The rebuffering of slow clock sinks makes the
-# same kind of change and is left out too.
+# The top keeps its repaired route. Four ECO runs on it changed nets that the
+# ECO times without wires, and each routed result was worse in setup than the
+# repaired route (-238.4 ps at SS in sign-off after the fourth, against -56.1
+# ps before), and its gate-level runs failed (run record "lajes_ils: routing",
+# "ECO on the routed database"). The settings below are those of the fourth run,
+# which the stage reads only when eco_pass_through is 0.
+set eco_pass_through 1
 set eco_hold_margin 8
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_setup_guard 25
