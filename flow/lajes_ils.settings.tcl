@@ -35,14 +35,12 @@ set min_row_width 6.0
 # Placement
 # Routability-driven placement spreads logic from where the router estimates overflow.
 set place_density 0.55
-# Global placement keeps the port entry registers and their clock gates in this
-# box in the spine, between the reorder buffers, 40 to 85 um from the request
-# pins. At placement, on the partition's placement views, the request inputs kept
-# 136.3 ps of setup against 32.9 without the box, the result outputs 157.7 against
-# 88.0 and the fill outputs 42.1 against 241.1 (WNS -29.5 against -27.5 ps). Boxes
-# nearer the north edge took room from the result logic (results -129.2 ps at
-# 256 to 280 um, -60.1 ps at 218 to 240 um).
-set place_regions {request_entries g_port*u_input/g_entry* {120.0 196.0 172.0 240.0}}
+# No box holds cells in global placement (place_regions). A box for the port
+# entry registers near the request pins gave the request inputs 136.3 ps of setup
+# at placement against 32.9, but it pushed the result return buffers south and into
+# the east channel, and one of their gated branches then clocked at 988.9 ps on the
+# global route (run record "lajes_ils: placement", "Request entry registers near
+# their pins").
 set place_routability 1
 
 # Routing

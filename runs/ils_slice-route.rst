@@ -625,3 +625,38 @@ figures into ``runs/signoff.csv``), passed:
 
 The layout picture ``ils_slice-route.png`` now shows this ECO's final
 database.
+
+Build from an empty build folder
+--------------------------------
+
+The partition was built again with ``make slice-final THREADS=6`` from an
+empty build folder, in one make run, on the scripts of 1e2778a for every
+stage up to the repair after routing and of 2bbe118 for the ECO and the
+final stage (2bbe118 adds a branch to ``flow/eco.tcl`` that only the top
+takes). The views followed with ``make slice-views`` (one corner a session).
+The run took 80 min 16 s; detailed routing took 1,715 s, the repair after
+routing 1,160 s and the ECO 888 s. Its timing lines are those of the staged
+build above:
+
+.. code-block:: text
+
+   Timing at route: WNS -21.9 ps, TNS -64.5 ps, worst hold 6.0 ps
+   Timing at route_repair: WNS -2.7 ps, TNS -2.7 ps, worst hold 3.7 ps
+   Timing at eco_before: WNS -1.8 ps, TNS -1.8 ps, worst hold 2.5 ps
+   Timing at eco_routed: WNS 7.4 ps, TNS 0.0 ps, worst hold 1.8 ps
+   Timing at final: WNS 4.4 ps, TNS 0.0 ps, worst hold 6.3 ps
+
+``signoff run signoff/ils_slice.toml --out build/signoff/ils_slice -j 4``
+(signoff 1.6d) on this build, from 2bbe118 with the lock compared, ended
+SIGNOFF PASS with 28 checks passing, in 1,388 s. Its figures equal those of
+the earlier pass: setup +7.4, +93.5 and +139.8 ps and hold +3.7, +4.5 and
++3.3 ps at SS, TT and FF; port skew 36.0 ps worst (FF) against 47.15 ps;
+clock slew 48.6 ps at TT; mean register clock arrival 283.4 ps at SS, skew
+52.5 ps; IR drop 0.53%. Gate-level simulation passed on the synthesis and
+final netlists.
+
+With SS and FF loaded in one session, as the ECO loads them, and the routed
+database's SPEF read for each, the partition read 81 hold endpoints under 8
+ps at FF, as it did with FF alone in a session of its own (2 and 3 under 0
+ps, worst -1.1 ps in both). The partition therefore shows no pessimism from
+the two-corner session.

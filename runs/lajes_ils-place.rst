@@ -580,3 +580,103 @@ and the protocol models were not run, and the register-port crossing bounds
 were not read again. The protocol models keep the miss unit abstract, with one atomic step
 per miss, so the two-stage miss tracking is covered by the miss unit's bench
 and the top bench only.
+
+Request entry registers near their pins
+---------------------------------------
+
+The request pins are on the north edge of the spine, but placement put the
+port entry registers (``g_port[*].u_input/g_entry[*]``, 1,088 cells with
+their clock gates) 130 to 230 um south of them, at 38 to 158 um, near the
+crossbar that they feed. The inputs' 330 ps after the 613 ps input delay
+went on wire: ``req1_data[30]`` reached its input buffer at (145.3, 150.9)
+from its pin at (125.0, 281.7), and the sign-off run before the top's ECO
+failed setup on these paths only (-56.1 ps at SS, run record "lajes_ils:
+routing"). The north half of the spine holds the result logic beside the
+reorder buffers.
+
+Each variant below ran ``flow/place.tcl`` on the same scan netlist, floorplan
+and grid (2bbe118's scripts, four threads), with views from the partition's
+placement of this build, and was read at SS on estimated wires with ideal
+clocks. The box holds its cells during global placement; "kept" means it was
+also kept through legalization. OpenROAD keeps other cells out of such a box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - WNS, TNS (ps)
+     - Request inputs
+     - Result outputs
+     - Fill outputs, inputs
+   * - none
+     - -27.5, -32.1
+     - +32.9
+     - +88.0
+     - +241.1, +330.3
+   * - 120-172 x 236-280, kept
+     - -61.5, -1,301.9
+     - +165.9
+     - -38.6
+     - +91.8, +186.4
+   * - 119-173 x 256-280, kept
+     - -129.2, -5,978.4
+     - +180.6
+     - -129.2
+     - +71.6, +228.8
+   * - 120-172 x 196-240, kept
+     - -29.5, -78.2
+     - +128.2
+     - +157.7
+     - +42.1, +172.5
+   * - 120-172 x 218-240, global placement only
+     - -60.5, -456.4
+     - +164.9
+     - -60.1
+     - +236.3, +228.6
+   * - 120-172 x 196-218, global placement only
+     - -42.5, -70.1
+     - +132.5
+     - +19.4
+     - +88.1, +164.2
+   * - 120-172 x 196-240, global placement only (taken)
+     - -29.5, -71.3
+     - +136.3
+     - +157.7
+     - +42.1, +172.5
+
+Boxes kept through legalization at 34 to 54% fill (120-172 by 208, 218 or
+226 to 240 um, also with the registers alone) stopped the second
+``detailed_placement`` with one to four of their cells outside
+(``DPL-0008``, ``DPL-0033``), so the flow drops the box after global
+placement. The worst path of the taken variant runs from
+``fill_rsp_id_q[0]_reg`` into ``u_miss``, as on the top without the box; the
+box stays sparse after placement (396 of 2,288 um2), and later buffers may
+use it. The box is ``place_regions`` in ``flow/lajes_ils.settings.tcl``. Its
+check stops on a box over a macro or partition and on a pattern that matches
+no cell; both were run once on a bad setting and stopped.
+
+The taken variant then went through ``make top-final THREADS=10`` at 2bbe118,
+on the routed partition's views, as far as the global route, and it was
+worse there than the top without the box had been:
+
+- The box pushed the result return buffers (``g_result[*].u_return``) from
+  211 to 262 um down to 41 to 121 um, where the request logic had been. The
+  registers behind the clock gate of
+  ``g_result[2].u_return/g_buffer[3].u_buffer/g_entry[0]`` spread over 106 by
+  94 um, into the east channel (11 by 56 um without the box), and their
+  gated tree took 400 ps from the gate's clock pin to a register at SS.
+- After the tree (``make targets-clock-top``, ``make targets-ports``):
+  insertion 698.7 ps against the 595 ps bar (569.3 ps at c44d6b7), skew
+  247.6 ps against 100 (146.8 ps at c44d6b7), north port registers from 43.4
+  ps early to 15.3 ps late and south ones from 64.1 ps early to 47.2 ps late
+  against 30 ps. The tree stage ended with WNS -0.3 ps and hold -99.5 ps.
+- Global route: 136 gcells of overflow, and on its parasitics WNS -183.3
+  ps, TNS -4,716.0 ps and hold -384.6 ps, with that branch clocked at 988.9
+  ps. The top without the box read WNS -96.0 ps, TNS -272.9 ps and hold
+  -76.4 ps at this stage (e177d3b).
+
+The run was stopped in its detailed route, and the box was taken out of the
+top's settings. The code stays in ``flow/place.tcl`` for a level that names a
+box (``place_regions``), and no level does. A box for the request entries
+would need room kept for the result logic that it displaces; that was not
+tried.
