@@ -343,3 +343,35 @@ The levels failure is only the stale pending row, now removed. The layout
 picture ``lajes_ils-route.png`` shows this layout. The gate-level failure
 appeared with this layout; whether the ECO's cells or the partition's new
 views cause it was not examined.
+
+Build from an empty build folder
+--------------------------------
+
+The top was built again from an empty build folder, on the views of the
+partition built the same way (run record "ils_slice: scan, clock tree,
+routing and sign-off", "Build from an empty build folder"). The ECO stage
+keeps the repaired route (``eco_pass_through``, 2bbe118), because each of the
+four ECO runs above came out worse in setup once routed.
+
+A first run at 2bbe118 placed with a box for the request entry registers
+and was stopped in its detailed route (run record "lajes_ils: placement",
+"Request entry registers near their pins"). The stages from the floorplan
+to the tree then ran at four threads on the scripts of c5fff86, which take
+the box out, and ``make top-final THREADS=12`` went on from the global
+route:
+
+.. code-block:: text
+
+   Timing at place: WNS -23.2 ps, TNS -76.9 ps, worst hold 24.1 ps
+   Timing at cts_before_repair: WNS -24.6 ps, TNS -3,347.0 ps, worst hold -133.1 ps
+   Timing at cts: WNS -3.1 ps, TNS -5.3 ps, worst hold -62.1 ps
+   Total overflow after global routing: 37 gcells, all on M6
+   Timing at global_route: WNS -119.8 ps, TNS -1,155.4 ps, worst hold -101.4 ps
+
+After the tree, ``make targets-clock-top`` read a tap spread of 1.7 ps,
+insertion of 569.4 ps and skew of 143.6 ps (against 15, 595 and 100 ps), and
+``make targets-ports`` read the north port registers 11.4 ps early to 9.6 ps
+late and the south ones 12.2 ps early to 18.0 ps late (against 30 ps). The
+hold buffers after the tree take 8.74% of the top's cell area (11,762 cells)
+against 8%. At c44d6b7 the same scripts read 569.3 ps, 146.8 ps, 8.71% and
+port registers within 18.0 ps.
