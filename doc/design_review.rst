@@ -124,7 +124,11 @@ Findings of the first review
        root net made them about 90 ps later once routed, so the miss stays
        open. The partition's ECO moved two leaf buffers of its lane 1 queue
        clock the same way, and its sign-off run passes port skew (36.0 ps
-       worst).
+       worst). The top's build from an empty folder at c5fff86 keeps its
+       repaired route without an ECO: its tree reads the north port
+       registers 11.4 ps early to 9.6 ps late and the south ones 12.2 ps
+       early to 18.0 ps late, and its sign-off run passes port skew (36.5
+       ps worst at SS, 2,161 port registers).
 
 Findings of the second review
 -----------------------------

@@ -371,6 +371,33 @@ The DRC count is the detailed router's.
      - 0
      - 2,122 delay cells at hold pins, 27 buffers for slew
      - ``lajes_ils-route.rst`` (ECO on the routed database)
+   * - ``lajes_ils``, 2bbe118 with the request entry box
+     - global route, then stopped in detailed routing
+     - -183.3
+     - -4,716.0
+     - -384.6
+     - 136 gcells
+     - not run
+     - one gated branch clocked at 988.9 ps
+     - ``lajes_ils-place.rst`` (Request entry registers near their pins)
+   * - ``ils_slice``, build from an empty folder at 2bbe118
+     - GDS, views, sign-off (SIGNOFF PASS, 28 checks)
+     - +7.4 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - not read
+     - 0
+     - 104.1 x 135.5 um; 80 min to GDS at six threads
+     - ``ils_slice-route.rst`` (Build from an empty build folder)
+   * - ``lajes_ils``, build from an empty folder at c5fff86
+     - GDS, sign-off (SIGNOFF FAIL, 23 checks pass)
+     - -135.0 final (sign-off -154.2)
+     - -991.6
+     - -59.5 (sign-off -59.5)
+     - 37 gcells
+     - 0
+     - 292.5 x 281.9 um; repaired route kept without an ECO
+     - ``lajes_ils-route.rst`` (Build from an empty build folder)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and

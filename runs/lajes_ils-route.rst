@@ -375,3 +375,66 @@ late and the south ones 12.2 ps early to 18.0 ps late (against 30 ps). The
 hold buffers after the tree take 8.74% of the top's cell area (11,762 cells)
 against 8%. At c44d6b7 the same scripts read 569.3 ps, 146.8 ps, 8.71% and
 port registers within 18.0 ps.
+
+The detailed route converged in nine passes and 2,226 s at twelve threads
+(violations after each pass: 43,567, 9,730, 8,117, 563, 76, 9, 5, 5, 0). The
+repair after routing rerouted the whole top (3,079 s in all), the ECO stage
+kept its route, and the final stage and the GDS followed; ``make top-final``
+took 109 min 18 s from the global route on:
+
+.. code-block:: text
+
+   Timing at route: WNS -118.1 ps, TNS -2,244.2 ps, worst hold -127.8 ps
+   Timing at route_repair_routed: WNS -223.6 ps, TNS -11,258.1 ps, worst hold -59.5 ps
+   Timing at route_repair: WNS -171.6 ps, TNS -2,066.7 ps, worst hold -59.5 ps
+   Timing at final: WNS -135.0 ps, TNS -991.6 ps, worst hold -59.5 ps
+
+The worst setup paths run from ``req3_data[94]`` and its neighbours into the
+entry registers of port 3. The wire buffer ``wire3844`` (BUFx16f) at the
+pin drives 57.0 fF of wire straight to both entry registers, 254 ps of wire
+delay and 763 ps of slew at their D pins at SS. The worst hold paths are
+shift links between the two offer-slot branches of port 1 for slice 3.
+
+``signoff run signoff/lajes_ils.toml --out build/signoff/lajes_ils -j 12
+--record`` (signoff 1.6d) from c5fff86, with the lock compared, on this
+layout and the partition of its own build, ended SIGNOFF FAIL with 23
+checks passing, in about 28 minutes:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.15418 ns, req3_data[94] to g_port[3].u_input/g_entry[1].word[94]_reg/D; 41 of 39575 endpoints miss
+   fail setup/func/TT: -0.094341 ns, same path; 2 endpoints miss
+   fail setup/func/FF: -0.073729 ns, same path; 2 endpoints miss
+   fail output_setup/func/SS: -0.000713 ns, u_slice0/scan_out[3] to scan_out[7]; 1 of 367 endpoints miss
+   fail hold/func/SS: -0.051533 ns, g_port[1].u_input/g_slice[3].g_slot[0].word[71]_reg/QN to ...g_slot[1].word[71]_reg/SI; 21 endpoints miss
+   fail hold/func/TT: -0.05834 ns, same path; 47 endpoints miss
+   fail hold/func/FF: -0.059515 ns, same path; 266 endpoints miss
+   fail slew/func/SS: 151 pins over; worst g_port[3].u_input/g_entry[0].word[94]_reg/D 0.7635 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst u_miss/_08291_/Y 93.44 fF (at most 92.16)
+   fail slew/func/TT: 72.065 ps (at most 60), g_port[3].u_input/g_slice[2].g_slot[1].word[130]_reg/CLK; 5 of 18053 pins over
+   fail cells: 59937 cells (at most 51000), buffers and ties aside
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed (1.43%)
+   PASS  gatesim, macros, levels, lvs, bench, mutants, coverage, crossings, equiv, routing, power
+   SIGNOFF FAIL lajes_ils (not signed off): 23 passed; failed: gatesim, macros, slack, clocks; open: size, electrical
+
+The gatesim, macros and clocks failures beyond clock slew were only stale
+pending rows: gate-level simulation passes 24 of 24, the partition's LEF
+matches the one that the top was built with, and port skew passes (36.5 ps
+worst at SS against 47.15 ps). Those rows were removed and the new misses
+listed. Mean register clock arrival is 450.7 ps at SS (against 595 ps) and
+register clock skew 265.1 ps (against 100 ps). Against the fourth ECO layout
+(a3a2037), setup at SS improved from -238.4 to -154.2 ps and fewer slew pins
+fail at TT and FF, but hold is worse (-59.5 ps at FF against -4.3 ps) and
+151 slew pins fail at SS against 75; against the repaired route of 288a6a5,
+setup is worse (-56.1 ps there).
+
+``make flat-timing THREADS=2`` on the two final netlists and SPEFs (9 min
+21 s) read, between registers, setup -275.4 ps at SS and -95.2 ps at FF and
+hold -51.5 ps at SS and -59.5 ps at FF; with the ports, setup -575.5 ps at
+SS on the scan outputs of the partitions (``u_slice0/scan_out[3]_reg`` to
+``scan_out[7]``), where sign-off reads -0.7 ps; why the two differ was not
+examined. The
+latest register clock arrival over both levels is 723.1 ps at SS and the
+spread 279.9 ps (458.9 and 187.5 ps at FF). The register path of -275.4 ps
+was not read.

@@ -13,20 +13,20 @@ ils_slice,power_mw,36.208
 ils_slice,setup_slack_ns,0.007398
 ils_slice,synth_cells,28431
 ils_slice,timed_endpoints,19140
-ils_slice,wire_length_um,2.4772e+05
+ils_slice,wire_length_um,247720
 lajes_ils,bench_hit_latency_cycles,13
 lajes_ils,bench_lookups_per_cycle,3.241
 lajes_ils,bench_peak_lookups_per_cycle,4
-lajes_ils,cell_area_um2,14060.6
+lajes_ils,cell_area_um2,13951.8
 lajes_ils,core_area_um2,82439.8
 lajes_ils,die_area_um2,82439.8
 lajes_ils,excepted_endpoints,1052
 lajes_ils,exceptions,18
-lajes_ils,hold_slack_ns,-0.004304
+lajes_ils,hold_slack_ns,-0.059515
 lajes_ils,max_delays_ns,15.943
 lajes_ils,period_ns,0.943
-lajes_ils,power_mw,214.25
-lajes_ils,setup_slack_ns,-0.238424
+lajes_ils,power_mw,214.068
+lajes_ils,setup_slack_ns,-0.154184
 lajes_ils,synth_cells,64697
 lajes_ils,timed_endpoints,80060
-lajes_ils,wire_length_um,1.08686e+06
+lajes_ils,wire_length_um,1.07446e+06
