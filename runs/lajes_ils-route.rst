@@ -422,7 +422,11 @@ The gatesim, macros and clocks failures beyond clock slew were only stale
 pending rows: gate-level simulation passes 24 of 24, the partition's LEF
 matches the one that the top was built with, and port skew passes (36.5 ps
 worst at SS against 47.15 ps). Those rows were removed and the new misses
-listed. Mean register clock arrival is 450.7 ps at SS (against 595 ps) and
+listed. ``signoff run signoff/lajes_ils.toml --only
+slack,electrical,clocks,size`` with the new rows then found every failing
+item under a row and no stale row in those checks (SIGNOFF PARTIAL, all four
+open); a full run with the new rows was not made. Mean register clock
+arrival is 450.7 ps at SS (against 595 ps) and
 register clock skew 265.1 ps (against 100 ps). Against the fourth ECO layout
 (a3a2037), setup at SS improved from -238.4 to -154.2 ps and fewer slew pins
 fail at TT and FF, but hold is worse (-59.5 ps at FF against -4.3 ps) and
