@@ -1,8 +1,10 @@
 # ECO on the routed database
 # A last round on the repaired, routed and extracted level: port register clocks
 # moved up the tree, hold buffers taken off setup paths that have hold to spare,
-# slow clock sinks, slew, capacitance, hold and setup, then an incremental route
-# of the changed nets only.
+# slow clock sinks, slew, capacitance, hold and setup, then a route of the changed
+# nets only, or of every net on its kept global route. Each move is one that the
+# level's settings ask for; the changed nets are timed on estimated wires where
+# the level names a source for them.
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(SETTINGS)
 source $::env(FLOW_DIR)/repair_procs.tcl
@@ -22,6 +24,18 @@ read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 write_timing_reports $reports eco_before extracted
+
+# Time the nets that the ECO changes on estimated wires
+# Every other net keeps its extracted parasitics. With no source set, a changed or
+# new net carried no wire at all (EST-0027), so the earlier ECO runs placed buffers
+# and delay cells whose routed wires then cost far more than they were timed at (221
+# ps in one BUFx2 at SS, run record "lajes_ils: routing"). With the placement
+# source, each changed net is estimated from its Steiner tree at the kit's signal
+# resistance and capacitance per micron.
+if {[info exists eco_changed_net_parasitics]} {
+  est::set_parasitics_src $eco_changed_net_parasitics
+  write_timing_reports $reports eco_source extracted
+}
 
 # A level may keep its repaired route as it is
 # The repaired route already ends on threshold voltage swaps, and any other change
@@ -257,8 +271,47 @@ if {[info exists eco_clock_sink_slew]} {
 # Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design -slew_margin 0 -cap_margin 0
+# A margin on slew and capacitance leaves room for the router's detours on new nets.
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+set cap_margin [expr {[info exists eco_cap_margin] ? $eco_cap_margin : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 upsize_slew_drivers
+# Split the wires that are still over the slew limit
+# repair_design judges an extracted net by its Steiner estimate, and a net that the
+# router had taken round on M3 kept its slew (354 ps at SS behind a BUFx24 on the
+# top's result buffers). A repeater halfway between the driver and its slow loads
+# halves the wire on each side. Clock nets are left to the clock sink rebuffering.
+if {[info exists eco_slew_repeater]} {
+  set repeaters 0
+  set slow_nets {}
+  foreach pin [slew_violators] {
+    if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
+    if {[get_property $sta_pin direction] ne "input" || [llength [get_property $sta_pin clocks]]} continue
+    set net [get_nets -of_objects $sta_pin]
+    dict lappend slow_nets [get_full_name $net] $sta_pin
+  }
+  dict for {name loads} $slow_nets {
+    set net [get_nets $name]
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $drivers] != 1} continue
+    lassign [pin_place [lindex $drivers 0]] x0 y0
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [pin_place $load] px py
+      set x [expr {$x + $px / [llength $loads]}]
+      set y [expr {$y + $py / [llength $loads]}]
+    }
+    set buffer "eco_repeater_$repeaters"
+    insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins $loads \
+      -location [clock_step [list $x0 $y0] [list $x $y] 0.5] -buffer_name $buffer -net_name ${buffer}_net
+    puts "Slew: $name split halfway to [llength $loads] slow loads"
+    incr repeaters
+  }
+  puts "Repeaters on slow wires: $repeaters"
+}
+write_timing_reports $reports eco_design "extracted, with changed nets estimated"
 # Repair hold with delay cells at the failing pins, where the level names a cell
 # The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
 # put its buffers on long nets, whose driver then ran the wire to the buffer and
@@ -266,10 +319,13 @@ upsize_slew_drivers
 # once routed, setup -289.5 ps). A delay cell at the failing pin drives only the
 # few microns to it, and the wire in front of it stays as routed. Each pass reads
 # every failing pin on one timing, then gives each a cell while its setup slack
-# keeps the guard.
-proc hold_cells_at_pins {margin guard master passes} {
+# keeps the guard. CELLS lists delay cells from the smallest, each with its hold
+# gain at the fast corner and its cost at the slow one, in ps: a pin takes the
+# largest cell whose gain its miss still needs and whose cost its setup can pay.
+proc hold_cells_at_pins {margin guard cells passes} {
   set block [ord::get_db_block]
   set added 0
+  set counts {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     set failing {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
@@ -281,12 +337,21 @@ proc hold_cells_at_pins {margin guard master passes} {
     set chosen {}
     foreach name $failing {
       set pin [get_pins $name]
-      if {[get_property $pin slack_max] < $guard} continue
-      lappend chosen $name
+      set setup [get_property $pin slack_max]
+      set need [expr {$margin - [get_property $pin slack_min]}]
+      set cell ""
+      foreach {master gain cost} $cells {
+        if {$setup - $cost < $guard} break
+        if {$cell ne "" && $gain > $need} break
+        set cell $master
+      }
+      if {$cell eq ""} continue
+      lappend chosen $name $cell
     }
-    puts "Hold pass $pass: [llength $failing] pins under [format %.1f $margin] ps, [llength $chosen] with setup to spare"
+    puts "Hold pass $pass: [llength $failing] pins under [format %.1f $margin] ps,\
+      [expr {[llength $chosen] / 2}] with setup to spare"
     if {![llength $chosen]} break
-    foreach name $chosen {
+    foreach {name master} $chosen {
       set pin [get_pins $name]
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -294,15 +359,19 @@ proc hold_cells_at_pins {margin guard master passes} {
       set buffer "eco_hold_$added"
       insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
         -location $place -buffer_name $buffer -net_name ${buffer}_net
+      dict incr counts $master
       incr added
     }
   }
-  puts "Delay cells added at failing hold pins: $added"
+  puts "Delay cells added at failing hold pins: $added ($counts)"
 }
-if {[info exists eco_hold_cell]} {
-  hold_cells_at_pins $eco_hold_margin $eco_hold_setup_guard $eco_hold_cell $eco_hold_passes
+if {[info exists eco_hold_cells]} {
+  hold_cells_at_pins $eco_hold_margin $eco_hold_setup_guard $eco_hold_cells $eco_hold_passes
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+if {[info exists eco_repair_tns_percent]} {
+  set repair_tns_percent $eco_repair_tns_percent
 }
 repair_setup_keeping_port_buffers -skip_buffer_removal
 
@@ -339,6 +408,20 @@ foreach {name net} $cut_loose {
   odb::dbInst_destroy [$block findInst $name]
   odb::dbNet_destroy [$block findNet $net]
 }
+# Route every net again on its global route, where the level asks
+# The global routes of unchanged nets stay as they were, so the detailed route
+# follows the same paths. On the top, the detailed route of the changed nets
+# alone had 60,877 violations after its first pass and 33,167 after its second,
+# against 45,649 and 10,408 when every net was routed.
+if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  puts "Dropped the wires of all $dropped routed nets; their global routes stay"
+}
 puts "Nets to route after the ECO: [count_unrouted $block]"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set route_options {}
@@ -367,5 +450,12 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
 slew_flavour_swaps
 save_flavour_swaps $block $masters $out/eco.odb
+# Read the extraction back before the last report
+# Where a source for changed nets is set, each swap above put a Steiner estimate on
+# the nets at the swapped cell's pins in place of their extracted wires; the first
+# top run of this stage reported -73.8 ps here, and -161.9 ps once extracted again.
+foreach corner $::session_corners {
+  read_spef -corner $corner $out/eco.spef
+}
 write_timing_reports $reports eco extracted
 puts [format "ECO on the routed database took %d s" [expr {[clock seconds] - $start}]]

@@ -103,15 +103,28 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set physical_cells {TAPCELL* DECAP* FILLER*}
 
 # ECO on the routed database
-# The top keeps its repaired route. Four ECO runs on it changed nets that the
-# ECO times without wires, and each routed result was worse in setup than the
-# repaired route (-238.4 ps at SS in sign-off after the fourth, against -56.1
-# ps before), and its gate-level runs failed (run record "lajes_ils: routing",
-# "ECO on the routed database"). The settings below are those of the fourth run,
-# which the stage reads only when eco_pass_through is 0.
-set eco_pass_through 1
+# Four earlier ECO runs on the top changed nets that the ECO timed without wires,
+# and each routed result was worse in setup than the repaired route (-238.4 ps at
+# SS in sign-off after the fourth, against -56.1 ps before; run record
+# "lajes_ils: routing", "ECO on the routed database"). The stage now times every
+# changed net on a placement estimate, and makes only the moves that need no long
+# new wire: clock sinks over the slew limit, repeaters on nets over the slew or
+# capacitance limit, delay cells at the failing hold pins, and setup repair.
+set eco_pass_through 0
+set eco_changed_net_parasitics placement
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_slew_repeater BUFx4f_ASAP7_75t_SL
+# Few endpoints fail by then, so setup repair works on all of them.
+set eco_repair_tns_percent 100
+# The clock slew limit is 60 ps at TT, and the slow corner's edges are about 10% slower.
+set eco_clock_sink_slew 64
 set eco_hold_margin 8
-set eco_hold_cell HB1xp67_ASAP7_75t_L
+# Delay cells for the failing hold pins, each with its hold gain at FF and its setup cost at SS in ps
+set eco_hold_cells {HB1xp67_ASAP7_75t_L 10 20 HB4xp67_ASAP7_75t_L 35 65}
 set eco_hold_setup_guard 25
-set eco_hold_passes 4
+set eco_hold_passes 6
 set eco_route_end_iteration 30
+# The detailed route of the changed nets alone stalled in the spine, so every net is
+# routed again on the global routes that it had.
+set eco_route_all_nets 1
