@@ -12,18 +12,29 @@ source $::env(FLOW_DIR)/repair_procs.tcl
 set out $::env(LEVEL_DIR)
 set reports $out/reports
 set start [clock seconds]
-load_corners $out/route_repair.odb
+# A level may run a second round on the first round's result: ECO_SOURCE names the
+# stage that it starts from and ECO_STAGE the one that it writes, and the settings'
+# eco_round_<stage> dictionary overrides the first round's settings.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route_repair"}]
+set tag [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+if {[info exists eco_round_$tag]} {
+  dict for {name value} [set eco_round_$tag] {
+    set $name $value
+    puts "ECO stage $tag: $name = $value"
+  }
+}
+load_corners $out/$eco_source.odb
 set block [ord::get_db_block]
 
 # Read the repaired level's extraction ahead of the SDC, as the repair does
 foreach corner $::session_corners {
-  read_spef -corner $corner $out/route_repair.spef
+  read_spef -corner $corner $out/$eco_source.spef
 }
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-write_timing_reports $reports eco_before extracted
+write_timing_reports $reports ${tag}_before extracted
 
 # Time the nets that the ECO changes on estimated wires
 # Every other net keeps its extracted parasitics. With no source set, a changed or
@@ -34,14 +45,14 @@ write_timing_reports $reports eco_before extracted
 # resistance and capacitance per micron.
 if {[info exists eco_changed_net_parasitics]} {
   est::set_parasitics_src $eco_changed_net_parasitics
-  write_timing_reports $reports eco_source extracted
+  write_timing_reports $reports ${tag}_source extracted
 }
 
 # A level may keep its repaired route as it is
 # The repaired route already ends on threshold voltage swaps, and any other change
 # here reroutes nets that this stage times without wires.
 if {[info exists eco_pass_through] && $eco_pass_through} {
-  write_db $out/eco.odb
+  write_db $out/$tag.odb
   puts [format "ECO on the routed database: none, the repaired route kept as it is (%d s)" \
     [expr {[clock seconds] - $start}]]
   exit
@@ -264,7 +275,7 @@ if {[info exists eco_hold_keep]} {
 # Rebuffer clock sinks still slow on the routed wires
 if {[info exists eco_clock_sink_slew]} {
   set clock_sink_slew $eco_clock_sink_slew
-  rebuffer_slow_clock_sinks eco_clock_fix_
+  rebuffer_slow_clock_sinks ${tag}_clock_fix_
 }
 
 # Repair slew and capacitance, then hold and setup
@@ -303,7 +314,7 @@ if {[info exists eco_slew_repeater]} {
       set x [expr {$x + $px / [llength $loads]}]
       set y [expr {$y + $py / [llength $loads]}]
     }
-    set buffer "eco_repeater_$repeaters"
+    set buffer "${tag}_repeater_$repeaters"
     insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins $loads \
       -location [clock_step [list $x0 $y0] [list $x $y] 0.5] -buffer_name $buffer -net_name ${buffer}_net
     puts "Slew: $name split halfway to [llength $loads] slow loads"
@@ -311,7 +322,7 @@ if {[info exists eco_slew_repeater]} {
   }
   puts "Repeaters on slow wires: $repeaters"
 }
-write_timing_reports $reports eco_design "extracted, with changed nets estimated"
+write_timing_reports $reports ${tag}_design "extracted, with changed nets estimated"
 # Repair hold with delay cells at the failing pins, where the level names a cell
 # The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
 # put its buffers on long nets, whose driver then ran the wire to the buffer and
@@ -356,7 +367,7 @@ proc hold_cells_at_pins {margin guard cells passes} {
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      set buffer "eco_hold_$added"
+      set buffer "${::tag}_hold_$added"
       insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
         -location $place -buffer_name $buffer -net_name ${buffer}_net
       dict incr counts $master
@@ -392,7 +403,7 @@ foreach pin_name $gate_ends {
   replace_cell [get_full_name $cell] ${stem}SL
   puts "Clock gate [get_full_name $cell] from $master to ${stem}SL for setup at [get_full_name $pin]"
 }
-write_timing_reports $reports eco_placed "extracted, with new nets unwired"
+write_timing_reports $reports ${tag}_placed "extracted, with new nets unwired"
 
 legalize_changed $block $before
 set_case_analysis 0 [get_ports scan_en]
@@ -403,7 +414,7 @@ set incremental_options {}
 if {[info exists route_repair_congestion_iterations]} {
   set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}$incremental_options
+global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt {*}$incremental_options
 foreach {name net} $cut_loose {
   odb::dbInst_destroy [$block findInst $name]
   odb::dbNet_destroy [$block findNet $net]
@@ -413,14 +424,24 @@ foreach {name net} $cut_loose {
 # follows the same paths. On the top, the detailed route of the changed nets
 # alone had 60,877 violations after its first pass and 33,167 after its second,
 # against 45,649 and 10,408 when every net was routed.
+# Clock nets may keep their wires, so that register clock arrivals stay as they were:
+# with the clock nets routed again too, four port registers of the top moved out of
+# the port skew window (54.5 ps against 47.15 ps in sign-off).
 if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
+  set keep_clocks [expr {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires}]
   set dropped 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {$keep_clocks && [$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr dropped
   }
-  puts "Dropped the wires of all $dropped routed nets; their global routes stay"
+  puts "Dropped the wires of $dropped routed nets, whose global routes stay;\
+    $kept clock nets keep theirs"
 }
 puts "Nets to route after the ECO: [count_unrouted $block]"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -428,8 +449,8 @@ set route_options {}
 if {[info exists eco_route_end_iteration]} {
   set route_options [list -droute_end_iter $eco_route_end_iteration]
 }
-route_changed_nets $block $reports eco $out/logs/maze_eco.log {*}$route_options
-check_antennas -report_file $reports/eco.antenna.rpt
+route_changed_nets $block $reports $tag $out/logs/maze_$tag.log {*}$route_options
+check_antennas -report_file $reports/$tag.antenna.rpt
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -437,25 +458,25 @@ global_connect
 check_supply_pins
 
 # Save before extraction, which drops the router's patches
-write_db $out/eco.odb
+write_db $out/$tag.odb
 
 # Time on extracted wires, and recover setup and slew by threshold voltage alone
-extract_all_corners $out/eco.spef
+extract_all_corners $out/$tag.spef
 check_constrained
-write_timing_reports $reports eco_routed extracted
+write_timing_reports $reports ${tag}_routed extracted
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
 slew_flavour_swaps
-save_flavour_swaps $block $masters $out/eco.odb
+save_flavour_swaps $block $masters $out/$tag.odb
 # Read the extraction back before the last report
 # Where a source for changed nets is set, each swap above put a Steiner estimate on
 # the nets at the swapped cell's pins in place of their extracted wires; the first
 # top run of this stage reported -73.8 ps here, and -161.9 ps once extracted again.
 foreach corner $::session_corners {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner $out/$tag.spef
 }
-write_timing_reports $reports eco extracted
+write_timing_reports $reports $tag extracted
 puts [format "ECO on the routed database took %d s" [expr {[clock seconds] - $start}]]

@@ -4,7 +4,9 @@ source $::env(SETTINGS)
 
 set out $::env(LEVEL_DIR)
 set reports $out/reports
-load_corners $out/eco.odb
+# The last ECO stage of the level, eco unless the level runs a second round
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "eco"}]
+load_corners $out/$finish_source.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -144,15 +144,18 @@ $(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl flow/rep
 	$(call logged,$(top_env) $(OPENROAD) flow/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/finish.tcl
-	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+# A second ECO round on the first one's routed result, on the changed nets only
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb flow/eco.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) ECO_SOURCE=eco ECO_STAGE=eco2 $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco2.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco2.odb flow/finish.tcl
+	$(call logged,$(top_env) FINISH_SOURCE=eco2 $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route_repair.odb
-top-eco: $(TOP_DIR)/eco.odb
+top-eco: $(TOP_DIR)/eco2.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

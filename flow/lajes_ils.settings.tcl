@@ -107,9 +107,10 @@ set physical_cells {TAPCELL* DECAP* FILLER*}
 # and each routed result was worse in setup than the repaired route (-238.4 ps at
 # SS in sign-off after the fourth, against -56.1 ps before; run record
 # "lajes_ils: routing", "ECO on the routed database"). The stage now times every
-# changed net on a placement estimate, and makes only the moves that need no long
-# new wire: clock sinks over the slew limit, repeaters on nets over the slew or
-# capacitance limit, delay cells at the failing hold pins, and setup repair.
+# changed net on a placement estimate, and rebuffers slow clock sinks, repairs slew
+# and capacitance, splits the wires still over the slew limit, puts delay cells at
+# the failing hold pins and repairs setup (same record, "ECO with estimated wires
+# on changed nets").
 set eco_pass_through 0
 set eco_changed_net_parasitics placement
 set eco_slew_margin 10
@@ -120,11 +121,22 @@ set eco_repair_tns_percent 100
 # The clock slew limit is 60 ps at TT, and the slow corner's edges are about 10% slower.
 set eco_clock_sink_slew 64
 set eco_hold_margin 8
-# Delay cells for the failing hold pins, each with its hold gain at FF and its setup cost at SS in ps
+# Delay cells for the failing hold pins, each with its hold gain at FF and its setup
+# cost at SS in ps. The top's sign-off reports show an HB1 at about 9.5 ps at FF and
+# an HB4 at about 36 ps at FF and 56 ps at SS; the costs are rounded up.
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 10 20 HB4xp67_ASAP7_75t_L 35 65}
 set eco_hold_setup_guard 25
 set eco_hold_passes 6
 set eco_route_end_iteration 30
-# The detailed route of the changed nets alone stalled in the spine, so every net is
-# routed again on the global routes that it had.
+# The detailed route of the changed nets alone stalled in the spine (33,167
+# violations after its second pass), so every signal net is routed again on the
+# global route that it had. The clock nets keep their wires: routed again too,
+# they moved four port registers out of the port skew window.
 set eco_route_all_nets 1
+set eco_keep_clock_wires 1
+# A second round on the first one's routed result, on the changed nets only. The
+# top passes it through: its trial on the first round's layout had not finished
+# when this build was signed off.
+set eco_round_eco2 {
+  eco_pass_through 1
+}
