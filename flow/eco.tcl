@@ -424,9 +424,8 @@ foreach {name net} $cut_loose {
 # follows the same paths. On the top, the detailed route of the changed nets
 # alone had 60,877 violations after its first pass and 33,167 after its second,
 # against 45,649 and 10,408 when every net was routed.
-# Clock nets may keep their wires, so that register clock arrivals stay as they were:
-# with the clock nets routed again too, four port registers of the top moved out of
-# the port skew window (54.5 ps against 47.15 ps in sign-off).
+# Clock nets may keep their wires, so that register clock arrivals stay as the
+# repaired route had them, apart from the clock nets that this stage changed.
 if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
   set keep_clocks [expr {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires}]
   set dropped 0

@@ -119,6 +119,9 @@ set eco_slew_repeater BUFx4f_ASAP7_75t_SL
 # Few endpoints fail by then, so setup repair works on all of them.
 set eco_repair_tns_percent 100
 # The clock slew limit is 60 ps at TT, and the slow corner's edges are about 10% slower.
+# The buffers that this adds are not kept off port registers: one of them put four
+# port registers 56.7 ps after the mean in sign-off, against 47.15 ps (run record
+# "lajes_ils: routing", "ECO with estimated wires on changed nets").
 set eco_clock_sink_slew 64
 set eco_hold_margin 8
 # Delay cells for the failing hold pins, each with its hold gain at FF and its setup
@@ -130,8 +133,7 @@ set eco_hold_passes 6
 set eco_route_end_iteration 30
 # The detailed route of the changed nets alone stalled in the spine (33,167
 # violations after its second pass), so every signal net is routed again on the
-# global route that it had. The clock nets keep their wires: routed again too,
-# they moved four port registers out of the port skew window.
+# global route that it had. The clock nets keep their wires.
 set eco_route_all_nets 1
 set eco_keep_clock_wires 1
 # A second round on the first one's routed result, on the changed nets only. The

@@ -398,6 +398,33 @@ The DRC count is the detailed router's.
      - 0
      - 292.5 x 281.9 um; repaired route kept without an ECO
      - ``lajes_ils-route.rst`` (Build from an empty build folder)
+   * - ``lajes_ils``, ECO of f4f0860 on the repaired route of that build
+     - GDS, sign-off (SIGNOFF FAIL, 25 checks pass)
+     - -161.9 final (sign-off -161.9)
+     - -736.1
+     - -10.9 (sign-off -10.95, FF)
+     - not read
+     - 0
+     - 1,217 delay cells, 349 buffers for slew; every net routed again
+     - ``lajes_ils-route.rst`` (ECO with estimated wires on changed nets)
+   * - ``lajes_ils``, second ECO round on that layout
+     - detailed route of the changed nets, stopped
+     - +0.7 estimated
+     - 0 estimated
+     - +8.0 estimated
+     - not read
+     - 709 after 30 passes
+     - 460 HB1 cells, 65 buffers, 6 repeaters
+     - ``lajes_ils-route.rst`` (ECO with estimated wires on changed nets)
+   * - ``lajes_ils``, ECO of 789b34f (clock wires kept)
+     - GDS, sign-off (SIGNOFF FAIL, 25 checks pass)
+     - -143.4 final (sign-off -143.4)
+     - -629.0
+     - -10.6 (sign-off -10.6, FF)
+     - not read
+     - 0
+     - as the row before last, clock nets' wires kept
+     - ``lajes_ils-route.rst`` (ECO with estimated wires on changed nets)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and

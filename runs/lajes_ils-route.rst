@@ -340,7 +340,8 @@ FAIL with 22 checks passing:
    SIGNOFF FAIL lajes_ils (not signed off): 22 passed; failed: gatesim, macros, slack, levels, record; open: size, clocks, electrical
 
 The levels failure is only the stale pending row, now removed. The layout
-picture ``lajes_ils-route.png`` shows this layout. The gate-level failure
+picture ``lajes_ils-route.png`` showed this layout; it now shows the layout
+of "ECO with estimated wires on changed nets" below. The gate-level failure
 appeared with this layout; whether the ECO's cells or the partition's new
 views cause it was not examined.
 
@@ -442,3 +443,159 @@ examined. The
 latest register clock arrival over both levels is 723.1 ps at SS and the
 spread 279.9 ps (458.9 and 187.5 ps at FF). The register path of -275.4 ps
 was not read.
+
+ECO with estimated wires on changed nets
+----------------------------------------
+
+The ECO stage was taken up again on the repaired route of the build from an
+empty folder (``route_repair.odb`` with its own extraction; in the stage's
+session, with SS and FF loaded: setup -153.6 ps, TNS -1,308.8 ps, hold -59.5
+ps). The repair after routing and the earlier ECO runs, whose sessions set
+no source of estimates, timed every net that they changed without its
+extracted wire: the repair's log carries ``EST-0027`` (no estimated
+parasitics, wire load models used).
+
+``flow/eco.tcl`` now sets the placement source for changed nets
+(``eco_changed_net_parasitics``). Each net that a move touches is then
+estimated from its Steiner tree at the kit's signal resistance and
+capacitance per micron, and every other net keeps its extracted parasitics;
+setting the source left the session's timing as it was (-153.6 ps before
+and after). The moves, in order:
+
+- clock sinks over 64 ps at SS get a buffer at their group's centre (7
+  buffers on 5 clock nets);
+- ``repair_design`` with margins of 10% on slew and capacitance (349
+  buffers in 289 nets, 18 cells resized);
+- a repeater halfway between the driver and its slow loads on every signal
+  net still over the slew limit (``eco_slew_repeater``, 2 nets);
+- delay cells at the failing hold pins, an HB4 where the miss needs it and
+  the pin's setup slack pays the HB4's slow delay, else an HB1
+  (``eco_hold_cells``, up to six passes);
+- setup repair on all failing endpoints (``eco_repair_tns_percent``), then
+  the clock gate swap.
+
+A first run, whose scripts differed from f4f0860 in using HB1 cells only in
+four passes, no repeaters, setup repair on a tenth of the failing endpoints
+(3 of 37) and a route of the changed nets only, read in its own session:
+
+.. code-block:: text
+
+   Timing at eco_design: WNS -82.8 ps, TNS -988.6 ps, worst hold -59.5 ps
+   Timing at eco_placed: WNS -34.9 ps, TNS -156.7 ps, worst hold -20.4 ps
+
+Its detailed route of 7,725 changed nets, with every other net's wires in
+place, had 60,877 violations after the first pass and 33,167 after the
+second, where a route of every net had 45,649 and 10,408; it was stopped.
+
+The second run (f4f0860) sized the delay cells by need (1,217 cells: 1,195
+HB1 and 22 HB4; 878, 257, 59, 20 and 3 pins under the 8 ps margin before
+each pass, none before the sixth), repaired all 37 failing setup endpoints
+(78 cells resized), and then dropped every net's wires and routed all of
+them again on the global routes that the database kept
+(``eco_route_all_nets``). That route converged in 20 passes (48,005,
+10,515, 8,727, 605, 64 violations after the first five, none at the end),
+and the stage took 2,806 s at twelve threads:
+
+.. code-block:: text
+
+   Timing at eco_placed: WNS 0.2 ps, TNS 0.0 ps, worst hold 8.0 ps
+   Timing at eco_routed: WNS -233.2 ps, TNS -1,296.8 ps, worst hold -10.9 ps
+   Threshold voltage swaps: 38
+   Timing at final: WNS -161.9 ps, TNS -736.1 ps, worst hold -10.9 ps
+
+The stage's own last report read -73.8 ps after its swaps, because under an
+estimate source each swap put a Steiner estimate on its cell's nets in
+place of their extracted wires; the stage now reads its extraction back
+before that report, and the final stage's extraction gives the -161.9 ps
+above. The estimate missed the routes that the new cells took: nets whose
+pins had moved were routed through the full spine, and some came out four
+times as long, such as ``g_port[1].u_input/g_slice[3].oldest[96]`` (91.7 um
+before, 359.7 um after; its OAI22x1 drives 69.6 fF with 1.12 ns of slew at
+SS). The legaliser moved new cells up to 45.5 um, since the spine has few
+free sites left (``report_design_area``: 89% of the core, partitions
+included).
+
+``signoff run signoff/lajes_ils.toml --out build/signoff/lajes_ils_eco3 -j 8``
+(signoff 1.6d) from f4f0860, with the lock compared, on this layout ended
+SIGNOFF FAIL with 25 checks passing:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.16192 ns, g_port[1].u_input/entry_valid[1]_reg/QN to g_port[1].u_input/g_slice[3].g_slot[0].word[96]_reg/D; 24 of 39575 endpoints miss
+   fail setup/func/TT: -0.064273 ns, req3_data[94] to g_port[3].u_input/g_entry[1].word[94]_reg/D; 4 endpoints miss
+   fail setup/func/FF: -0.038249 ns, same path; 2 endpoints miss
+   fail output_setup/func/SS: -0.001402 ns, u_slice2/scan_out[0] to scan_out[12]; 1 of 367 endpoints miss
+   fail hold/func/FF: -0.01095 ns, g_port[2].u_input/g_slice[2].g_slot[0].word[104]_reg/QN to g_port[3].u_input/g_slice[2].g_slot[1].word[130]_reg/SI; 6 endpoints miss
+   fail slew/func/SS: 36 pins over; worst g_port[1].u_input/g_slice[3].g_slot[0].word[96]_reg/D 1.124 ns (at most 0.32)
+   fail capacitance/func/SS: 2 pins over; worst g_port[1].u_input/_2124_/Y 69.59 fF (at most 46.08)
+   fail port_skew/func/SS/clk: 0.05448 ns (at most 0.04715), g_result[3].u_reorder/queue_data[0][48]_reg/CLK at 0.5044, mean 0.4499; 4 of 2161 port registers over
+   fail cells: 59937 cells (at most 51000), buffers and ties aside
+   PASS  drc, lvs, ir, gatesim (24 of 24), macros, routing, equiv, coverage, crossings, bench, mutants
+   SIGNOFF FAIL lajes_ils (not signed off): 25 passed; failed: clocks, record; open: size, slack, electrical
+
+Against the build without the ECO: hold at SS and TT and the clock slew at
+TT now pass, hold at FF went from -59.5 ps on 266 endpoints to -10.9 ps on
+6, setup at TT and FF and the slew count improved, and setup at SS is 7.7 ps
+worse. The port skew miss is new. The record check failed only because
+hold differs from the recorded figure.
+
+A second round (``eco2`` in ``flow/flow.mk``, the same script on the first
+round's result, routing only the nets that it changes) was tried on that
+layout. In its session it added 65 buffers in 94 nets for slew, 6 repeaters
+and 460 HB1 cells, and read setup +0.7 ps and hold +8.0 ps on estimates. Its
+detailed route of 4,137 nets stopped twice with ``DRT-1231`` on pins next
+to new cells, and its third attempt stayed at 709 violations from the fifth
+pass to the 30th (16,117, 1,718, 1,360, 756, then 709); it was stopped, and
+the top passes the second round through.
+
+The third run (the scripts of this record's commit) keeps the clock nets'
+wires in the route of every net (``eco_keep_clock_wires``); its moves and
+their counts are those of the second run. It routed 80,972 signal nets again
+while 2,156 clock nets kept their wires, converged in nine passes (50,092,
+7,098, 4,812, 489, 76, 20, 6, 6, 0 violations) and took 3,632 s at eight
+threads:
+
+.. code-block:: text
+
+   Timing at eco_placed: WNS 0.2 ps, TNS 0.0 ps, worst hold 8.0 ps
+   Timing at eco_routed: WNS -214.1 ps, TNS -1,133.3 ps, worst hold -10.6 ps
+   Threshold voltage swaps: 35
+   Timing at eco: WNS -143.4 ps, TNS -820.6 ps, worst hold -10.6 ps
+   Timing at final: WNS -143.4 ps, TNS -629.0 ps, worst hold -10.6 ps
+
+``make top-final`` in a copy of the repository with the scripts of
+789b34f, with the stages up to this ECO marked old (``-o``), then ran the
+second round as a pass-through, the final stage and the GDS, whose outputs
+were copied into the build folder. ``signoff run signoff/lajes_ils.toml --out
+build/signoff/lajes_ils -j 11 --record`` (signoff 1.6d) from 789b34f, with
+the lock compared, on this layout and the partition of its build from an
+empty folder, ended SIGNOFF FAIL with 25 checks passing, in about 35
+minutes:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.14338 ns, g_port[1].u_input/entry_valid[1]_reg/QN to g_port[1].u_input/g_slice[3].g_slot[0].word[96]_reg/D; 17 of 39575 endpoints miss
+   fail setup/func/TT: -0.056209 ns, req3_data[94] to g_port[3].u_input/g_entry[1].word[94]_reg/D; 4 endpoints miss
+   fail setup/func/FF: -0.029981 ns, same path; 2 endpoints miss
+   pass hold/func/SS: 0.008336 ns; hold/func/TT: 0.000705 ns
+   fail hold/func/FF: -0.010589 ns, g_port[2].u_input/g_slice[2].g_slot[0].word[104]_reg/QN to g_port[3].u_input/g_slice[2].g_slot[1].word[130]_reg/SI; 4 endpoints miss
+   fail slew/func/SS: 31 pins over; worst g_port[1].u_input/g_slice[3].g_slot[0].word[96]_reg/D 1.114 ns (at most 0.32)
+   fail capacitance/func/SS: 2 pins over; worst g_port[1].u_input/_2124_/Y 69.7 fF (at most 46.08)
+   fail port_skew/func/SS/clk: 0.056727 ns (at most 0.04715), g_result[3].u_reorder/queue_data[0][48]_reg/CLK at 0.5055, mean 0.4487; 4 of 2161 port registers over
+   pass slew/func/TT: 56.846 ps (at most 60)
+   fail cells: 59937 cells (at most 51000), buffers and ties aside
+   PASS  drc, lvs, ir (1.43%), gatesim (24 of 24), macros, routing, equiv, coverage, crossings, bench, mutants, power
+   fail pending/output_setup/func/SS and pending/slew/*/TT: nothing fails under the row
+   SIGNOFF FAIL lajes_ils (not signed off): 25 passed; failed: slack, clocks; open: size, electrical
+
+Keeping the clock wires did not bring the port registers back: the worst of
+them, ``g_result[3].u_reorder/queue_data[0][48]_reg``, is clocked by
+``eco_clock_fix_6`` (BUFx12), which the stage's clock sink rebuffering put
+on ``clock_fix_101_net17216``, a net that the repair after routing had
+already rebuffered; the rebuffering does not keep port registers out. The
+two stale pending rows were removed and rows were added for the new
+figures. On the same final database ``scripts/targets/hold_buffer_area.tcl``
+reads 9.72% (14,174 cells named ``hold`` and a number), without the ECO's
+1,217 ``eco_hold_*`` cells, and ``make top-scan-sim`` passes (4 chains, 202
+or 203 checked bits each, none wrong). The layout picture
+``lajes_ils-route.png`` shows this layout.
