@@ -128,7 +128,10 @@ Findings of the first review
        repaired route without an ECO: its tree reads the north port
        registers 11.4 ps early to 9.6 ps late and the south ones 12.2 ps
        early to 18.0 ps late, and its sign-off run passes port skew (36.5
-       ps worst at SS, 2,161 port registers).
+       ps worst at SS, 2,161 port registers). The ECO of 789b34f on that
+       build rebuffers slow clock sinks without keeping port registers out,
+       and its sign-off run fails port skew at SS again (56.7 ps on 4 port
+       registers behind the new buffer ``eco_clock_fix_6``); open.
 
 Findings of the second review
 -----------------------------
