@@ -548,9 +548,11 @@ to new cells, and its third attempt stayed at 709 violations from the fifth
 pass to the 30th (16,117, 1,718, 1,360, 756, then 709); it was stopped, and
 the top passes the second round through.
 
-The third run (the scripts of this record's commit) keeps the clock nets'
-wires in the route of every net (``eco_keep_clock_wires``); its moves and
-their counts are those of the second run. It routed 80,972 signal nets again
+The third run keeps the clock nets' wires in the route of every net
+(``eco_keep_clock_wires`` in 789b34f). It ran from a copy whose
+``flow/eco.tcl`` differed from 789b34f's only in keeping clock wires without
+that setting and in writing fixed stage names where 789b34f takes them from
+``ECO_STAGE``; its moves and their counts are those of the second run. It routed 80,972 signal nets again
 while 2,156 clock nets kept their wires, converged in nine passes (50,092,
 7,098, 4,812, 489, 76, 20, 6, 6, 0 violations) and took 3,632 s at eight
 threads:
@@ -599,3 +601,9 @@ reads 9.72% (14,174 cells named ``hold`` and a number), without the ECO's
 1,217 ``eco_hold_*`` cells, and ``make top-scan-sim`` passes (4 chains, 202
 or 203 checked bits each, none wrong). The layout picture
 ``lajes_ils-route.png`` shows this layout.
+
+With the new rows, ``signoff run signoff/lajes_ils.toml --only
+slack,electrical,clocks,size --out build/signoff/pendcheck -j 12`` from
+299209a finds every failing item under a row (SIGNOFF PARTIAL; slack,
+electrical, clocks and size open). A full run with the new rows was not
+made.
