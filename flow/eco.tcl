@@ -18,9 +18,15 @@ set start [clock seconds]
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route_repair"}]
 set tag [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 if {[info exists eco_round_$tag]} {
+  # An empty value switches the first round's setting off
   dict for {name value} [set eco_round_$tag] {
-    set $name $value
-    puts "ECO stage $tag: $name = $value"
+    if {$value eq ""} {
+      unset -nocomplain $name
+      puts "ECO stage $tag: $name off"
+    } else {
+      set $name $value
+      puts "ECO stage $tag: $name = $value"
+    }
   }
 }
 load_corners $out/$eco_source.odb
@@ -83,6 +89,24 @@ proc port_register_clock_pins {arrivals} {
   return [dict keys $found]
 }
 
+# The registers later than the window after the mean that start a path to an
+# output, as clock pin names among ARRIVALS
+# The endpoints of paths from inputs are all found above; asking the inputs again
+# for each register took the top's session over ten minutes.
+proc late_port_registers {arrivals mean window} {
+  set found {}
+  set outputs [all_outputs]
+  dict for {pin time} $arrivals {
+    if {$time - $mean <= $window} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    if {[llength [find_timing_paths -from $sta_pin -to $outputs -path_delay max]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # The clock input of a cell in the tree, and the cell that drives it
 proc clock_input {cell} {
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
@@ -141,11 +165,36 @@ if {[info exists eco_port_skew_target]} {
     }
     set moved {}
     set late 0
-    foreach pin [port_register_clock_pins $arrivals] {
+    set candidates [port_register_clock_pins $arrivals]
+    # The worst path to each output names one startpoint, so a register behind an
+    # output's multiplexer is missed there (four of sign-off's late port registers of
+    # the top were); where the level asks, every late register is asked in turn
+    # whether it reaches an output.
+    if {[info exists eco_port_skew_registers] && $eco_port_skew_registers} {
+      set candidates [lsort -unique [concat $candidates [late_port_registers $arrivals $mean $window]]]
+    }
+    foreach pin $candidates {
       if {![dict exists $arrivals $pin] || [dict get $arrivals $pin] - $mean <= $window} continue
       incr late
       set node [driving_cell [get_pins $pin]]
       set done 0
+      # Where the level asks, the register alone first takes its clock from the input
+      # net of the buffer that drives it, if the arrival there keeps it in the window.
+      if {[info exists eco_port_skew_registers] && $eco_port_skew_registers && $node ne ""
+          && [regexp {^BUF} [get_property $node ref_name]]} {
+        set input [clock_input $node]
+        set gain [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        set time [expr {[dict get $arrivals $pin] - $gain}]
+        if {abs($time - $mean) <= $window} {
+          set iterm [sta::sta_to_db_pin [get_pins $pin]]
+          set target [[sta::sta_to_db_pin $input] getNet]
+          $iterm disconnect
+          $iterm connect $target
+          puts [format "Port skew: %s now on %s ahead of %s, %.1f ps earlier, from %+.1f to %+.1f ps of the mean" \
+            $pin [$target getName] [get_full_name $node] $gain [expr {$time + $gain - $mean}] [expr {$time - $mean}]]
+          set done 1
+        }
+      }
       for {set level 0} {$level < 4 && $node ne "" && !$done} {incr level} {
         set node_name [get_full_name $node]
         if {[dict exists $moved $node_name]} {
@@ -285,8 +334,12 @@ set_false_path -from [get_ports scan_en]
 # A margin on slew and capacitance leaves room for the router's detours on new nets.
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 set cap_margin [expr {[info exists eco_cap_margin] ? $eco_cap_margin : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-upsize_slew_drivers
+# A level may leave this out, where a round should change only the nets over the
+# limits, which the repeaters below split.
+if {![info exists eco_repair_design] || $eco_repair_design} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  upsize_slew_drivers
+}
 # Split the wires that are still over the slew limit
 # repair_design judges an extracted net by its Steiner estimate, and a net that the
 # router had taken round on M3 kept its slew (354 ps at SS behind a BUFx24 on the
@@ -295,7 +348,43 @@ upsize_slew_drivers
 if {[info exists eco_slew_repeater]} {
   set repeaters 0
   set slow_nets {}
-  foreach pin [slew_violators] {
+  set slow_pins [slew_violators]
+  # Where the level asks, the pins on failing setup paths whose edge is slower than
+  # the given slew (ps) join them: a long wire under the limit can still cost the
+  # path its slack (85 ps of wire at 257 ps of slew on the top's request port 3).
+  if {[info exists eco_setup_repeater_slew]} {
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+    set on_paths 0
+    foreach endpoint $endpoints {
+      set end [find_timing_paths -to [get_pins -quiet $endpoint] -path_delay max]
+      if {$end eq ""} continue
+      foreach pin [[$end path] pins] {
+        if {[sta::object_type $pin] ne "Pin" || [$pin is_top_level_port]} continue
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] > $eco_setup_repeater_slew} {
+          lappend slow_pins [get_full_name $pin]
+          incr on_paths
+        }
+      }
+    }
+    puts "Slow pins on [llength $endpoints] failing setup paths: $on_paths over $eco_setup_repeater_slew ps"
+  }
+  # Where the level asks, the loads of each net over the capacitance limit join
+  # them, so that the repeater takes half the wire off the driver.
+  if {[info exists eco_capacitance_repeaters] && $eco_capacitance_repeaters} {
+    foreach pin [capacitance_violators] {
+      if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == input"] {
+        lappend slow_pins [get_full_name $load]
+      }
+      puts "Capacitance: the loads of $pin get a repeater"
+    }
+  }
+  foreach pin [lsort -unique $slow_pins] {
     if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
     if {[get_property $sta_pin direction] ne "input" || [llength [get_property $sta_pin clocks]]} continue
     set net [get_nets -of_objects $sta_pin]

@@ -147,15 +147,18 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.t
 # A second ECO round on the first one's routed result, on the changed nets only
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb flow/eco.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) ECO_SOURCE=eco ECO_STAGE=eco2 $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco2.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco2.odb flow/finish.tcl
-	$(call logged,$(top_env) FINISH_SOURCE=eco2 $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+# A third round, the same on the second one's result
+$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco2.odb flow/eco.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) ECO_SOURCE=eco2 ECO_STAGE=eco3 $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco3.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco3.odb flow/finish.tcl
+	$(call logged,$(top_env) FINISH_SOURCE=eco3 $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route_repair.odb
-top-eco: $(TOP_DIR)/eco2.odb
+top-eco: $(TOP_DIR)/eco3.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

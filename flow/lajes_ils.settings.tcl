@@ -136,9 +136,31 @@ set eco_route_end_iteration 30
 # global route that it had. The clock nets keep their wires.
 set eco_route_all_nets 1
 set eco_keep_clock_wires 1
-# A second round on the first one's routed result, on the changed nets only. The
-# top passes it through: its trial on the first round's layout had not finished
-# when this build was signed off.
+# A second round on the first one's routed result, on the changed nets only. It
+# changes only what the first round's route left failing: the four port registers
+# that the first round's clock sink rebuffering put 56.7 ps after the mean take
+# their clock from ahead of that buffer, hold buffers leave the failing setup paths
+# where 15 ps of hold stays, the wires over the slew limit and those over 150 ps
+# of slew on failing setup paths get a repeater, delay
+# cells go at the pins still under 3 ps of hold, and setup repair follows. With
+# no clock rebuffering and no general slew repair, few nets change, so the
+# incremental route of those nets alone can converge (run record "lajes_ils:
+# routing", "Second ECO round on the changed nets").
 set eco_round_eco2 {
-  eco_pass_through 1
+  eco_pass_through 0
+  eco_port_skew_target 8
+  eco_port_skew_registers 1
+  eco_hold_keep 15
+  eco_setup_repeater_slew 150
+  eco_clock_sink_slew {}
+  eco_repair_design 0
+  eco_hold_margin 3
+  eco_route_all_nets 0
 }
+# A third round, the same on the second round's result, with repeaters on the
+# wires over 100 ps of slew on failing setup paths and on the nets over the
+# capacitance limit. The second round's sign-off run left setup at -2.1 ps on
+# request port 3 behind a 42 fF wire, hold at -2.1 ps at FF on SRAM data inputs
+# and one driver 0.24 fF over the capacitance limit at FF (run record "lajes_ils: routing", "Second
+# ECO round on the changed nets").
+set eco_round_eco3 [dict replace $eco_round_eco2 eco_setup_repeater_slew 100 eco_capacitance_repeaters 1]

@@ -12,6 +12,18 @@ proc slew_violators {} {
   return $pins
 }
 
+# List the driver pins over the capacitance limit
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
 # Find the strongest cell of a master's kind and threshold voltage
 proc strongest_cell {master} {
   if {![regexp {^(\w+?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $master -> base flavour]} {

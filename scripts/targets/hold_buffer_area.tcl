@@ -9,7 +9,9 @@ if {$database eq "" || ![file readable $database]} {
 read_db $database
 
 # Count hold buffers by name
-# repair_timing -hold names each buffer it inserts hold<N>, so the name is the only mark left on a saved database.
+# repair_timing -hold names each buffer it inserts hold<N>, and the ECO stages name
+# their delay cells at failing hold pins <stage>_hold_<N>, so the name is the only
+# mark left on a saved database.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -18,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [$master isFiller]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(\w+_)?hold_?[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
