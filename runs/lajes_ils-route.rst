@@ -607,3 +607,36 @@ slack,electrical,clocks,size --out build/signoff/pendcheck -j 12`` from
 299209a finds every failing item under a row (SIGNOFF PARTIAL; slack,
 electrical, clocks and size open). A full run with the new rows was not
 made.
+
+Second and third ECO rounds on the changed nets
+-----------------------------------------------
+
+The first round's layout of 789b34f went through a second round (``eco2``)
+and a third (``eco3``), each routing only the nets that it changes. Both ran
+from copies of this repository's scripts on the build from an empty folder,
+at 12 and 8 threads.
+
+- Second round: 4 port registers moved ahead of ``eco_clock_fix_*`` buffers
+  (+50.8..+56.7 ps to +5.9..+16.2 ps of the mean at SS), 7 hold buffers
+  bypassed on request port 3 paths, 19 repeaters, 17 delay cells; 201 nets
+  routed, 0 violations after six passes, 1,343 s. Session: setup -2.7 ps,
+  hold -2.1 ps. Sign-off (``--out build/signoff/lajes_ils_eco7``): setup
+  -2.1 ps at SS, hold -2.05 ps at FF on SRAM data inputs, port skew and slew
+  pass.
+- Third round: 1 repeater, 17 HB1 cells; 212 nets dropped, 0 violations
+  after four passes, 1,498 s. Session: setup +1.3 ps, hold +2.5 ps.
+
+A trial of the second round with a hold margin of 6 ps and a setup margin
+of 8 ps changed 1,637 nets and read -10.4 ps of setup once routed; it was
+not kept. The final stage's own report reads -12.8 ps on scan outputs and
+-9.8 ps of input hold at SS, because it reads the port budgets again with
+both corners loaded; sign-off, one corner at a time, does not see these.
+
+``signoff run signoff/lajes_ils.toml --out build/signoff/lajes_ils -j 11
+--record`` on the third round's layout, lock compared: SIGNOFF FAIL, 25
+checks pass. Setup +1.3 ps and hold +2.5 ps worst; capacitance at FF fails on
+``g_port[3].u_input/_2082_/Y`` (23.28 fF against 23.04 fF); size is open;
+the other failures were stale pending rows, removed after the run. Flat
+timing, the scan shift run and the clock target scripts were not rerun on
+this layout. ``scripts/targets/hold_buffer_area.tcl``, now counting the ECO
+delay cells, reads 10.13% (FAIL).
