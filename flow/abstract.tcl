@@ -21,7 +21,28 @@ read_checked_sdc $func_sdc
 check_constrained
 if {$routed} {
   set_propagated_clock [all_clocks]
+  # Read the extraction back from its SPEF
+  # In a session of one unnamed corner, extract_parasitics leaves the timer without a
+  # wire, and the views written before this were timed on pins alone (an input of 30.6
+  # fF read 0.52 fF, and the clock reached the registers about 80 ps early at SS).
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $out/abstract_$view.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set wired 0
+  foreach port [get_ports -filter "direction == input"] {
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $port]
+    set report [sta::redirect_string_end]
+    if {[regexp -line {^ Wire capacitance: ([0-9.]+)} $report -> wire] && $wire > 0} {
+      incr wired
+    }
+  }
+  if {$wired == 0} {
+    error "the extraction left every input without wire"
+  }
+  puts "Inputs with wire in the timer: $wired"
 } else {
   estimate_parasitics -placement
 }

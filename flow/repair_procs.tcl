@@ -13,9 +13,12 @@ proc slew_violators {} {
 }
 
 # List the driver pins over the capacitance limit
+# The violator list can leave out a pin that the plain report gives as the worst (the
+# top's AOI21x1 at 23.28 fF against 23.04 fF at FF), so the worst pin is added.
 proc capacitance_violators {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance
   set report [sta::redirect_string_end]
   set pins {}
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
