@@ -70,14 +70,17 @@ module ils_slice_replay (
   assign head_word = entry_word[0][134:0];
   assign head_entry = entry_word[0][138:135];
 
-  // Arm the checks once reset has been high at an edge
-  // A gate-level run of the top starts every register at random, and reset
-  // can be low at the first edges while this state is still random. Only the
-  // assertions read the flag, so synthesis removes it.
+  // Arm the checks once reset has been high at four edges in a row
+  // A gate-level run of the top starts every register at random, and the
+  // reset that reaches a partition module is itself random for its first
+  // three edges, so it can rise and fall again while this state is still
+  // random. Only the assertions read these flags, so synthesis removes them.
+  reg [2:0] reset_history = 3'b000;
   reg checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    checks_armed <= checks_armed | reset;
+    reset_history <= {reset_history[1:0], reset};
+    checks_armed <= checks_armed | (reset & (&reset_history));
   end
 
   // Check the replay credits
