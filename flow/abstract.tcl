@@ -48,9 +48,24 @@ if {$routed} {
 }
 puts "Views from $database ([expr {$routed ? "routed, extracted" : "placed, estimated"}])"
 
-# Write the timing view, and the LEF once
-write_timing_model -library_name ils_slice_$view -cell_name ils_slice $out/ils_slice.$view.lib
-puts "Wrote $out/ils_slice.$view.lib"
+# Write the timing view with a slew limit on every input, and the LEF once
+# The view has no slew limit of its own, so nothing limited the slew at the fill
+# inputs (2.3 ns at the rebuilt top's global route). The limit is the kit's cells'
+# 320 ps at every corner.
+set lib $out/ils_slice.$view.lib
+write_timing_model -library_name ils_slice_$view -cell_name ils_slice $lib
+set channel [open $lib]
+set text [read $channel]
+close $channel
+set inputs [regexp -all {direction : input;} $text]
+set limited [regsub -all {(\n *)(direction : input;)} $text {\1\2\1max_transition : 320;} text]
+if {$inputs == 0 || $limited != $inputs} {
+  error "slew limit set on $limited of $inputs inputs"
+}
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
+puts "Wrote $lib, a slew limit on $limited inputs"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/ils_slice.lef
   puts "Wrote $out/ils_slice.lef"
