@@ -131,7 +131,11 @@ Findings of the first review
        ps worst at SS, 2,161 port registers). The ECO of 789b34f on that
        build rebuffers slow clock sinks without keeping port registers out,
        and its sign-off run fails port skew at SS again (56.7 ps on 4 port
-       registers behind the new buffer ``eco_clock_fix_6``); open.
+       registers behind the new buffer ``eco_clock_fix_6``). The second ECO
+       round (d1f989d) clocks those 4 registers from the input net of that
+       buffer, and the sign-off runs on the second and third rounds' layouts
+       pass port skew (run record "lajes_ils: routing", "Second and third ECO
+       rounds on the changed nets").
 
 Findings of the second review
 -----------------------------

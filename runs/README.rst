@@ -425,6 +425,47 @@ The DRC count is the detailed router's.
      - 0
      - as the row before last, clock nets' wires kept
      - ``lajes_ils-route.rst`` (ECO with estimated wires on changed nets)
+   * - ``lajes_ils``, second ECO round of d1f989d on that layout
+     - GDS, sign-off on the views without wire (SIGNOFF FAIL)
+     - -2.7 session (sign-off -2.1, SS)
+     - not read
+     - -2.1 (sign-off -2.05, FF)
+     - not read
+     - 0
+     - 4 port register clocks moved, 19 repeaters, 17 delay cells; 201 nets
+       routed
+     - ``lajes_ils-route.rst`` (Second and third ECO rounds on the changed
+       nets)
+   * - ``lajes_ils``, third ECO round of d1f989d
+     - GDS, sign-off on the views without wire (SIGNOFF FAIL, 25 checks pass)
+     - +1.3 (sign-off +1.3)
+     - 0
+     - +2.5 (sign-off +2.5)
+     - not read
+     - 0
+     - 1 repeater, 17 HB1 cells; 212 nets routed
+     - ``lajes_ils-route.rst`` (Second and third ECO rounds on the changed
+       nets)
+   * - ``lajes_ils``, third ECO round run again at 7b7b3e8
+     - GDS, sign-off on the views with wire (SIGNOFF FAIL, 25 checks pass;
+       SIGNOFF OPEN, 26 checks pass, at 8e58d95 with their slew limit)
+     - +1.3 on the old views; sign-off -369.0 on the new
+     - -27,630 (sign-off, SS)
+     - +3.2 (sign-off +0.9, FF)
+     - not read
+     - 0
+     - 1 repeater for capacitance, 2 for slew, 17 HB1 cells; 220 nets routed
+     - ``lajes_ils-route.rst`` (Capacitance pin and partition views without
+       wire)
+   * - ``lajes_ils``, build on the views with wire, no slew limit on them
+     - global route, stopped
+     - -210.9
+     - -2,027.1
+     - -110.8
+     - 4
+     - not run
+     - -184.5 ps after placement, -46.0 ps after the tree
+     - ``lajes_ils-route.rst`` (Top build on the views with wire)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and

@@ -640,3 +640,193 @@ the other failures were stale pending rows, removed after the run. Flat
 timing, the scan shift run and the clock target scripts were not rerun on
 this layout. ``scripts/targets/hold_buffer_area.tcl``, now counting the ECO
 delay cells, reads 10.13% (FAIL).
+
+Capacitance pin and partition views without wire
+-------------------------------------------------
+
+The third round's sign-off run failed one capacitance pin at FF
+(``g_port[3].u_input/_2082_/Y``, an AOI21x1 at 23.28 fF against 23.04 fF),
+although that round splits the nets over the limit. A session on the final
+database gave the pin as the worst one in ``report_check_types
+-max_capacitance`` and listed nothing with ``-violators``, with SS and FF
+loaded and with FF alone, so ``capacitance_violators`` returned an empty list.
+On the repaired route the same two reports agreed (1 pin). The procedure now
+adds the plain report's worst pin (7b7b3e8). The third round was run again
+from the second round's layout at 8 threads:
+
+.. code-block:: text
+
+   Capacitance: the loads of g_port[3].u_input/_2082_/Y get a repeater
+   Hold pass 0: 17 pins under 3.0 ps, 17 with setup to spare
+   Dropped the wires of 220 nets whose pins changed or moved
+   [INFO DRT-0199]   Number of violations = 391.
+   [INFO DRT-0199]   Number of violations = 0.
+   Timing at eco3: WNS 1.3 ps, TNS 0.0 ps, worst hold 3.2 ps
+
+It took 1,520 s, and the router reached 0 violations in four passes.
+
+Flat timing on the third round's first layout (``make flat-timing``, 2
+threads, f9ea12b) read far worse than the top's own sign-off:
+
+.. code-block:: text
+
+   RESULT mode func corner SS setup WNS -566.9 ps TNS -154684.6 ps hold WNS -410.5 ps TNS -450458.1 ps
+   RESULT mode func corner SS registers only: setup WNS -555.5 ps hold WNS 16.8 ps
+   RESULT clk registers 35791 insertion 728.7 ps earliest 440.8 ps skew 287.9 ps
+   RESULT mode func corner FF setup WNS -335.7 ps TNS -5650.4 ps hold WNS -253.3 ps TNS -276910.4 ps
+   RESULT mode func corner FF registers only: setup WNS -335.7 ps hold WNS -14.0 ps
+   RESULT clk registers 35791 insertion 462.2 ps earliest 268.7 ps skew 193.5 ps
+
+The worst register path is the fill broadcast, ``u_miss/fill_word[91]_reg``
+into ``u_slice2/u_fill/held_data[91]_reg``. The inverter that drives
+``fill_data[91]`` sees 224.7 fF flat, 102.4 fF of it the top's wire and
+about 30 fF inside each partition, and the partition's input buffer
+``input949`` switches 1,235.7 ps after it. The partition's fill pins are on
+its east edge at the spine, while its fill registers and their input
+buffers lie about 130 um away on the west side, at the data macros
+(``fill_data[91]`` at (104.0, 44.8) um, ``input949`` at (20.1, 91.3) um).
+Of the partition's 727 inputs, 164 carry more than 20 fF of wire.
+
+The partition's views gave that pin 0.52 fF. ``flow/abstract.tcl``
+extracted the routed partition, but in a session of one unnamed corner the
+timer kept no wire: ``report_net`` gave 0 fF of wire on each of the 727
+inputs and on the one inner net read after ``extract_parasitics``, and 30.05 fF on ``fill_data[91]`` once the SPEF was
+read back. Every view so far was therefore written on pin capacitance alone,
+and the top and its sign-off timed the partition without any wire inside
+it. With the wire read back, the same session gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ils_slice`` at SS
+     - Views before 7b7b3e8
+     - With the wire
+   * - Capacitance of ``fill_data[91]``
+     - 0.52 fF
+     - 30.57 fF
+   * - Setup of ``fill_data[91]`` (rise)
+     - -119.6 ps
+     - -106.3 ps
+   * - Hold of ``fill_data[91]`` (rise)
+     - 144.5 ps
+     - 135.2 ps
+   * - Clock at ``u_replay/entries[1].word[0]_reg``
+     - 198.8 ps
+     - 281.9 ps
+
+The abstract now writes the extraction to a SPEF and reads it back, and it
+stops when no input has wire; with the read left out it stopped with "the
+extraction left every input without wire" (exit 1). The LEF is unchanged.
+Across the 727 inputs the views gain up to 36.96 fF (``fill_data[108]``),
+6.25 fF at the median.
+
+The final stage on the third round's new layout, timed on the new views,
+reads:
+
+.. code-block:: text
+
+   Timing at final: WNS -369.0 ps, TNS -28042.2 ps, worst hold -9.8 ps
+
+The worst path is ``u_miss/fill_word[91]_reg`` into ``u_slice2`` (-369.0
+ps), then the partitions' outputs into the top's return buffers (-188.1 ps
+from ``u_slice0`` into ``g_result[2].u_return``). The top's layout was
+placed, repaired and balanced on the views without wire, so its sign-off
+passes before this change do not hold.
+
+``signoff run signoff/lajes_ils.toml -j 6 --record`` on that layout with
+those views, lock compared, ends SIGNOFF FAIL with 25 checks passing:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.36898 ns (at least 0), u_miss/fill_word[91]_reg/QN to u_slice2/fill_data[91]; 558 of 39575 endpoints miss, by 27.63 ns in all
+   fail output_setup/func/SS: -0.0797 ns (at least 0), u_slice0/scan_out[3] to scan_out[7]; 5 of 367 endpoints miss, by 0.2889 ns in all
+   fail setup/func/FF: -0.13229 ns (at least 0), u_miss/fill_word[91]_reg/QN to u_slice2/fill_data[91]; 2 of 39575 endpoints miss, by 0.1788 ns in all
+   fail slew/func/SS: 2906 pins over; worst u_miss/_08253_/Y 0.8223 ns (at most 0.32), u_miss/_08229_/Y 0.7807 ns (at most 0.32)
+   fail capacitance/func/SS: 39 pins over; worst u_miss/_08344_/Y 217.2 fF (at most 92.16), u_miss/_08269_/Y 209.1 fF (at most 92.16)
+   pass hold/func/FF 0.000863 ns (at least 0), u_crossbar/g_slice[2].lane1_word[87]_reg/QN to u_slice2/lane1_data[87]
+
+Port skew (37.4 ps at SS against 47.15 ps), clock slew (56.9 ps at TT),
+DRC, LVS, IR drop, mutants, coverage, the bench and equivalence pass, and
+the capacitance pin of the first run no longer fails. Gate-level simulation
+of the final netlist failed every test with seeds 2 and 3 at 3 ns:
+
+.. code-block:: text
+
+   [3000] %Error: ils_slice_results.v:135: Assertion failed in lajes_ils_tb.dut.u_u_slice0.u_results.ports[0]: 'assert' failed.
+
+The same tests and seeds had passed on the second round's netlist. A run
+starts every register at random, and a partition module's reset comes
+through three registers (the top's reset tree and the partition's own), so
+for three edges it is random too. The assertions armed at the first edge
+with reset high, and reset could then fall again while the return credits
+were still random. They now arm once reset has been high at four edges in a
+row, which only the reset held by the bench reaches. ``signoff run
+signoff/lajes_ils.toml --only gatesim`` with that change passes 24 of 24
+items. The assertion code is not synthesised, but the partition's netlist
+from the new RTL maps differently in ABC (28,452 against 28,437 cells), so
+``scripts/equiv_netlists.tcl`` compared it with the netlist of the hardened
+partition: 31,016 of 31,016 points proven. The hardened partition was not
+rebuilt.
+
+Top build on the views with wire
+--------------------------------
+
+The top was built again from synthesis on the views with wire (``make
+top-final`` at 8 threads, from a copy of 7b7b3e8, with the partition's
+routed views). Placement could not see the fill broadcast's slew at the
+partition pins, because the views have no slew limit:
+
+.. code-block:: text
+
+   Timing at stitch: WNS -184.5 ps, TNS -5050.4 ps, worst hold 24.8 ps
+   Timing at cts: WNS -46.0 ps, TNS -850.3 ps, worst hold -73.2 ps
+   Timing at global_route: WNS -210.9 ps, TNS -2027.1 ps, worst hold -110.8 ps
+
+At global route the worst path was ``u_miss/fill_word[255]_reg`` into
+``u_slice3``: an INVx8 drives 184.7 fF, and the edge reaches the partition
+pin with 2,313 ps of slew, 774 ps after the inverter. The build was stopped
+there. Each input of the views now carries ``max_transition : 320``, the
+kit's cells' limit at every corner, and the build was started again from
+the scan netlist:
+
+.. code-block:: text
+
+   Timing at stitch: WNS -31.9 ps, TNS -228.9 ps, worst hold 24.8 ps
+   Timing at cts: WNS -0.9 ps, TNS -0.9 ps, worst hold -79.5 ps
+
+The first build on the views without wire read -23.2 ps and -3.1 ps at the
+same stages. The clock target script reads on the two trees, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, views
+     - Tap spread
+     - Insertion
+     - Skew through the hierarchy
+   * - c5fff86 build, views without wire
+     - 1.7 ps
+     - 569.4 ps
+     - 143.6 ps
+   * - c5fff86 build, views with wire
+     - 3.2 ps
+     - 585.2 ps
+     - 159.4 ps
+   * - build on the views with wire, no slew limit
+     - 0.4 ps
+     - 578.5 ps
+     - 152.4 ps
+   * - build on the views with wire and slew limit
+     - 0.4 ps
+     - 583.5 ps
+     - 163.8 ps
+
+With the slew limit in the views, ``signoff run signoff/lajes_ils.toml -j 6
+--record`` at 8e58d95 on the layout after the third ECO round ends SIGNOFF
+OPEN with 26 checks passing: slack, electrical and size fail, each under a
+pending row. Setup and hold are as in the run at 7b7b3e8, gate-level
+simulation passes, and the slew check now reads the partition pins too:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3769 pins over; worst u_slice2/fill_data[91] 2.717 ns (at most 0.32), u_slice3/fill_data[91] 2.47 ns (at most 0.32)
