@@ -197,9 +197,17 @@ proc legalize_changed {block before} {
     lappend locked $inst
   }
   puts "Locked [llength $locked] unchanged cells for legalization"
-  detailed_placement
+  # Where the locked cells leave a new cell no site within reach, every cell is freed
+  # and legalized again; the nets of the cells that move then lose their wires too.
+  # The top's repair after routing stopped on two crossbar wire buffers (DPL-0036) in
+  # a region at 89% utilization.
+  set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "Legalization with unchanged cells locked failed ($message), legalizing every cell"
+    detailed_placement
   }
 }
 
