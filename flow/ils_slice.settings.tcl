@@ -87,3 +87,12 @@ set physical_cells {TAPCELL* DECAP* FILLER*}
 set eco_port_skew_target 8
 set eco_hold_keep 10
 set eco_hold_margin 10
+# Split a wire that is still over the slew limit with a repeater halfway to its slow
+# loads. repair_design leaves the nets of input ports alone, and a rebuild of the
+# partition kept 335.6 ps of slew at SS on the input buffer of fill_data[75], whose
+# pin lies on the east edge and whose buffer sits about 84 um west of it.
+set eco_slew_repeater BUFx4f_ASAP7_75t_SL
+# Route every signal and clock net again on its global route
+# The repair after routing of one rebuild kept 1,382 router violations through every
+# pass, and an ECO that routed only its changed nets still left 83 to 197.
+set eco_route_all_nets 1
