@@ -466,6 +466,46 @@ The DRC count is the detailed router's.
      - not run
      - -184.5 ps after placement, -46.0 ps after the tree
      - ``lajes_ils-route.rst`` (Top build on the views with wire)
+   * - ``lajes_ils``, build on the views with wire and slew limit
+     - repair after routing, lost with its machine
+     - -239.7 before the repair (-235.5 at global route)
+     - -3,350.7
+     - -136.5
+     - 37
+     - 0
+     - -31.9 ps after placement, -0.9 ps after the tree
+     - ``lajes_ils-route.rst`` (Rebuild on a new machine, on the partition
+       views with wire)
+   * - ``ils_slice``, rebuild on a new machine, 558d21a
+     - GDS, sign-off (SIGNOFF FAIL, 26 checks pass, at 284c6bd)
+     - +3.2 (sign-off +3.2)
+     - 0
+     - +9.9 (sign-off +10.0, FF)
+     - not read
+     - 0 after routing, 1,382 after its repair, 83 after the ECO
+     - 2 input buffers over the slew limit; 28,446 cells in synthesis
+     - ``ils_slice-route.rst`` (Rebuild on a new machine, with a repeater
+       ECO)
+   * - ``ils_slice``, repeater ECO routing every net, c340e6b
+     - GDS, sign-off (SIGNOFF PASS, 27 checks pass)
+     - +4.2 (sign-off +4.3)
+     - 0
+     - +7.7 (sign-off +7.2, FF)
+     - not read
+     - 0
+     - 2 repeaters; 37,295 nets routed again
+     - ``ils_slice-route.rst`` (Rebuild on a new machine, with a repeater
+       ECO)
+   * - ``lajes_ils``, rebuild on the views with wire, 558d21a and d19e719
+     - detailed route; repair after routing running
+     - -159.9 after routing (-128.9 at global route)
+     - -21,108.5
+     - -174.8
+     - 6
+     - 0
+     - -64.5 ps after placement, -4.4 ps after the tree
+     - ``lajes_ils-route.rst`` (Rebuild on a new machine, on the partition
+       views with wire)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing, and

@@ -660,3 +660,102 @@ database's SPEF read for each, the partition read 81 hold endpoints under 8
 ps at FF, as it did with FF alone in a session of its own (2 and 3 under 0
 ps, worst -1.1 ps in both). The partition therefore shows no pessimism from
 the two-corner session.
+
+Rebuild on a new machine, with a repeater ECO
+---------------------------------------------
+
+The build folder was lost with its machine, so the partition was built again
+from an empty folder on the scripts and RTL of 558d21a, with ``make
+slice-final THREADS=8`` and then ``make slice-views THREADS=8`` (70 min in
+all). The RTL is the one whose assertions arm after four edges of reset
+(4db9952), so this is the first layout of that netlist; the earlier
+partition was only proven equal to it. Synthesis gave 28,446 cells as
+sign-off counts them:
+
+.. code-block:: text
+
+   Timing at place: WNS -86.1 ps, TNS -1169.8 ps, worst hold 13.6 ps
+   Timing at cts: WNS 7.2 ps, TNS 0.0 ps, worst hold 6.7 ps
+   Timing at global_route: WNS 0.1 ps, TNS 0.0 ps, worst hold 3.2 ps
+   Timing at route: WNS -13.1 ps, TNS -13.1 ps, worst hold 3.9 ps
+   Timing at route_repair: WNS 3.3 ps, TNS 0.0 ps, worst hold 8.2 ps
+   Timing at eco: WNS 3.2 ps, TNS 0.0 ps, worst hold 9.9 ps
+
+Detailed routing reached 0 violations (1,261 s). The repair after routing
+did not: its first route call stopped on a pin without access point
+(DRT-1231, ``issue_word[49]_reg/SE``), the stage dropped that net's wires and
+routed again, and the router then went from 4,222 violations to 1,382 after
+six passes and kept 1,382 through all 65 passes (728 shorts, 410
+end-of-line keep-outs, mostly on M2 to M4). The ECO, which routes only the
+nets that it changes, stopped on the same pin and left 83 violations (38
+shorts). The stage logs say so, but the build went on, because
+``route_changed_nets`` reports the count and does not stop on it.
+
+``signoff run signoff/ils_slice.toml -j 3 --record`` on this build, from
+284c6bd with the lock compared, ended SIGNOFF FAIL with 26 checks passing.
+Only electrical failed, on two input buffers whose pins lie on the east
+edge and which sit about 84 um west at the fill registers:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst input931/A 0.3356 ns (at most 0.32), input922/A 0.3208 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 36 of the die's 154 windows; --seed draws others
+
+Setup read +3.2 ps at SS, +96.2 at TT and +127.6 at FF, hold +12.9, +13.4 and
++10.0 ps. The sampled DRC passed although the router's own report held 83
+violations, so a DRC pass here does not show that a layout with router
+violations is clean.
+
+``repair_design`` leaves the nets of input ports alone, so the ECO's repeater
+branch (``eco_slew_repeater``, which the top already used) now runs on the
+partition too: a BUFx4f SLVT halfway between the pin and its slow load. A
+first trial in a copy of the repository, which routed only the changed nets,
+split the two wires (``fill_data[67]`` and ``fill_data[75]``), repaired the
+hold that the faster edges cost (-17.9 ps before the delay cells) and left
+197 router violations; its sign-off run in that copy (no lock there) passed
+27 checks with the sampled DRC, and it was not kept. The second trial added
+``eco_route_all_nets``, which drops the wires of every net and routes all
+37,295 nets again on their global routes. That route converged in six passes
+(10,996, 2,220, 1,741, 106, 12, 0) and the stage took 2,303 s at 4 threads:
+
+.. code-block:: text
+
+   Slew: fill_data[67] split halfway to 1 slow loads
+   Slew: fill_data[75] split halfway to 1 slow loads
+   Detailed route of eco: 0 violations left
+   Timing at eco_routed: WNS 4.2 ps, TNS 0.0 ps, worst hold 7.7 ps
+
+Those settings are committed in c340e6b, after the legalization fallback of
+d19e719 (written for the top, see "lajes_ils: routing"), and the trial's build folder,
+produced by exactly those settings from the repair after routing of this
+build, became the partition's build. Its stages before the ECO were retimed
+after the commit, since neither change alters them: the two settings are read
+by the ECO alone, and the legalization fallback only runs where the first
+legalization fails, which it did not in this partition.
+
+``signoff run signoff/ils_slice.toml -j 4 --record --out
+build/signoff/ils_slice`` (signoff 1.6d) on this build, from c340e6b with the
+lock compared, ended SIGNOFF PASS with 27 checks passing in about 26 minutes
+(the record check is not applicable in a run that writes the figures):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS ils_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +4.3 ps at SS, +93.2 at TT and +123.6 at FF; hold +9.6, +11.0 and
++7.2 ps; shift setup +2,754.5, +3,050.3 and +3,219.3 ps. Port skew 20.8 ps
+worst (SS) against 47.15 ps, clock slew 36.0 ps at TT against 60, register
+clock skew 34.7 ps, IR drop 0.53% on VDD and VSS. Sign-off counts 26,320
+cells (buffers and ties aside) against 72,000. On the final database,
+``scripts/targets/hold_buffer_area.tcl`` reads 5.81% (3,864 delay cells)
+and ``scripts/targets/slvt_share.tcl`` 0.6% (208 of 36,569 cells), and
+``make slice-scan-sim`` passes on all four chains (202 or 203 checked bits
+each, none wrong) and catches the cut chain. The layout picture
+``ils_slice-route.png`` now shows this build.

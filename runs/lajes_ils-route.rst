@@ -830,3 +830,64 @@ simulation passes, and the slew check now reads the partition pins too:
 .. code-block:: text
 
    fail slew/func/SS: 3769 pins over; worst u_slice2/fill_data[91] 2.717 ns (at most 0.32), u_slice3/fill_data[91] 2.47 ns (at most 0.32)
+
+Rebuild on a new machine, on the partition views with wire
+----------------------------------------------------------
+
+The second build of the previous section, on the views with the slew limit,
+went on in its copy at 8 threads. Its global route read -235.5 ps (TNS
+-1,518.2 ps, hold -144.9 ps, worst path in ``u_crossbar``) with 37 gcells of
+overflow, its detailed route reached 0 violations, and its repair after
+routing read -239.7 ps and hold -136.5 ps before its repair, when the machine
+was replaced and the run was lost with its folder.
+
+The build folder was lost with that machine too. After the partition's rebuild
+("ils_slice: scan, clock tree, routing and sign-off", "Rebuild on a new
+machine, with a repeater ECO"), ``make top-final THREADS=12`` ran from an
+empty top folder on the scripts of 558d21a and on that partition's views
+before its repeater ECO: timed on their extracted wire, with the 320 ps slew
+limit on every input. This is the first top placed and repaired on such
+views.
+
+.. code-block:: text
+
+   Timing at place: WNS -64.5 ps, TNS -740.2 ps, worst hold 23.9 ps
+   Timing at stitch: WNS -64.5 ps, TNS -740.0 ps, worst hold 24.8 ps
+   Timing at cts: WNS -4.4 ps, TNS -14.8 ps, worst hold -72.2 ps
+   Timing at global_route: WNS -128.9 ps, TNS -6835.4 ps, worst hold -146.0 ps
+   Timing at route: WNS -159.9 ps, TNS -21108.5 ps, worst hold -174.8 ps
+
+Placement took 158 s (86% utilization of the core), the tree 327 s (89%
+after it), the global route 1,059 s with 6 gcells of overflow left after its
+15 extra iterations (37 on the trial of these views in a copy), and the
+detailed route 2,403 s at 12 threads, 0 violations after 12 passes (47,041,
+10,966, 8,971, 644, 121, 14, 11, 11, 1, 1, 1, 0). At the global route the
+worst slew pins are entry and offer-slot registers of ports 2 and 3 and
+``u_crossbar`` gates, up to 802 ps at SS, which this stage leaves to the
+repair after routing.
+
+On the tree, ``scripts/targets/clock_taps.tcl`` (one thread) reads a tap
+spread of 0.4 ps, insertion 584.1 ps and skew through the hierarchy 162.8 ps
+(FAIL against 100 ps), with the partition's registers at their tap plus
+306.0 ps; ``scripts/targets/port_registers.tcl`` reads the north port
+registers 12.1 ps early to 8.3 ps late of their mean (445.2 ps) and the south
+ones 11.8 ps early to 18.4 ps late (444.6 ps), against 30 ps.
+``scripts/targets/hold_buffer_area.tcl`` reads 8.17% after the tree (11,376
+cells, FAIL against 8%) and ``scripts/targets/slvt_share.tcl`` 0.9%.
+
+The repair after routing stopped after its timing repair (setup -95.0 ps
+left in the session), in the legalization of the changed cells:
+
+.. code-block:: text
+
+   Locked 86087 unchanged cells for legalization
+   [INFO DPL-0035]  u_crossbar/wire18518
+   [INFO DPL-0035]  u_crossbar/wire18489
+   [ERROR DPL-0036] Detailed placement failed.
+
+With every unchanged cell locked, two new wire buffers in the crossbar found
+no site within the legalizer's reach at 89% utilization. ``legalize_changed``
+now legalizes every cell where that first pass fails (d19e719), and the
+stage ran again from the routed database at 10 threads: the fallback was
+taken, the incremental global route left 53 gcells of overflow, and every
+net was routed again.

@@ -2,18 +2,18 @@ name,figure,value
 ils_slice,bench_hit_latency_cycles,13
 ils_slice,bench_lookups_per_cycle,3.241
 ils_slice,bench_peak_lookups_per_cycle,4
-ils_slice,cell_area_um2,4843
+ils_slice,cell_area_um2,4782.56
 ils_slice,core_area_um2,13656
 ils_slice,die_area_um2,14111.3
 ils_slice,excepted_endpoints,0
 ils_slice,exceptions,2
-ils_slice,hold_slack_ns,0.003328
+ils_slice,hold_slack_ns,0.007241
 ils_slice,period_ns,0.943
-ils_slice,power_mw,36.208
-ils_slice,setup_slack_ns,0.007398
-ils_slice,synth_cells,28431
+ils_slice,power_mw,36.0745
+ils_slice,setup_slack_ns,0.004265
+ils_slice,synth_cells,28446
 ils_slice,timed_endpoints,19140
-ils_slice,wire_length_um,247720
+ils_slice,wire_length_um,246888
 lajes_ils,bench_hit_latency_cycles,13
 lajes_ils,bench_lookups_per_cycle,3.241
 lajes_ils,bench_peak_lookups_per_cycle,4
