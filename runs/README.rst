@@ -497,11 +497,11 @@ The DRC count is the detailed router's.
      - ``ils_slice-route.rst`` (Rebuild on a new machine, with a repeater
        ECO)
    * - ``lajes_ils``, rebuild on the views with wire, 558d21a and d19e719
-     - detailed route; repair after routing running
-     - -159.9 after routing (-128.9 at global route)
-     - -21,108.5
-     - -174.8
-     - 6
+     - repair after routing; ECO rounds running
+     - -65.0 (-159.9 before the repair, -128.9 at global route)
+     - -339.2
+     - -37.7
+     - 6 (53 in the repair's route)
      - 0
      - -64.5 ps after placement, -4.4 ps after the tree
      - ``lajes_ils-route.rst`` (Rebuild on a new machine, on the partition

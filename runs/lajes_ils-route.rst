@@ -888,6 +888,25 @@ left in the session), in the legalization of the changed cells:
 With every unchanged cell locked, two new wire buffers in the crossbar found
 no site within the legalizer's reach at 89% utilization. ``legalize_changed``
 now legalizes every cell where that first pass fails (d19e719), and the
-stage ran again from the routed database at 10 threads: the fallback was
-taken, the incremental global route left 53 gcells of overflow, and every
-net was routed again.
+stage ran again from the routed database at 10 threads (``make top-final
+THREADS=10``): the fallback was taken, the wires of 66,503 nets whose cells
+moved were dropped, the incremental global route left 53 gcells of overflow,
+and every net was routed again. The route reached 0 violations after 19
+passes (51,921, 13,139, 11,395, 1,256, 393, 212, 85, ... 0), and the stage
+took 4,597 s:
+
+.. code-block:: text
+
+   Legalization with unchanged cells locked failed (DPL-0036), legalizing every cell
+   Detailed route of route_repair: 0 violations left
+   Timing at route_repair_routed: WNS -181.6 ps, TNS -3240.7 ps, worst hold -37.7 ps
+   Timing at route_repair: WNS -65.0 ps, TNS -339.2 ps, worst hold -37.7 ps
+
+The build from an empty folder of c5fff86, on the views without wire, ended
+the same stage at -171.6 ps and hold -59.5 ps. The stage's report still lists
+204 pins over the slew limit at SS, the worst the D pins of offer-slot
+registers of ports 2 and 3 and ``u_crossbar`` gates (745.8 ps), and 3
+drivers over the capacitance limit (up to 54.6 fF against 46.08 fF), which
+are the ECO rounds' work. The first ECO round was running when this record
+was written; the ECO rounds, the final stage, the GDS and sign-off of this
+top are not done.
