@@ -497,7 +497,7 @@ The DRC count is the detailed router's.
      - ``ils_slice-route.rst`` (Rebuild on a new machine, with a repeater
        ECO)
    * - ``lajes_ils``, rebuild on the views with wire, 558d21a and d19e719
-     - repair after routing; ECO rounds running
+     - repair after routing
      - -65.0 (-159.9 before the repair, -128.9 at global route)
      - -339.2
      - -37.7
@@ -505,6 +505,18 @@ The DRC count is the detailed router's.
      - 0
      - -64.5 ps after placement, -4.4 ps after the tree
      - ``lajes_ils-route.rst`` (Rebuild on a new machine, on the partition
+       views with wire)
+   * - ``lajes_ils``, the same rebuild's ECO rounds and final stage, c7740a2
+     - GDS, sign-off (SIGNOFF FAIL, 24 checks pass)
+     - -1,216.9 (sign-off -1,216.9; -496.5 and -260.6 after the first two
+       rounds)
+     - -88,084.2
+     - -29.3 (sign-off -29.3, FF)
+     - not read
+     - 0, 9,475 and 2 after the three rounds
+     - 228 nets over 50 um beyond their half-perimeter; clock skew 189.1 ps
+       on the target script
+     - ``lajes_ils-route.rst`` (ECO rounds and sign-off on the partition
        views with wire)
 
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
