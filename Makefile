@@ -59,4 +59,6 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/targets/targets.mk
+include flow/signoff.mk

@@ -1,0 +1,62 @@
+# Release run
+
+RELEASE_DIR ?= build/release
+# Take the thread count from the command line alone, never from the Makefile's
+# default or the environment, so that a rerun repeats placement and repair.
+RELEASE_THREADS := $(if $(filter command line,$(origin THREADS)),$(THREADS),12)
+SIGNOFF_JOBS ?= $(RELEASE_THREADS)
+SIGNOFF_CLEAN ?= 0
+SIGNOFF_REPORTS ?=
+RELEASE_ONLY ?=
+
+.PHONY: signoff signoff-build signoff-checks
+
+# Build every level, then check it
+signoff:
+	@$(MAKE) --no-print-directory signoff-build THREADS=$(RELEASE_THREADS)
+	@$(MAKE) --no-print-directory signoff-checks THREADS=$(RELEASE_THREADS)
+
+# Copy the stage logs of both levels next to the make output
+release_logs = for level in $(SLICE_DIR) $(TOP_DIR); do \
+  if [ -d $$level/logs ]; then \
+    mkdir -p $(RELEASE_DIR)/build/$$(basename $$level) && cp -p $$level/logs/* $(RELEASE_DIR)/build/$$(basename $$level)/; \
+  fi; \
+done
+
+# Run one stage target into its log
+define release_stage
+	@echo "=== make $(1) started $$(date +%H:%M:%S) at $(RELEASE_THREADS) threads, log $(RELEASE_DIR)/build/$(1).log"
+	@set -o pipefail; $(MAKE) --no-print-directory $(1) THREADS=$(RELEASE_THREADS) 2>&1 | tee $(RELEASE_DIR)/build/$(1).log || \
+	  { $(release_logs); echo "RELEASE FAIL: make $(1) failed, see $(RELEASE_DIR)/build/$(1).log"; exit 1; }
+	@$(release_logs)
+endef
+
+# Rebuild both levels from empty folders
+# A level folder that holds results stops the run, because clearing it destroys
+# hours of layout. SIGNOFF_CLEAN=1 clears both level folders first.
+signoff-build:
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then \
+	  echo "clearing $(SLICE_DIR) and $(TOP_DIR)"; \
+	  rm -rf $(SLICE_DIR) $(TOP_DIR); \
+	fi
+	@for dir in $(SLICE_DIR) $(TOP_DIR); do \
+	  if [ -n "$$(ls -A $$dir 2>/dev/null)" ]; then \
+	    echo "RELEASE FAIL: $$dir holds results of an earlier build; move them away or give SIGNOFF_CLEAN=1"; \
+	    exit 1; \
+	  fi; \
+	done
+	@rm -rf $(RELEASE_DIR)/build
+	@mkdir -p $(RELEASE_DIR)/build
+	@echo "=== release build at $$(git rev-parse --short HEAD) ($$(git status --porcelain | wc -l) files changed), $(RELEASE_THREADS) threads"
+	$(call release_stage,slice-final)
+	$(call release_stage,slice-views)
+	$(call release_stage,top-final)
+
+# Sign-off and the project's own checks on the levels as built
+# SIGNOFF_REPORTS=build/signoff reads the verdicts of earlier sign-off runs in
+# place of new ones, and RELEASE_ONLY=NAME,NAME runs some checks alone. Either
+# makes the result PARTIAL, never PASS.
+signoff-checks:
+	@THREADS=$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) RELEASE_DIR=$(RELEASE_DIR) \
+	  SLICE_DIR=$(SLICE_DIR) TOP_DIR=$(TOP_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) \
+	  RELEASE_ONLY=$(RELEASE_ONLY) PYTHON=$(PYTHON) scripts/release_checks.sh
