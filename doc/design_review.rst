@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and a second time later, by working concrete cases through it. Each finding
-below was fixed in the plan or the design, and each has a testbench run, a
-model check or a flow check that covers it. Run names are the testbench's
+of those two reviews was fixed in the plan or the design, and each has a
+testbench run, a model check or a flow check that covers it. A third review
+of the top's floorplan and clock plan is at the end, with what followed each
+of its findings. Run names are the testbench's
 ``+test`` names.
 
 Findings of the first review
@@ -226,3 +228,249 @@ follow from the runs below. They have not been through a review of their own.
      - The spine is 84 um, and the die 292.5 x 281.9 um, still near square.
      - The floorplan check in CI (spine within 10 um of 84 um), and run
        record "lajes_ils: routing" (2,055 gcells after three iterations).
+
+Findings of the review of the top floorplan and clock plan
+----------------------------------------------------------
+
+This review worked cases through the 100 um spine, the placement regions and
+the clock plan of "Lajes-ILS implementation plan". Cell areas are the kit's
+LEF sizes, and cell counts and positions come from the top's placed database
+of c7740a2 on the 84 um spine. The pin positions are those of the partition's
+abstract, mirrored into the four placements, and the macro positions are the
+ones that ``flow/floorplan_top.tcl`` gives on the 100 um spine. A region's
+fan-in is the logic up to six levels before its registers' D pins that no
+other region uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The offer-slot region of a south slice (``u_slice0``, ``u_slice1``)
+       is half the spine over its lane pins, y = 88.9 to 114.9 um, 50.1 x
+       26.0 = 1,303 um2. The parked-request macros stand at y = 86.4 to
+       128.4 um, 6 um off the partition edges, and with their 2 um halos they
+       take 539 um2 of it, leaving 764 um2. The slice's 1,064 offer-slot
+       registers (388 um2) and the crossbar's 294 lane registers with their
+       named cells (124 um2) fill 68% of that, against the 50% that regions
+       are sized for. With their fan-in (363 to 366 um2) they need 885 um2,
+       116% of the free area. A north slice's region keeps 1,269 um2 and is
+       70% full with fan-in. The macros also block M1 to M4 in front of the
+       298 lane and result pins of each south partition.
+     - high
+     - Take the parked-request macros off the lane-pin height of the south
+       partitions, clear of both partition edges. Derive each region's free
+       area after macros and halos, not the box.
+     - The top's placement run, utilization by region. The floorplan check,
+       with the macros tested against the partitions' pin fields.
+   * - T2
+     - The return buffers are the largest unit of the top (5,132 registers,
+       2,737 um2) and get neither a region nor a place in the plan. North of
+       the north slices' lane pins (y = 193.0 to 281.9 um) the spine has
+       7,049 um2 free after the four reorder macros and their halos. The plan
+       also puts the request entries (396 um2), the reorder logic
+       (1,150 um2) and the north slices' miss buffers (600 um2) there. With
+       the return buffers that is 69% at the start and 94% after the 35%
+       growth that the plan assumes, while the south end below y = 54 um
+       holds about 700 um2 of 5,411 (13%). The spine's average of 47.4% hides
+       both ends.
+     - high
+     - Derive the load of each band of the spine (north end, north lanes,
+       centre, south lanes, south end) from the region table, with the
+       return buffers in it, and move units south where the load is low (for
+       example miss tracking and the parked macros nearer the fill and
+       replay pins). Under 90,000 um2 the spine can grow to 111.0 um at
+       most.
+     - The top's placement run, utilization by region and by band of the
+       spine.
+   * - T3
+     - The regions put the request entries under the north pins (y near
+       270 um) and the offer slots beside the slices (y = 89 to 115 um and
+       167 to 193 um). Each entry bit then drives eight slot registers in four
+       regions, 90 to 190 um south and up to 50 um across, and 1,064 such
+       nets cross the centre toward the south slices. The path from the slot
+       state back to the entries and ``req{p}_ready`` is as long. At c7740a2
+       this was the worst path of the top (``entry_valid[1]`` of port 1 to an
+       offer slot of slice 3, -1,216.9 ps at SS in sign-off), with entries
+       and slots placed within about 50 um of each other.
+     - high
+     - Budget both paths in the plan (wire length, repeaters and the delay
+       left in 943 ps after 30 ps of uncertainty). If the budget does not
+       close, register the entry words once more at the centre, which uses
+       the last cycle of hit latency (14 of 14), or keep the offer slots
+       together at the centre and only the lane registers beside the slices.
+     - The top's placement run, setup at placement on the entry to slot and
+       slot to ready paths. Flat timing at SS on the routed top.
+   * - T4
+     - The miss pins of ``u_slice2`` and ``u_slice3`` lie at y = 200.8 to
+       213.7 um, where the lower reorder macros with their halos stand
+       (y = 190.2 to 227.8 um, 12.4 um wide). The miss-buffer region of 649
+       um2 keeps 489 um2, and a miss buffer (555 registers and logic,
+       300 um2) fills 61% of it against the 50% target. The reorder macros
+       block M1 to M4 at 6 um from the north partitions' edges over
+       y = 192.2 to 264.7 um, in front of their result, miss, replay and fill
+       pins and its clock pin (689 pins), which must all leave on M5 inside
+       that gap.
+     - medium
+     - Move the reorder macros away from the partition edges, into the
+       middle of each half of the spine, now that it is 100 um wide.
+     - The top's placement run, utilization by region. Global route
+       congestion in front of the north partitions' pins.
+   * - T5
+     - The plan reads the 84 um spine as 89% full after the tree. The run
+       record's 89% is ``report_design_area`` over the whole core with the
+       partitions counted. The spine alone was 71% (16,926 um2 of top cells
+       and macros in 23,745 um2), close to the 72.2% of the plan's own table.
+       The routes at c7740a2 therefore detoured (3,762 shorts and 3,438
+       end-of-line violations in x = 100 to 200 um, y = 0 to 150 um) at an
+       average of about 72%, and 60.8% on the 100 um spine does not show
+       that they will not detour.
+     - medium
+     - Correct the figure under "Top size and spine" and "Spine width", and
+       justify the spine by its densest band (T1, T2), not by its average.
+     - The top's placement run, utilization by band, and the detoured-net
+       count of ``scripts/detoured_nets.py`` on the routed top.
+   * - T6
+     - The insertion budget does not close. The top's window of 480 to
+       580 ps is by itself the whole 100 ps of skew through the hierarchy.
+       At the tap's budget of 280 ps the partition's latest register
+       arrives at 280 + 301 = 581 ps, so the spread is 101 ps. The wider
+       spine also adds 8 um to each branch (the partition clock pin is
+       50.1 um from the centre line instead of 42.1 um), and no margin is
+       left for it or for the routed wires.
+     - medium
+     - Budget a window of 80 ps for every register of both levels, for
+       example 490 to 570 ps, with the partition tap between 230 and 269 ps
+       (260 and 301 ps of the partition's own tree), so that 20 ps remain.
+     - ``make targets-clock-top`` on the tree, skew through the hierarchy.
+       Flat timing at SS on the routed top.
+   * - T7
+     - The plan restitches the chains by clock leaf but does not say in
+       which order of arrival. The top has 18,035 scan registers, so with 12
+       to 30 sinks per leaf there are 600 to 1,500 links between leaves, and
+       at least two more at each of the 140 clock gates. At FF the top's
+       registers spread over 145.1 ps (280.9 to 426.0 ps, flat timing at
+       c7740a2). A link from an early leaf to a late one needs that skew plus
+       8 ps of uncertainty in delay cells, about four HB4 at 36 ps each.
+       Each chain also starts at ``scan_in`` (minimum input delay 0 at the
+       port registers' mean, 448.7 ps) and ends at its end register, and both
+       ends count in the port skew check (47.15 ps, missed before at 47.9 ps
+       on one end register). A first register on a leaf near 580 ps is about
+       130 ps late for both checks.
+     - medium
+     - Order each chain's leaves so that every link between leaves goes from
+       a later leaf to an earlier one or to one within 10 ps. Keep the first
+       and last register of each chain on leaves inside the port skew window.
+       Report the links between leaves per chain with their worst skew at
+       FF.
+     - Hold in shift mode at FF in the top's sign-off run.
+       ``scripts/targets/hold_buffer_area.tcl`` and
+       ``scripts/targets/port_registers.tcl`` after the tree. ``make
+       top-scan-sim``.
+   * - T8
+     - ``fill_index`` and ``fill_data`` are one bus of 290 bits to all four
+       slices, and the plan puts the fill registers at the south end. The
+       north partitions' fill pins lie at y = 228.3 to 256.4 um, 175 to
+       230 um north of those registers and behind the upper reorder macros,
+       6 um off their edge. The plan does not say where the bus is buffered,
+       and its repeaters would land in the north lane regions (70% full with
+       fan-in) and the north miss regions (61%, T4). An earlier layout lost 555.5 ps on this
+       bus in flat timing.
+     - medium
+     - Give the bus a registered copy for the north slices near their fill
+       pins, one cycle more of fill latency, or plan its repeaters on M7
+       along the spine's centre line with sites kept free for them.
+     - Flat timing at SS on the fill bus of the routed top. The top's
+       placement run, utilization by region.
+   * - T9
+     - The plan calls 90,000 um2 the specification's limit, but
+       ``signoff/lajes_ils.limits.toml`` in the repository holds no die-area
+       goal and still sets ``cells`` to 34,000. No run checks the die area,
+       and the size check reads 59,937 cells against 51,000 (sign-off run at
+       c7740a2).
+     - medium
+     - Bring the limits file in line with the locked limits.
+     - ``signoff lock``, and the goals and size checks of the top's sign-off
+       run.
+   * - T10
+     - The east edge has 118 pins at 0.128 um pitch, 15.1 um, and the central
+       channel is 10.8 um high. About 17 pins at each end of the run sit at
+       the die edge beside ``u_slice1`` and ``u_slice3``, so their wires run
+       104 um over the partition on M6 before they reach the channel.
+     - low
+     - Place the east pins at one-track pitch (7.6 um), or keep them inside
+       the channel height.
+     - The floorplan check, pins of each side inside their channel.
+   * - T11
+     - ``flow/floorplan_top.tcl`` snaps the die width to 8 sites, so a
+       100 um spine gives a die of 308.448 um and 86,945 um2, and a spine of
+       100.224 um, not the 308.2 um and 86,880 um2 of the plan.
+     - low
+     - Quote the snapped figures in the plan.
+     - The floorplan check, die and spine against the settings.
+
+The table below gives what followed each finding. The trials are in the run
+record "lajes_ils: regions on the 100 um spine". None of the top's layouts on
+the 100 um spine has been routed in detail or signed off yet, so every
+"Covered by" entry that names a sign-off run or flat timing is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Done
+     - Status
+   * - T1
+     - The parked-request macros stand side by side at the die centre,
+       y = 121.0 to 163.0 um, clear of every partition's lane and result
+       pins.
+     - Global route after two iterations showed no overflow at the centre
+       of the spine.
+   * - T2
+     - Return-buffer regions beside the slices were tried and dropped. They
+       took four times the wires across the spine (2.02 m of global route
+       against 1.25 m, 67,128 gcells of overflow). The return buffers are
+       placed freely again.
+     - Open: the north end's load is not derived by band.
+   * - T3
+     - Offer-slot regions beside the slices were dropped for the same reason.
+       The slots are placed freely, and only the entries and ready flops keep
+       a region below their pins.
+     - Open: the entry-to-slot path has no budget of its own.
+   * - T4
+     - The reorder macros were moved to 20 um from the partitions' edges. The
+       horizontal routes from the partitions' pins and the spine then met in
+       the macros' band (4,596 gcells of overflow on M4 and M6 after two
+       iterations), so they stand at 6 um again.
+     - Not done.
+   * - T5
+     - The spine alone, not the core with the partitions, is the figure in
+       "Top size and spine".
+     - The plan's table gives both.
+   * - T6
+     - The top's roots are delayed to the middle of the partitions'
+       registers, so that the tree aims at a window of about 80 ps.
+     - Open until flat timing on a routed top.
+   * - T7
+     - The register port's flops follow the chain's first leaf of ``clk``,
+       and the two links between the clocks get lockup latches. Links
+       between leaves are not ordered by arrival.
+     - Open: the ends of the chains and the port skew check.
+   * - T8
+     - Nothing was changed.
+     - Open.
+   * - T9
+     - The limits files were brought in line with the locked limits.
+     - ``signoff lock`` passes.
+   * - T10
+     - Nothing was changed.
+     - Open.
+   * - T11
+     - The plan quotes the snapped die, 308.4 x 281.9 um and 86,945 um2.
+     - Done.

@@ -28,18 +28,19 @@ lanes and results at the north end, and the clock pin at mid height.
      - Trial placement
    * - Partition outline
      - 53% starting utilization of scan-netlist cells and macros, height over
-       width 1.3
-     - 103.2 x 134.5 um (run "ils_slice: first placement")
+       width 1.3, die area 13,600 to 14,600 um2
+     - 104.1 x 135.5 um, 14,111 um2 (sign-off run of the partition at c340e6b)
    * - Spine
-     - about 60 um, north edge to south edge, widened to 84 um for the top's
-       own cells
-     - 84.2 um
+     - the top's own scan-netlist cells and macros at no more than about 47%
+       of the spine, north edge to south edge
+     - 100 um (derived under "Top size and spine" below)
    * - Channel between north and south partitions
      - at most 12 um
      - 10.8 um
    * - Die
-     - two partition widths and the spine, two partition heights and the channel
-     - 266.5 x 279.7 um (run "lajes_ils: first placement")
+     - two partition widths and the spine, two partition heights and the
+       channel, near square, at most 90,000 um2
+     - 308.4 x 281.9 um, 86,945 um2 (floorplan of the top's placement trial on the 100 um spine)
    * - Routing layers
      - M1 to M5 in a partition, M1 to M7 at the top, supplies on M8 and M9
      - as the rule
@@ -55,6 +56,83 @@ from the scan netlist at every run, so it follows the RTL. The flow's settings
 (``flow/ils_slice.settings.tcl``, ``flow/lajes_ils.settings.tcl``) hold each
 figure once, and ``scripts/check_floorplan.tcl`` holds the placed design to
 them.
+
+Top size and spine
+~~~~~~~~~~~~~~~~~~
+
+The first estimate gave the top about 17,000 cells of its own. The rebuilt
+top signed off with 59,937 (64,697 at synthesis, sign-off run at c7740a2),
+3.5 times the estimate. The estimate left out the units that the workload rate
+and the period made necessary: two offer slots per port and slice (32 slots of
+135 bits), four-entry return buffers per port and slice, the registered
+crossbar with its per-lane grant copies, and the miss unit's per-slice miss
+buffers and replay staging. The top has 17,979 registers of its own (flat
+timing on the same layout).
+
+The spine is sized from the scan netlist, as the partition is. At the top of
+c7740a2 the scan netlist held 10,847 um2 of cells and 2,528 um2 of SRAMs, and
+the cells grew by 35% to 14,611 um2 by sign-off (tree, hold buffers, repair
+and ECO). On the 84 um spine that was 51.5% of the top's own area at the start
+and 89% of the spine after the tree, so every route after that detoured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 84 um spine (c7740a2)
+     - 100 um spine
+   * - top's own area (die less partitions, channels included)
+     - 25,994 um2
+     - 30,437 um2
+   * - spine alone
+     - 23,745 um2
+     - 28,188 um2
+   * - start utilization, own area
+     - 51.5%
+     - 43.9%
+   * - start utilization, spine alone
+     - 56.3%
+     - 47.4%
+   * - after 35% growth, spine alone
+     - 72.2%
+     - 60.8%
+
+The channels between the north and south partitions hold only the buffers of
+the partition pins, so the spine alone is the figure to hold at about 47%.
+The die is then 308.4 um wide (the width is rounded up to whole sites), 86,945 um2 against the specification's
+90,000 um2, with an aspect of 1.09.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The registers behind the request and fill pins are placed in regions beside
+their pins. A region is derived at placement from the pins that its cells
+connect to, grows from the die edge until its free area holds its cells at
+50% density, and holds them only during global placement. The rest of the
+spine is placed by timing and congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Region
+   * - request entries and ready flops of port p
+     - below the north pins of port p
+   * - fill registers
+     - above the south pins
+
+The reorder macros stand at the north end, 6 um from the partitions' edges.
+At 20 um the horizontal routes from the north partitions' pins and from the
+spine met in the macros' band and overflowed. The parked-request macros stand side by side at the die centre with their pins
+facing each other, clear of the lane and result pins of every partition.
+
+Regions for the offer slots, the return buffers and the crossbar's lane
+registers beside their slices were tried and dropped (run record "lajes_ils:
+regions on the 100 um spine"). A unit that fans out to four ports or four
+slices must stay where the fan-out is short. Beside the slices, the offer
+slots and return buffers took four times the wires across the spine
+(2.02 m of global route against 1.25 m), and the lane registers put the
+crossbar's whole cycle on one long wire (placed WNS -189.8 ps).
 
 Clocks and modes
 ----------------
@@ -84,16 +162,79 @@ check.
 The H-tree runs on M6 and M7 from a root at the die centre, with two branch
 points on the spine's centre line half a partition height above and below the
 root. Each branch point drives the clock pins of the two partitions beside it.
-A third branch buffer beside the root drives the top's own taps, so every tap
-sits two buffers below the root. The top's own taps are the roots of the tree
-that the tree builder makes for the top's registers and clock gates. They are
-not split by half, because the builder balances the registers behind the
-clock gates against the others only when it traces through the gates from a
-root of its own. SRAM clock pins are taken off before the builder runs and
-hung on the nearest register leaf afterwards. The targets are a tap
-spread of at most 15 ps, an insertion delay from ``clk`` to any register of at
-most 595 ps, a skew through the hierarchy of at most 100 ps, and north and
-south port registers within 30 ps of their mean.
+The top's own registers hang on the tree builder's roots, which sit on the
+trunk beside the H-tree root and so form the top's taps. The builder makes one
+tree for the top's registers and clock gates, because it balances the
+registers behind the clock gates against the others only when it traces
+through the gates from a root of its own. Each clock gate is moved to the
+centre of its registers before the builder runs. SRAM clock pins are taken off
+before the builder runs and hung on the nearest register leaf afterwards. The
+targets are a tap spread of at most 15 ps, an insertion delay from ``clk`` to
+any register of at most 595 ps, a skew through the hierarchy of at most
+100 ps, and north and south port registers within 30 ps of their mean.
+
+The insertion is budgeted at the slow corner as follows. The figures are
+from flat timing on the top of c7740a2, with both levels' netlists and
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured
+     - Budget
+   * - ``clk`` pin to a partition tap (trunk, root, branch buffer)
+     - 241.7 ps
+     - at most 280 ps
+   * - partition tap to its registers (the partition's own tree)
+     - 260 to 301 ps (registers at 501.4 to 542.6 ps)
+     - fixed by the signed-off partition, about 300 ps
+   * - ``clk`` pin to the top's registers
+     - 459.3 to 693.7 ps, 90% by 515.0 ps
+     - 480 to 580 ps
+   * - latest register of either level
+     - 693.7 ps
+     - at most 595 ps
+   * - spread over every register
+     - 234.4 ps
+     - at most 100 ps
+
+So the partitions' registers fix the window, and the top's tree must land
+every register of its own inside it. On c7740a2 the top's registers missed it
+only on a few hundred registers behind the clock gates of the offer slots,
+whose registers placement spread over the spine. The gate then drove a long
+wire (95.8 ps through the gate) and a three-level tree under it, and the latest
+offer-slot register arrived at 693.7 ps.
+
+The clock stage therefore does four things beyond the builder's tree. Each
+clock gate is moved to the centre of its registers, and early gated branches
+are delayed to the top's register median by buffer chains ahead of their
+gates. The builder's roots are then delayed together, by one buffer chain on
+the trunk, until the top's median reaches the middle of the partitions'
+registers, which spread by about 40 ps below the tap plus the partition's
+``max_clock_tree_path``. The partition taps are delayed by equal chains on
+both branch nets only where the partitions run ahead of the top. Each SRAM
+hangs on the input of the nearest ungated leaf buffer, because on the
+leaf's output the reorder buffers' two clock pins arrived 40 to 90 ps after
+the registers around them. The window is 100 ps wide for every register of
+both levels, and the tree aims at about 80 ps so that the routed wires keep
+some margin.
+
+Scan chains are stitched by location after placement, then cut and stitched
+again after the tree, leaf by leaf. The leaves are taken in strips by their
+centres, and the flops of each leaf from the one nearest the previous leaf's
+last flop. A shift link from QN to SI then joins two registers of one leaf
+wherever possible. On c7740a2, where the chains were stitched before the tree
+only, 11,806 of 18,031 shift links crossed leaves, and hold repair put 14,813
+buffers into the top (9.50% of its cell area, against a target of 8%).
+
+The register port's flops are clocked by ``reg_clk``. They follow the first
+leaf of the core clock in the first chain, so that the chain leaves ``clk``
+once and comes back once, and each of the two links gets a lockup latch
+(``DLLx1``) clocked by its launching clock. The latch opens while the
+launching clock is low, so both links keep half a shift cycle of hold when
+the two clocks shift in phase. The scan input still reaches a register of
+the core clock, whose input budget counts from that clock.
 
 In ``func`` the scan enable is held at 0. In ``shift`` every clock runs at
 10 ns and the scan chains shift, four at the top and four in each partition
@@ -183,15 +324,11 @@ Sizes and margins
      - One port at 0.8 lookups per cycle, behind a miss of 60 cycles and its
        replays, has fewer than 128 requests outstanding.
    * - Spine width
-     - 84 um
-     - The top's own cells (66,834 at synthesis, commit a7296ba) filled
-       70.5% of the free area of a 60 um spine, and the legalization after
-       the clock tree then failed with 978 cells unplaced at the north end
-       (run "lajes_ils: first clock trees"). At 70 um the tree legalized,
-       but the placer needed 74% of the free area and global routing
-       overflowed around the parked-request macros. At 84 um the placer
-       needs 60% and the overflow fell from 25,095 to 2,055 gcells after
-       three iterations (run "lajes_ils: routing").
+     - 100 um
+     - The top's own scan-netlist cells and SRAMs at about 47% of the spine,
+       derived under "Top size and spine". At 84 um the top reached 89%
+       utilization after the tree, and its routes detoured (sign-off run at
+       c7740a2).
    * - Miss buffer per slice
      - 4 entries
      - The slice's miss credits. A slice issues a lookup only while it holds

@@ -103,6 +103,12 @@ if {[info exists clock_tree_script]} {
 detailed_placement
 check_placement -verbose
 
+# Stitch the chains again by clock leaf where the level asks for it
+if {[info exists scan_restitch_script]} {
+  source $scan_restitch_script
+  check_placement -verbose
+}
+
 # Read the constraints again against the built tree
 # The port budgets count from the registers' mean clock arrival, which needs the tree.
 set ::clock_tree_built 1

@@ -89,8 +89,8 @@ set spine_x1 [expr {$slice_width + $spine}]
 set reorder_master [$db findMaster fakeregfile_128x64]
 set reorder_width [ord::dbu_to_microns [$reorder_master getWidth]]
 set reorder_height [ord::dbu_to_microns [$reorder_master getHeight]]
-set west_x [expr {ceil(($spine_x0 + $macro_edge_gap) / 0.054) * 0.054}]
-set east_column_x [expr {floor(($spine_x1 - $macro_edge_gap - $reorder_width) / 0.054) * 0.054}]
+set west_x [expr {ceil(($spine_x0 + $reorder_edge_gap) / 0.054) * 0.054}]
+set east_column_x [expr {floor(($spine_x1 - $reorder_edge_gap - $reorder_width) / 0.054) * 0.054}]
 set top_y [expr {floor(($die_height - $reorder_north_distance - $reorder_height) / 2.16) * 2.16}]
 set lower_y [expr {floor(($top_y - $reorder_height - $reorder_gap) / 2.16) * 2.16}]
 foreach name $reorder_macros x [list $west_x $west_x $east_column_x $east_column_x] \
@@ -98,14 +98,16 @@ foreach name $reorder_macros x [list $west_x $west_x $east_column_x $east_column
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Place the parked-request macros just south of the centre, pins facing each other
+# Place the parked-request macros side by side at the die centre, pins facing each other
 set parked_master [$db findMaster fakeram_256x64]
 set parked_width [ord::dbu_to_microns [$parked_master getWidth]]
 set parked_height [ord::dbu_to_microns [$parked_master getHeight]]
 set centre_y [expr {($slice_height + $north_y) / 2.0}]
-set parked_y [expr {floor(($centre_y - $parked_centre_distance - $parked_height) / 2.16) * 2.16}]
-set east_parked_x [expr {floor(($spine_x1 - $macro_edge_gap - $parked_width) / 0.054) * 0.054}]
-foreach name $parked_macros x [list $west_x $east_parked_x] orientation {MY R0} {
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2.0}]
+set parked_y [expr {round(($centre_y - $parked_height / 2.0) / 2.16) * 2.16}]
+set west_parked_x [expr {floor(($spine_centre - $parked_gap / 2.0 - $parked_width) / 0.054) * 0.054}]
+set east_parked_x [expr {ceil(($spine_centre + $parked_gap / 2.0) / 0.054) * 0.054}]
+foreach name $parked_macros x [list $west_parked_x $east_parked_x] orientation {MY R0} {
   place_macro -macro_name $name -location [list $x $parked_y] -orientation $orientation
 }
 foreach inst [$block getInsts] {

@@ -165,10 +165,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM on the nearest leaf buffer of the top's tree
+# Give each SRAM a clock buffer of its own beside the nearest leaf buffer of the top's tree
 # A leaf is a tree buffer that drives a register's clock pin directly. Only buffers reached
 # from the top's roots through buffers count, because a leaf behind a clock gate would
-# stop the SRAM's clock whenever the gate is off.
+# stop the SRAM's clock whenever the gate is off. The SRAM's buffer takes the leaf's input
+# net. On the leaf's output the reorder buffers' two clock pins (25 fF each) arrived 40 to
+# 90 ps after the registers around them, and on the leaf's input they slowed every leaf
+# of that net by about 280 ps.
 set leaves {}
 set pending [lmap inst $top_roots {[$inst findITerm Y] getNet}]
 while {[llength $pending]} {
@@ -196,8 +199,14 @@ while {[llength $pending]} {
 if {[llength $leaves] == 0} {
   error "the top's tree has no ungated leaf"
 }
+set sram_clocks {}
 foreach iterm $sram_pins {
-  lassign [[$iterm getInst] getLocation] x y
+  dict lappend sram_clocks [$iterm getInst] $iterm
+}
+set sram_master [$db findMaster $clock_root_buffer]
+set sram_index 0
+dict for {sram iterms} $sram_clocks {
+  lassign [$sram getLocation] x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
@@ -208,8 +217,20 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts "SRAM [[$iterm getInst] getName] clock on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  set name htree_sram$sram_index
+  incr sram_index
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  puts "SRAM [$sram getName] clock on $name, beside [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 detailed_placement
 
@@ -330,6 +351,38 @@ while {$tap + $internal < $target - $htree_delay_step / 2.0 && $stages < $htree_
 }
 puts [format "Partition taps: %d delay stages, tap %.1f ps + internal %.1f ps against the top's median %.1f ps" \
   $stages $tap $internal $target]
+
+# Delay the top's roots to the middle of the partitions' registers
+# Once the clock gates sit at their registers, the top's tree can be shallower than
+# the partition's own, so the top's registers would run ahead of the partitions'.
+# One buffer chain on the trunk ahead of the builder's roots moves them all alike.
+# The partitions' registers spread below their tap plus max_clock_tree_path.
+set root_stages 0
+set top_root_net $trunk_net
+set goal [expr {$tap + $internal - $htree_partition_spread / 2.0}]
+while {$target < $goal - $htree_delay_step / 2.0 && $root_stages < $htree_delay_limit} {
+  set name htree_top_delay$root_stages
+  set inst [odb::dbInst_create $block $delay_master $name]
+  set x [expr {round(($centre_x - 2.0 - ($root_stages + 1) * ($delay_width + 0.2)) / 0.054) * 0.054}]
+  set y [expr {round($centre_y / 0.27) * 0.27 + 0.27}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $top_root_net
+  [$inst findITerm Y] connect $output
+  foreach root $top_roots {
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $output
+  }
+  set top_root_net $output
+  incr root_stages
+  estimate_parasitics -placement
+  set target [register_median]
+}
+puts [format "Top roots: %d delay stages, the top's median %.1f ps against %.1f ps, the middle of the partitions' registers" \
+  $root_stages $target $goal]
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {

@@ -7,18 +7,22 @@ set shift_sdc constraints/lajes_ils.shift.sdc
 
 # Outline
 # The die holds two columns of partitions around the spine, with one channel between rows.
-# The spine is 24 um wider than the plan's 60 um. At 70 um the top's own cells filled 74% of
-# the free area at placement and global routing overflowed south of the parked-request macros.
-set spine_width 84.0
+# The spine holds the top's own scan-netlist cells and SRAMs at about 47%. At 84 um they
+# filled 89% of it after the tree, and routes detoured around the crowded centre.
+set spine_width 100.0
 set channel_height 12.0
 set partition_places {SW R0 SE MY NW MX NE R180}
 
 # Macros in the spine
 set macro_halo 2.0
 set macro_edge_gap 6.0
+# The reorder buffers stand 6 um from the north partitions. At 20 um the horizontal
+# routes from the partitions' pins and from the spine met in the macros' band and
+# overflowed on M4 and M6 (4,596 gcells after two iterations).
+set reorder_edge_gap 6.0
 set reorder_north_distance 16.0
 set reorder_gap 4.32
-set parked_centre_distance 12.0
+set parked_gap 12.0
 
 # Pins
 set north_pin_layer M7
@@ -35,12 +39,9 @@ set min_row_width 6.0
 # Placement
 # Routability-driven placement spreads logic from where the router estimates overflow.
 set place_density 0.55
-# No box holds cells in global placement (place_regions). A box for the port
-# entry registers near the request pins gave the request inputs 136.3 ps of setup
-# at placement against 32.9, but it pushed the result return buffers south and into
-# the east channel, and one of their gated branches then clocked at 988.9 ps on the
-# global route (run record "lajes_ils: placement", "Request entry registers near
-# their pins").
+# The request entries and the fill registers are held beside their pins in global placement.
+set place_region_script $::env(FLOW_DIR)/regions_top.tcl
+set place_region_density 0.5
 set place_routability 1
 
 # Routing
@@ -56,6 +57,12 @@ set scan_chains 4
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_strip_height 2.16
+# The chains are cut again after the tree and stitched leaf by leaf, in strips of leaves.
+set scan_restitch_script $::env(FLOW_DIR)/restitch_scan.tcl
+set scan_leaf_strip_height 20.0
+# Shift links between the register port's clock and the core clock get a lockup latch.
+set scan_clock_port clk
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Clock tree
 # The H-tree is the top's own script, with its trunk buffers about 140 um apart on the
@@ -67,6 +74,9 @@ set htree_trunk_step 140.0
 set htree_delay_buffer BUFx4_ASAP7_75t_L
 set htree_delay_step 20.0
 set htree_delay_limit 12
+# The partition's own registers spread by about 40 ps below the tap plus its internal
+# latency (flat timing at SS on the top of c7740a2: 501.4 to 542.6 ps).
+set htree_partition_spread 40.0
 set macro_clock_pin clk
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}

@@ -19,51 +19,10 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 buffer_ports
 
-# Hold each group of cells that the settings name inside its box during global placement
-# At the top the request pins are on the north edge, and placement pulled the port
-# entry registers 130 to 230 um south towards the crossbar, so the inputs' budget went
-# on wire. Legalization with the box kept left some of its cells outside it
-# (DPL-0008), so the box is dropped once global placement has run. Each box must lie
-# in the core and clear of every macro and partition.
-set regions {}
-if {[info exists place_regions]} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  foreach {name pattern box} $place_regions {
-    lassign $box x0 y0 x1 y1
-    lassign [lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $v}] cx0 cy0 cx1 cy1
-    if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1 || $x0 >= $x1 || $y0 >= $y1} {
-      error "region $name: $box is not inside the core"
-    }
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set bbox [$inst getBBox]
-      lassign [lmap v [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] {ord::dbu_to_microns $v}] mx0 my0 mx1 my1
-      if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
-        error "region $name: $box overlaps [$inst getName]"
-      }
-    }
-    set region [odb::dbRegion_create $block $name]
-    lassign [lmap v $box {ord::microns_to_dbu $v}] dx0 dy0 dx1 dy1
-    odb::dbBox_create $region $dx0 $dy0 $dx1 $dy1
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    set area 0.0
-    foreach inst [$block getInsts] {
-      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
-      $group addInst $inst
-      incr count
-      set master [$inst getMaster]
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-    if {!$count} {
-      error "region $name: no cell matches $pattern"
-    }
-    puts [format "Region %s: %d cells, %.1f um2, in %.1f um2 at %s" $name $count $area \
-      [expr {($x1 - $x0) * ($y1 - $y0)}] $box]
-    lappend regions $group $region
-  }
+# Set out and hold the level's anchored cells during global placement
+set anchored {}
+if {[info exists place_region_script]} {
+  source $place_region_script
 }
 
 # Place globally for timing, and for routing where the level asks for it
@@ -78,9 +37,8 @@ if {[info exists place_routability] && $place_routability} {
   lappend placement_modes -routability_driven
 }
 global_placement {*}$placement_modes -skip_io -density $place_density
-foreach {group region} $regions {
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 write_timing_reports $reports global_place

@@ -519,8 +519,49 @@ The DRC count is the detailed router's.
      - ``lajes_ils-route.rst`` (ECO rounds and sign-off on the partition
        views with wire)
 
+   * - ``lajes_ils``, 100 um spine, slot and return regions (trial)
+     - global route
+     - -1,440.2 (-83.8 placed, -68.2 after the tree)
+     - -1,138,399
+     - -455.7
+     - 67,128
+     - not run
+     - 308.4 x 281.9 um; 2,018,683 um of global route
+     - ``lajes_ils-spine.rst`` (Offer slots and return buffers beside their
+       slices)
+   * - ``lajes_ils``, 100 um spine, lane-register regions (trial)
+     - placement
+     - -189.8
+     - -23,940
+     - +11.2
+     - not run
+     - not run
+     - 308.4 x 281.9 um
+     - ``lajes_ils-spine.rst`` (Lane registers beside their slices)
+   * - ``lajes_ils``, 100 um spine, entry and fill regions, reorder macros
+       at 20 um (trial)
+     - clock tree, then two global-route iterations
+     - -50.9 placed, -98.0 after the tree
+     - -21,045 after the tree
+     - -116.1
+     - 4,596 after two iterations
+     - not run
+     - insertion 732.2 ps on the tree (SRAMs on a leaf's input net)
+     - ``lajes_ils-spine.rst`` (Clock tree and scan on the new placement)
+   * - ``lajes_ils``, the same placement, SRAM clock buffers (trial)
+     - clock tree
+     - -58.4
+     - -1,476.4
+     - -19.1
+     - not run
+     - not run
+     - tap spread 1.0, insertion 526.4, skew 69.3 ps, hold-buffer area 2.03%
+     - ``lajes_ils-spine.rst`` (Clock tree and scan on the new placement)
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
-``lajes_ils-route.rst`` the top's congestion and routing, and
-``lajes_ils-cts.rst`` the first clock trees of the top. The other records in this folder explain single flow faults: the threshold
+``lajes_ils-route.rst`` the top's congestion and routing,
+``lajes_ils-cts.rst`` the first clock trees of the top, and
+``lajes_ils-spine.rst`` the trials on the 100 um spine. ``history.rst`` keeps
+the project's run history in prose. The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).

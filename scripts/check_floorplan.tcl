@@ -3,7 +3,7 @@
 # Targets from the specification
 set targets {
   ils_slice {utilization 0.53 aspect 1.3 data_macro_gap 20.0 max_routing_layer M5 supply_pin_layer M5 pin_layer M4}
-  lajes_ils {max_routing_layer M7 supply_layers {M8 M9} channel_height 12.0 spine_width 84.0}
+  lajes_ils {max_routing_layer M7 supply_layers {M8 M9} channel_height 12.0 spine_width 100.0}
 }
 set utilization_tolerance 0.01
 set aspect_tolerance 0.01
