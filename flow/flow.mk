@@ -140,25 +140,18 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/global_route.tcl,$(TOP_DIR)/logs/global_route.log)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
-$(TOP_DIR)/route_repair.odb: $(TOP_DIR)/route.odb flow/route_repair.tcl flow/repair_procs.tcl
-	$(call logged,$(top_env) $(OPENROAD) flow/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.tcl
-	$(call logged,$(top_env) $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
-# A second ECO round on the first one's routed result, on the changed nets only
-$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco.odb flow/eco.tcl flow/repair_procs.tcl
-	$(call logged,$(top_env) ECO_SOURCE=eco ECO_STAGE=eco2 $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco2.log)
-# A third round, the same on the second one's result
-$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco2.odb flow/eco.tcl flow/repair_procs.tcl
-	$(call logged,$(top_env) ECO_SOURCE=eco2 ECO_STAGE=eco3 $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco3.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco3.odb flow/finish.tcl
-	$(call logged,$(top_env) FINISH_SOURCE=eco3 $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+# One ECO stage on the routed database, routing only the nets that it changes
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) ECO_SOURCE=route $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/finish.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
-top-route: $(TOP_DIR)/route_repair.odb
-top-eco: $(TOP_DIR)/eco3.odb
+top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

@@ -48,8 +48,9 @@ set place_routability 1
 set min_clock_routing_layer M4
 set routing_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_congestion_iterations 15
-# Timing repair waits for the extracted wires after detailed routing.
-set global_route_repair 0
+# Setup and hold are repaired on the global route, so that detailed routing starts close
+# to met and one ECO stage after it routes only the nets that it changes.
+set global_route_repair 1
 
 # Scan
 # The top's own chains are 0 to 3; the partitions stitch their own.
@@ -93,16 +94,10 @@ set hold_margin 10
 # corner, because the top's gated branches spread by about 60 ps, so repair may add up to
 # 40% of the instances.
 set hold_buffer_percent 40
-set route_hold_margin 5
 set route_repair_congestion_iterations 3
-set route_repair_full_route 1
-# The clock slew limit is 60 ps at TT. The slow corner's clock edges were 6 to 16% slower in
-# the first sign-off run, so the repair after routing rebuffers every clock sink over 58 ps at SS.
-set clock_sink_slew 58
 set clock_leaf_span 25
 set clock_leaf_sinks 12
 set clock_chain_step 80
-set port_buffer BUFx4_ASAP7_75t_L
 # Hold repair may use the kit's delay cells, which the rest of the flow keeps out. With
 # buffers alone it stopped at -102 ps after 12,941 of them.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -141,36 +136,8 @@ set eco_hold_cells {HB1xp67_ASAP7_75t_L 10 20 HB4xp67_ASAP7_75t_L 35 65}
 set eco_hold_setup_guard 25
 set eco_hold_passes 6
 set eco_route_end_iteration 30
-# The detailed route of the changed nets alone stalled in the spine (33,167
-# violations after its second pass), so every signal net is routed again on the
-# global route that it had. The clock nets keep their wires.
-set eco_route_all_nets 1
+# The ECO routes only the nets that it changed. On the 84 um spine the route of the changed
+# nets alone stalled (33,167 violations after its second pass), and rerouting every net
+# left 228 detoured nets; the 100 um spine leaves room for an incremental route.
+set eco_route_all_nets 0
 set eco_keep_clock_wires 1
-# A second round on the first one's routed result, on the changed nets only. It
-# changes only what the first round's route left failing: the four port registers
-# that the first round's clock sink rebuffering put 56.7 ps after the mean take
-# their clock from ahead of that buffer, hold buffers leave the failing setup paths
-# where 15 ps of hold stays, the wires over the slew limit and those over 150 ps
-# of slew on failing setup paths get a repeater, delay
-# cells go at the pins still under 3 ps of hold, and setup repair follows. With
-# no clock rebuffering and no general slew repair, few nets change, so the
-# incremental route of those nets alone can converge (run record "lajes_ils:
-# routing", "Second ECO round on the changed nets").
-set eco_round_eco2 {
-  eco_pass_through 0
-  eco_port_skew_target 8
-  eco_port_skew_registers 1
-  eco_hold_keep 15
-  eco_setup_repeater_slew 150
-  eco_clock_sink_slew {}
-  eco_repair_design 0
-  eco_hold_margin 3
-  eco_route_all_nets 0
-}
-# A third round, the same on the second round's result, with repeaters on the
-# wires over 100 ps of slew on failing setup paths and on the nets over the
-# capacitance limit. The second round's sign-off run left setup at -2.1 ps on
-# request port 3 behind a 42 fF wire, hold at -2.1 ps at FF on SRAM data inputs
-# and one driver 0.24 fF over the capacitance limit at FF (run record "lajes_ils: routing", "Second
-# ECO round on the changed nets").
-set eco_round_eco3 [dict replace $eco_round_eco2 eco_setup_repeater_slew 100 eco_capacitance_repeaters 1]
