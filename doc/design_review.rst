@@ -414,10 +414,10 @@ other region uses.
      - Quote the snapped figures in the plan.
      - The floorplan check, die and spine against the settings.
 
-The table below gives what followed each finding. The trials are in the run
-record "lajes_ils: regions on the 100 um spine". None of the top's layouts on
-the 100 um spine has been routed in detail or signed off yet, so every
-"Covered by" entry that names a sign-off run or flat timing is still open.
+The table below gives what followed each finding. The trials and the routed
+top are in the run record "lajes_ils: regions on the 100 um spine". One top
+on the 100 um spine was routed and signed off (0b0dff5, without an ECO), and
+the status column names that run where it covers a finding.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,8 @@ the 100 um spine has been routed in detail or signed off yet, so every
    * - T6
      - The top's roots are delayed to the middle of the partitions'
        registers, so that the tree aims at a window of about 80 ps.
-     - Open until flat timing on a routed top.
+     - Flat timing on the routed top of 0b0dff5 read insertion 564.6 ps
+       and skew 93.0 ps at SS, within both bars with 7 ps of skew to spare.
    * - T7
      - The register port's flops follow the chain's first leaf of ``clk``,
        and the two links between the clocks get lockup latches. Links
@@ -470,7 +471,9 @@ the 100 um spine has been routed in detail or signed off yet, so every
      - ``signoff lock`` passes.
    * - T10
      - Nothing was changed.
-     - Open.
+     - Open. On the routed top of 0b0dff5, ``reg_clk``, the first east pin,
+       sits below the channel, and its root buffer's input read 564.8 ps of
+       slew at SS in sign-off, the worst slew of the top.
    * - T11
      - The plan quotes the snapped die, 308.4 x 281.9 um and 86,945 um2.
      - Done.

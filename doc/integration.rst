@@ -8,9 +8,12 @@ with the top's own logic and six SRAMs. You place and connect ``lajes_ils`` as
 a block. The partition's views come with it, because the top's GDS, netlist,
 SPEF and flat timing use them, but you never connect to a partition pin.
 
-The block is not signed off. The partition passes sign-off, and the top fails
-it on setup, hold, slew, capacitance, clock slew and two routing violations
-("Lajes-ILS", section "Status"). Every figure below names the run that gave
+The block is not signed off. The partition passes sign-off. The top's latest
+sign-off, at 0b0dff5 on a top with a 100 um spine, fails it on setup at SS,
+on hold at the request inputs and on slew ("Lajes-ILS", section "Status").
+The outline and partition places below are that top's. The other figures of
+the top in these notes are from the earlier top of c7740a2 and have not been
+read again on the new one. Every figure below names the run that gave
 it, and the top's figures will change with its next build. The behaviour at
 the ports is specified in "Lajes-ILS interface", and the floorplan, clocks and
 budgets are derived in "Lajes-ILS implementation plan".
@@ -37,6 +40,12 @@ Runs quoted here
        the final stage by ``make top-final`` at c7740a2)
      - run record "lajes_ils: routing", section "ECO rounds and sign-off on
        the partition views with wire"
+   * - top sign-off run at 0b0dff5
+     - ``signoff run signoff/lajes_ils.toml -j 12 --record`` on the top built
+       by the flow of 0b0dff5 on the 100 um spine, final stage on the
+       detailed route
+     - run record "lajes_ils: regions on the 100 um spine", section "Routed
+       top on the 100 um spine"
    * - flat timing at c7740a2
      - ``make flat-timing THREADS=2`` on the final netlists and SPEFs of both
        levels
@@ -63,12 +72,13 @@ Outlines and placement
      - Supply pins
      - Read from
    * - ``lajes_ils``
-     - 292.464 x 281.88 um (82,440 um2)
-     - four partitions, a spine of 84.24 um, a channel of 10.80 um, four
+     - 308.448 x 281.88 um (86,945 um2)
+     - four partitions, a spine of 100.224 um, a channel of 10.80 um, four
        ``fakeregfile_128x64`` and two ``fakeram_256x64``
      - M2 to M7
      - M9
-     - the top's final database, as judged by the top sign-off run at c7740a2
+     - the top's final database, as judged by the top sign-off run at
+       0b0dff5
    * - ``ils_slice``
      - 104.112 x 135.54 um (14,111 um2)
      - four ``fakeram7_64x28`` and two ``fakeram_256x128``
@@ -80,12 +90,12 @@ The top's outline is two partition widths and the spine by two partition
 heights and the channel (the implementation plan, section "Floorplan"), so it
 changes whenever the partition or the spine changes. Take the outline of the
 build that you integrate from the top's own LEF in its hand-off, and treat
-the figures above as those of c7740a2. The block uses every layer from M1 to
+the figures above as those of 0b0dff5. The block uses every layer from M1 to
 M9, with its supply straps on M8 and M9 over the whole die, so route no wire
 of yours across it.
 
 The partitions are placed with their pin edges facing the spine. In the
-top's final database of c7740a2 they stand as follows (lower left corners):
+top's final database of 0b0dff5 they stand as follows (lower left corners):
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +113,7 @@ top's final database of c7740a2 they stand as follows (lower left corners):
    * - ``u_slice1``
      - south-east
      - MY
-     - (188.352, 0)
+     - (204.336, 0)
      - bits 1:0 = 1
    * - ``u_slice2``
      - north-west
@@ -113,7 +123,7 @@ top's final database of c7740a2 they stand as follows (lower left corners):
    * - ``u_slice3``
      - north-east
      - R180
-     - (188.352, 146.34)
+     - (204.336, 146.34)
      - bits 1:0 = 3
 
 Pins

@@ -558,6 +558,18 @@ The DRC count is the detailed router's.
      - tap spread 1.0, insertion 526.4, skew 69.3 ps, hold-buffer area 2.03%
      - ``lajes_ils-spine.rst`` (Clock tree and scan on the new placement)
 
+   * - ``lajes_ils``, 100 um spine, flow of 0b0dff5
+     - sign-off (SIGNOFF FAIL, 24 checks pass); final stage on the detailed
+       route, the ECO stage's route stopped
+     - -57.5 (-11.7 at global route after repair; TT +73.7, FF +123.1)
+     - -1,126
+     - -21.7 (FF)
+     - 0
+     - 0 (ECO route: 73,065, 43,765 and 75,203 in its first passes)
+     - 308.4 x 281.9 um, 86,945 um2; skew 71.4 ps, insertion 538.2 ps,
+       hold-buffer area 2.11%
+     - ``lajes_ils-spine.rst`` (Routed top on the 100 um spine)
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing,
 ``lajes_ils-cts.rst`` the first clock trees of the top, and

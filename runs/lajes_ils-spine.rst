@@ -148,3 +148,130 @@ through the macros' band. The macros stand at 6 um again.
    M4              848506        355052           41.84%             5 /  0 / 2408
    M6             1113752        182573           16.39%             8 /  0 / 1725
    Total          6474388       1877151           28.99%            20 / 10 / 4596
+
+Routed top on the 100 um spine
+------------------------------
+
+The last trial's flow (commit 0b0dff5, with the reorder macros at 6 um) ran
+from the floorplan through detailed routing in a copy of the build at 12
+threads (3 for the clock stage). Setup and hold were repaired on the global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Other
+   * - placement
+     - -57.3
+     - -379.6
+     - +10.9
+     - 82% of the core with the partitions
+   * - clock tree and repair
+     - -35.5
+     - -1,349.1
+     - +1.1
+     - 3,121 hold buffers; links between leaves 13,025 to 1,685; two lockup
+       latches
+   * - global route, before repair
+     - -46.6
+     - -3,405.9
+     - -1.1
+     - 0 gcells of overflow, 1,203,690 um of wire
+   * - global route, after repair
+     - -11.7
+     - -40.6
+     - -18.9
+     - 669 s for the stage
+   * - detailed route, extracted
+     - -57.5
+     - -1,268.3
+     - -18.6
+     - 0 router violations, 1,734 s; 393 pins over the slew limit
+
+On the tree the target scripts read tap spread 0.4 ps, insertion 534.7 ps,
+skew 68.9 ps, north port registers from 30.0 ps early to 14.1 ps late, south
+from 2.2 ps early to 10.6 ps late, hold-buffer area 2.06% and SLVT 1.3%, all
+passing.
+
+The worst setup paths after detailed routing run from the partitions'
+result outputs into the result drains of port 1 (-57.5 ps from ``u_slice3``)
+and into the crossbar's lane registers of slice 0 (-37.1 ps). The worst hold
+paths are the request inputs into the entries at FF (-18.6 ps). The worst
+slew is at the input of the ``reg_clk`` root buffer, 564.8 ps. ``reg_clk`` is
+the first east pin, at y = 133.5 um, 2.1 um below the channel beside
+``u_slice1``, so its wire runs over the partition to the spine (design review
+T10).
+
+The ECO stage on this route (``ECO_SOURCE=route``) repaired slew,
+capacitance, hold (276 delay cells) and setup on estimated wires to WNS
++0.3 ps and hold +3.2 ps, legalized 974 cells with the others locked (74.4 um
+at most), and dropped the wires of 7,556 nets whose pins changed or moved.
+Its detailed route of those nets restarted twice on pins without an access
+point (DRT-1231, the SE pins of two offer-slot registers), then read 73,065,
+43,765 and 75,203 violations over its first three passes. It was stopped as
+not converging. The final stage then ran on the detailed route itself
+(``FINISH_SOURCE=route``), so the layout that was signed off is the detailed
+route without an ECO, which the flow's ``top-final`` target does not build.
+
+Sign-off of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lajes_ils.toml -j 12 --record`` at 0b0dff5 on that
+layout (1,490 s for its longest check, DRC):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42 items passed
+   FAIL  electrical   7 of 14 items passed
+   FAIL  structure    5 of 6 items passed
+   FAIL  routing      6 of 7 items passed
+   FAIL  clocks       16 of 17 items passed
+   SIGNOFF FAIL lajes_ils (not signed off): 24 passed; failed: structure, routing, clocks, electrical; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c7740a2 (84 um spine, three ECO rounds)
+     - 0b0dff5 (100 um spine, no ECO)
+   * - setup SS / TT / FF (ps)
+     - -1,216.9 / -920.2 / -801.5
+     - -57.5 / +73.7 / +123.1
+   * - hold SS / TT / FF (ps)
+     - -11.8 / -17.5 / -29.3
+     - -18.6 / -19.1 / -21.7
+   * - slew pins over 320 ps at SS
+     - 74 (worst 2,464 ps)
+     - 393 (worst 564.8 ps)
+   * - capacitance drivers over the limit
+     - 5
+     - 0
+   * - register clock slew at TT
+     - 124.2 ps
+     - 55.7 ps
+   * - router violations
+     - 2
+     - 0
+   * - clock skew (sign-off), port skew
+     - 221.1 ps, 35.9 ps
+     - 78.1 ps, 30.6 ps
+   * - cells placed, cell area
+     - 92,317, 14,610.7 um2
+     - 77,436, 13,178.6 um2
+   * - die
+     - 82,440 um2
+     - 86,945 um2
+
+Routing and clocks failed only on pending rows under which nothing failed,
+and electrical also on the capacitance row. Structure failed on the two
+lockup latches, which ``signoff/lajes_ils.toml`` did not list. The rows and
+the listing were corrected after the run. On the same layout the project's
+scripts read tap spread 0.4 ps, insertion 538.2 ps, skew 71.4 ps (flat timing
+564.6 ps and 93.0 ps at SS), hold-buffer area 2.11%, SLVT 1.5%, north port
+registers 31.6 ps early against 30 ps, and ``make top-scan-sim`` passed on
+all four chains. Flat timing between registers read setup -112.0 ps at SS and
+hold -3.8 ps at FF. Those two paths were not read.

@@ -17,16 +17,16 @@ ils_slice,wire_length_um,246888
 lajes_ils,bench_hit_latency_cycles,13
 lajes_ils,bench_lookups_per_cycle,3.241
 lajes_ils,bench_peak_lookups_per_cycle,4
-lajes_ils,cell_area_um2,14610.7
-lajes_ils,core_area_um2,82439.8
-lajes_ils,die_area_um2,82439.8
-lajes_ils,excepted_endpoints,1052
+lajes_ils,cell_area_um2,13178.6
+lajes_ils,core_area_um2,86945.3
+lajes_ils,die_area_um2,86945.3
+lajes_ils,excepted_endpoints,884
 lajes_ils,exceptions,18
-lajes_ils,hold_slack_ns,-0.029286
+lajes_ils,hold_slack_ns,-0.021703
 lajes_ils,max_delays_ns,15.943
 lajes_ils,period_ns,0.943
-lajes_ils,power_mw,215.734
-lajes_ils,setup_slack_ns,-1.21689
+lajes_ils,power_mw,213.336
+lajes_ils,setup_slack_ns,-0.057547
 lajes_ils,synth_cells,64697
-lajes_ils,timed_endpoints,80060
-lajes_ils,wire_length_um,1.13978e+06
+lajes_ils,timed_endpoints,80064
+lajes_ils,wire_length_um,1.06828e+06

@@ -47,6 +47,11 @@ module = "ils_fp_width_add"
 text = ["upper[28] ? exponent_up_two : exponent_up"]
 reason = "unreachable: on the addition arm the far sum adds two significands below 2 and half a unit in the last place, at most 2^28 - 8 in its frame, so upper[28] is never set there; yosys sat finds no input to ils_cone_lod that sets it with the subtract flag low two cycles later"
 
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches on the two shift links between reg_clk and clk, put in with the chains after the clock tree; each opens while its launching clock is low, so the link keeps half a shift cycle of hold with both clocks in phase"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
