@@ -266,6 +266,10 @@ layout (1,490 s for its longest check, DRC):
      - 82,440 um2
      - 86,945 um2
 
+A run of ``--only structure,electrical,routing,clocks,slack,size`` on the same
+layout after the corrections read structure, routing, clocks and size as
+passing and slack and electrical as OPEN (SIGNOFF PARTIAL).
+
 Routing and clocks failed only on pending rows under which nothing failed,
 and electrical also on the capacitance row. Structure failed on the two
 lockup latches, which ``signoff/lajes_ils.toml`` did not list. The rows and
@@ -274,4 +278,17 @@ scripts read tap spread 0.4 ps, insertion 538.2 ps, skew 71.4 ps (flat timing
 564.6 ps and 93.0 ps at SS), hold-buffer area 2.11%, SLVT 1.5%, north port
 registers 31.6 ps early against 30 ps, and ``make top-scan-sim`` passed on
 all four chains. Flat timing between registers read setup -112.0 ps at SS and
-hold -3.8 ps at FF. Those two paths were not read.
+hold -3.8 ps at FF. The setup path is the sign-off's worst one, 54.4 ps worse
+flat. Inside the partition, its output buffer (``output1644``, BUFx2) drives
+39.6 fF of the top's wire to the pin at 264.0 ps of slew, and the top's first
+repeater then takes 204.9 ps, which the partition's timing view does not
+carry in full. The hold path at FF runs from ``fill_rsp_data_q[9]_reg`` into
+``u_miss/fill_word[9]_reg``, inside the top; why flat timing reads it 3.8 ps
+short while the top's sign-off does not was not traced.
+
+.. code-block:: text
+
+   u_slice3/u_results/res_valid_reg/QN      64.4   552.6
+   u_slice3/output1644/Y (BUFx2)   39.6 fF  264.0 slew   71.5   637.0
+   wire4541/Y (BUFx16f)                    204.9   842.0
+   g_result[1].u_return/drained_q[49]_reg/D                 slack -112.0
