@@ -292,3 +292,22 @@ short while the top's sign-off does not was not traced.
    u_slice3/output1644/Y (BUFx2)   39.6 fF  264.0 slew   71.5   637.0
    wire4541/Y (BUFx16f)                    204.9   842.0
    g_result[1].u_return/drained_q[49]_reg/D                 slack -112.0
+
+ECO route in a session of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To test whether the restarts came from pin access computed before the ECO's
+edits in the same session, the ECO's edits were written to a database before
+routing and the 8,347 unrouted nets were routed in a fresh session (a trial
+copy of ``flow/eco.tcl``, not in the flow). The fresh session stopped on the
+same two pins in the same order:
+
+.. code-block:: text
+
+   Dropped the wires of net5651 for g_port\[3\].u_input/g_slice\[1\].g_slot\[0\].word\[97\]_reg/SE, which has no access point
+   Dropped the wires of net5399 for g_port\[0\].u_input/g_slice\[2\].g_slot\[1\].word\[120\]_reg/SE, which has no access point
+
+So the pins lose their access in the edited layout itself, not in the
+session. Neither register nor the cells beside it in its row moved between
+the detailed route and the ECO's database. The cause was not found, and the
+trial was stopped after the second restart.
