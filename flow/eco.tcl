@@ -558,6 +558,12 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -sequence vt_swap -skip_last_gasp
 slew_flavour_swaps
+# Where the level asks, swaps on paths that then miss hold go back
+# On the top's first run of this stage with every net rerouted, the swaps took hold
+# at FF from +4.7 to -8.9 ps, on request inputs whose buffers became SLVT for setup.
+if {[info exists eco_swap_hold_margin]} {
+  revert_hold_breaking_swaps $block $masters $eco_swap_hold_margin $out/$tag.spef
+}
 save_flavour_swaps $block $masters $out/$tag.odb
 # Read the extraction back before the last report
 # Where a source for changed nets is set, each swap above put a Steiner estimate on

@@ -136,8 +136,14 @@ set eco_hold_cells {HB1xp67_ASAP7_75t_L 10 20 HB4xp67_ASAP7_75t_L 35 65}
 set eco_hold_setup_guard 25
 set eco_hold_passes 6
 set eco_route_end_iteration 30
-# The ECO routes only the nets that it changed. On the 84 um spine the route of the changed
-# nets alone stalled (33,167 violations after its second pass), and rerouting every net
-# left 228 detoured nets; the 100 um spine leaves room for an incremental route.
-set eco_route_all_nets 0
-set eco_keep_clock_wires 1
+# The ECO drops every wire and routes every net again on its kept global route. On the
+# 100 um spine the route of the changed nets alone stopped three times on a scan pin
+# without an access point (DRT-1231) among the kept wires, and its passes did not
+# converge (73,065, 43,765, then 75,203 violations after the third restart). With every
+# wire dropped, the clock's too, the same edits routed as the full route had (runs
+# record "lajes_ils: regions on the 100 um spine", "ECO route on kept global routes").
+set eco_route_all_nets 1
+# Threshold voltage swaps after the route that leave a path under this hold slack (ps)
+# are undone.
+set eco_swap_hold_margin 0.0
+set eco_keep_clock_wires 0

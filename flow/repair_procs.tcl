@@ -323,6 +323,49 @@ proc slew_flavour_swaps {} {
   }
 }
 
+# Undo threshold voltage swaps on paths that miss hold
+# The swaps after routing are chosen for setup and slew alone. Every swapped cell on a
+# path under MARGIN of hold slack (ps) goes back to its master in MASTERS, keyed by
+# database name; each pass reads the SPEF back first, since a swap leaves the nets
+# at the cell's pins on estimates.
+proc revert_hold_breaking_swaps {block masters margin spef} {
+  set reverted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach corner $::session_corners {
+      read_spef -corner $corner $spef
+    }
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set swapped [string map {\\ {}} $name] [dict get $masters $name]
+      }
+    }
+    set undo {}
+    set misses 0
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      incr misses
+      foreach pin [[$end path] pins] {
+        if {[sta::object_type $pin] ne "Pin" || [$pin is_top_level_port]} continue
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $swapped $cell]} {
+          dict set undo $cell [dict get $swapped $cell]
+        }
+      }
+    }
+    puts "Hold after swaps, pass $pass: $misses endpoints under $margin ps, [dict size $undo] swapped cells on their paths"
+    if {![dict size $undo]} break
+    dict for {cell master} $undo {
+      replace_cell $cell $master
+      puts "Hold: $cell back to $master"
+      incr reverted
+    }
+  }
+  puts "Swaps undone for hold: $reverted"
+  return $reverted
+}
+
 # Copy threshold voltage swaps into a saved database
 # Extraction drops the router's patches, so swaps made after it go into the database
 # that was written before it.

@@ -3,7 +3,11 @@
 RELEASE_DIR ?= build/release
 # Take the thread count from the command line alone, never from the Makefile's
 # default or the environment, so that a rerun repeats placement and repair.
+# Without one, each level is built at the count of its recorded build: the
+# partition at 8 threads and the top at 12 (runs history), so that the release
+# repeats them.
 RELEASE_THREADS := $(if $(filter command line,$(origin THREADS)),$(THREADS),12)
+RELEASE_SLICE_THREADS := $(if $(filter command line,$(origin THREADS)),$(THREADS),8)
 SIGNOFF_JOBS ?= $(RELEASE_THREADS)
 SIGNOFF_CLEAN ?= 0
 SIGNOFF_REPORTS ?=
@@ -25,8 +29,8 @@ done
 
 # Run one stage target into its log
 define release_stage
-	@echo "=== make $(1) started $$(date +%H:%M:%S) at $(RELEASE_THREADS) threads, log $(RELEASE_DIR)/build/$(1).log"
-	@set -o pipefail; $(MAKE) --no-print-directory $(1) THREADS=$(RELEASE_THREADS) 2>&1 | tee $(RELEASE_DIR)/build/$(1).log || \
+	@echo "=== make $(1) started $$(date +%H:%M:%S) at $(2) threads, log $(RELEASE_DIR)/build/$(1).log"
+	@set -o pipefail; $(MAKE) --no-print-directory $(1) THREADS=$(2) 2>&1 | tee $(RELEASE_DIR)/build/$(1).log || \
 	  { $(release_logs); echo "RELEASE FAIL: make $(1) failed, see $(RELEASE_DIR)/build/$(1).log"; exit 1; }
 	@$(release_logs)
 endef
@@ -47,10 +51,10 @@ signoff-build:
 	done
 	@rm -rf $(RELEASE_DIR)/build
 	@mkdir -p $(RELEASE_DIR)/build
-	@echo "=== release build at $$(git rev-parse --short HEAD) ($$(git status --porcelain | wc -l) files changed), $(RELEASE_THREADS) threads"
-	$(call release_stage,slice-final)
-	$(call release_stage,slice-views)
-	$(call release_stage,top-final)
+	@echo "=== release build at $$(git rev-parse --short HEAD) ($$(git status --porcelain | wc -l) files changed), partition at $(RELEASE_SLICE_THREADS) threads, top at $(RELEASE_THREADS)"
+	$(call release_stage,slice-final,$(RELEASE_SLICE_THREADS))
+	$(call release_stage,slice-views,$(RELEASE_SLICE_THREADS))
+	$(call release_stage,top-final,$(RELEASE_THREADS))
 
 # Sign-off and the project's own checks on the levels as built
 # SIGNOFF_REPORTS=build/signoff reads the verdicts of earlier sign-off runs in
