@@ -17,7 +17,8 @@ RELEASE_ONLY ?=
 
 # Build every level, then check it
 signoff:
-	@$(MAKE) --no-print-directory signoff-build THREADS=$(RELEASE_THREADS)
+	@$(MAKE) --no-print-directory signoff-build RELEASE_THREADS=$(RELEASE_THREADS) \
+	  RELEASE_SLICE_THREADS=$(RELEASE_SLICE_THREADS)
 	@$(MAKE) --no-print-directory signoff-checks THREADS=$(RELEASE_THREADS)
 
 # Copy the stage logs of both levels next to the make output
