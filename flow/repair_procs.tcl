@@ -136,7 +136,15 @@ proc rebuffer_slow_clock_sinks {prefix} {
         set buffer "$prefix$added"
         insert_buffer -buffer_cell $clock_master -net [get_nets -of_objects $load] -load_pins $load \
           -location $place -buffer_name $buffer -net_name ${buffer}_net
-        set load [get_pins $buffer/A]
+        # The next stage drives the new buffer, found as the driver of the load's net:
+        # the buffer's name carries a number after the one given, so that looking it up
+        # by the given name found nothing and the chain on the top's reg_clk ended
+        # after its first buffer (STA-0363, RSZ-3015), at 345 ps of slew.
+        set new_driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        if {[llength $new_driver] != 1} {
+          error "clock net $name: no single driver after buffer $buffer"
+        }
+        set load [get_pins [get_full_name [get_cells -of_objects $new_driver]]/A]
         incr added
       }
       puts "Clock net $name: $stages buffers over [format %.0f $reach] um"
