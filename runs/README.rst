@@ -570,6 +570,17 @@ The DRC count is the detailed router's.
        hold-buffer area 2.11%
      - ``lajes_ils-spine.rst`` (Routed top on the 100 um spine)
 
+   * - ``lajes_ils``, the same route, ECO routing every net on its kept
+       global route (trial at 12 threads)
+     - ECO stage
+     - -14.0 (+0.3 on estimated wires before the route)
+     - -15.4
+     - -8.9 after the swaps, +4.7 before them
+     - not read
+     - 0 (49,547, 10,964, 9,483, 584, 69, 15, 15, 0)
+     - 2,543 s for the stage, 1,876 s of it detailed route
+     - ``lajes_ils-spine.rst`` (ECO route on kept global routes)
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing,
 ``lajes_ils-cts.rst`` the first clock trees of the top, and

@@ -311,3 +311,65 @@ So the pins lose their access in the edited layout itself, not in the
 session. Neither register nor the cells beside it in its row moved between
 the detailed route and the ECO's database. The cause was not found, and the
 trial was stopped after the second restart.
+
+ECO route on kept global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage ran again on the same detailed route (``route.odb`` of the flow of
+0b0dff5), in a copy of the build at 12 threads, with ``eco_route_all_nets 1``
+and ``eco_keep_clock_wires 0``: after the edits the stage drops the wire of
+every net, clock nets included, and routes every net again on its global
+route, which stays as it was for every net that the edits left alone. The
+edits were the same as in the earlier trial (276 HB1 delay cells, 106 cells
+resized and 7 buffers inserted by setup repair, 974 cells legalized with
+unchanged cells locked; the largest move 74.4 um). The stage's own lines:
+
+.. code-block:: text
+
+   Timing at eco_placed: WNS 0.3 ps, TNS 0.0 ps, worst hold 3.2 ps
+   Dropped the wires of 7556 nets whose pins changed or moved
+   Dropped the wires of 70879 routed nets, whose global routes stay; 0 clock nets keep theirs
+   Nets to route after the ECO: 79226
+   [INFO DRT-0199]   Number of violations = 49547.
+   [INFO DRT-0199]   Number of violations = 10964.
+   [INFO DRT-0199]   Number of violations = 9483.
+   [INFO DRT-0199]   Number of violations = 584.
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:27:52, elapsed time = 00:31:16
+   Timing at eco_routed: WNS -14.0 ps, TNS -43.8 ps, worst hold 4.7 ps
+   Threshold voltage swaps: 11
+   Timing at eco: WNS -14.0 ps, TNS -15.4 ps, worst hold -8.9 ps
+   ECO on the routed database took 2543 s
+
+No pin lost its access point, and the route converged as the first detailed
+route had (45,594, then 10,627 and 9,553 violations). So the kept wires of
+the unchanged nets were what left the scan pins without access in the
+incremental route. The flow now routes every net in its ECO stage.
+
+Three faults showed in this run's report, and each has a change in the flow:
+
+- Hold at FF fell from +4.7 ps on the route to -8.9 ps after the threshold
+  voltage swaps, on request inputs into the entry registers
+  (``req3_data[17]`` through ``hold7109``, ``input1032`` and an ECO delay
+  cell, with both buffers SLVT). The swaps after the route look at setup and
+  slew only. The stage now puts back every swapped cell that lies on a path
+  under 0 ps of hold (``eco_swap_hold_margin``). A session on this run's
+  database, with the SLVT cells on the failing hold paths taken as swapped,
+  put back four cells and read hold -9.2 ps before and -6.0 ps after; the
+  two remaining endpoints had no swapped cell on their paths. How far the
+  change goes on a real run is for the next run of the stage to show.
+- The one slew miss, ``eco_clock_fix_49517/A`` at 345.3 ps (limit 320 ps),
+  is the end of ``reg_clk``'s chain. The stage meant to split the 271 um
+  from the pin to the root buffer into four; the second lookup of a new
+  buffer by the name that it had been given found nothing (``STA-0363``,
+  ``RSZ-3015``), since ``insert_buffer`` appends a number, so the chain kept
+  its first buffer only. The stage now takes each new buffer as the driver of
+  the load's net. A session on the route (``route.odb``) placed all four,
+  with 35.2 ps at the last one's input on estimated wires.
+- Setup at SS missed by 14.0 ps on ``scan_in[12]`` into ``u_slice2``'s scan
+  input, through two wire buffers 61.2 ps apart, and by 1.4 ps on a request
+  input. The setup repair had met them on estimated wires (+0.3 ps); the
+  route of every net took 14.3 ps. No margin was added.

@@ -347,6 +347,25 @@ proc check_top {settings} {
     set clock_x [expr {[dict exists $sides clk] ? [lindex [dict get $sides clk] 3] : -1}]
     result [expr {abs($clock_x - $spine_centre) <= 0.5}] "clock pin" \
       [format "at %.2f um, spine centre %.2f um" $clock_x $spine_centre] "spine centre"
+
+    # East pins inside the channel between the partition rows, so that no wire from
+    # them runs over a partition (review finding T10)
+    set east_count 0
+    set outside {}
+    dict for {name place} $sides {
+      if {[lindex $place 0] ne "east"} continue
+      incr east_count
+      set y [lindex $place 2]
+      if {$y < $south_top || $y > $north_bottom} {
+        lappend outside $name
+      }
+    }
+    result [expr {$east_count > 0 && [llength $outside] == 0}] "east pins in the channel" \
+      [format "%d of %d within %.2f to %.2f um" [expr {$east_count - [llength $outside]}] $east_count \
+         $south_top $north_bottom] "all"
+    foreach name [lrange $outside 0 9] {
+      puts "     $name at [format %.3f [lindex [dict get $sides $name] 2]] um"
+    }
   }
 
   check_routing_layer [dict get $target max_routing_layer]
