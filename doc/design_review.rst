@@ -470,10 +470,19 @@ the status column names that run where it covers a finding.
      - The limits files were brought in line with the locked limits.
      - ``signoff lock`` passes.
    * - T10
-     - Nothing was changed.
-     - Open. On the routed top of 0b0dff5, ``reg_clk``, the first east pin,
-       sits below the channel, and its root buffer's input read 564.8 ps of
-       slew at SS in sign-off, the worst slew of the top.
+     - The floorplan check now reports east pins outside the channel, and
+       fails on the top of 0b0dff5 (84 of 118 inside). A trial flow with the
+       east pins at one-track pitch put all 118 inside and placed and routed
+       globally with timing like the build's, but the slew at the root
+       buffer of ``reg_clk`` stayed (338.2 ps at global route), since that
+       buffer stands among the register port's registers, over 100 um from
+       the pin. The ECO stage's chain of clock buffers on ``reg_clk`` now
+       places all of its buffers (it kept only the first before 5fd0fbd).
+       The pin change is not in the flow.
+     - Open. On the routed top of 0b0dff5, ``reg_clk``'s root buffer read
+       564.8 ps of slew at SS in sign-off. Run record "lajes_ils: regions on
+       the 100 um spine", sections "East pins at one-track pitch (trial)" and
+       "ECO route on kept global routes".
    * - T11
      - The plan quotes the snapped die, 308.4 x 281.9 um and 86,945 um2.
      - Done.

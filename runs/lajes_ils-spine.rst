@@ -373,3 +373,46 @@ Three faults showed in this run's report, and each has a change in the flow:
   input, through two wire buffers 61.2 ps apart, and by 1.4 ps on a request
   input. The setup repair had met them on estimated wires (+0.3 ps); the
   route of every net took 14.3 ps. No margin was added.
+
+East pins at one-track pitch (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Design review finding T10 asks for the 118 east pins inside the 10.8 um
+channel. A trial copy of the flow of 5fd0fbd set them at one-track pitch
+(0.064 um on M6, 7.5 um for the run, centred on the channel) and ran
+floorplan, power grid, placement, stitching, the clock stage and global route
+at 6 threads, on the scan netlist and partition views of the build above.
+``scripts/check_floorplan.tcl`` with its new east-pin check read ``FAIL east
+pins in the channel 84 of 118 within 135.54 to 146.34 um`` on the placement of
+0b0dff5 and ``PASS ... 118 of 118`` on the trial's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS)
+     - Build of 0b0dff5, 12 threads
+     - Trial, 6 threads
+   * - placement WNS, TNS
+     - -57.3 ps, -379.6 ps
+     - -57.9 ps, -386.9 ps
+   * - clock stage WNS, hold
+     - -35.5 ps, +1.1 ps
+     - -54.2 ps, -2.9 ps
+   * - global route WNS, hold (after repair)
+     - -11.7 ps, -18.9 ps
+     - -18.7 ps, -5.9 ps
+   * - slew at ``clkbuf_0_reg_clk/A`` after the clock stage, after global
+       route
+     - 349.0 ps, not read
+     - 356.1 ps, 338.2 ps
+
+The worst paths at each stage are the same kinds as in the build (scan
+outputs at placement, request inputs into the entries after the tree). The
+trial ran at 6 threads and the build at 12, so their placements differ
+beyond the pins, and the trial does not separate the pins' own effect on
+timing from that. The pins fit
+the channel, but the slew at the root of ``reg_clk`` stays: the tree's root
+buffer stands among the register port's registers, over 100 um from the pin,
+and the pin's driver alone drives that wire. The ECO stage's chain of clock
+buffers on that net (fixed at 5fd0fbd) is what splits the wire. The trial
+was not routed, and the floorplan change is not in the flow.
