@@ -8,12 +8,12 @@ with the top's own logic and six SRAMs. You place and connect ``lajes_ils`` as
 a block. The partition's views come with it, because the top's GDS, netlist,
 SPEF and flat timing use them, but you never connect to a partition pin.
 
-The block is not signed off. The partition passes sign-off. The top's latest
-sign-off, at 0b0dff5 on a top with a 100 um spine, fails it on setup at SS,
-on hold at the request inputs and on slew ("Lajes-ILS", section "Status").
-The outline and partition places below are that top's. The other figures of
-the top in these notes are from the earlier top of c7740a2 and have not been
-read again on the new one. Every figure below names the run that gave
+The block is not signed off. In release 1.0 (5fd0fbd, ``make signoff`` from
+a fresh clone), the partition fails sign-off on one slew pin and the top on
+setup at SS and on slew at SS ("Lajes-ILS", section "Release 1.0"). The
+outline, partition places, clock arrivals and clock targets below are that
+release's. The pin loads, the power figures and the IR sources are from the
+earlier top of c7740a2 and have not been read again. Every figure below names the run that gave
 it, and the top's figures will change with its next build. The behaviour at
 the ports is specified in "Lajes-ILS interface", and the floorplan, clocks and
 budgets are derived in "Lajes-ILS implementation plan".
@@ -27,6 +27,11 @@ Runs quoted here
    * - Name in this guide
      - What was run
      - Record
+   * - release run at 5fd0fbd
+     - ``make signoff`` from a fresh clone: both levels built from an empty
+       folder, ``signoff run --record`` on each, flat timing and the target
+       scripts; then ``make handoff`` in the same clone
+     - run record "Release 1.0: make signoff from a fresh clone"
    * - partition sign-off run at c340e6b
      - ``signoff run signoff/ils_slice.toml --record`` on the partition built
        from an empty folder (scripts of 558d21a) with the repeater ECO of
@@ -285,9 +290,9 @@ edge and has a small tree of its own at the east end of the channel.
 
 ``flow/htree_top.tcl`` builds the H-tree. The hand-off carries the script and
 a tap report at each corner, made on the top's final database with the clock
-target script. The tree stage of the top's build on the scripts of 558d21a,
-whose tree the top sign-off run at c7740a2 judged, reported the four
-partition clock pins at 196.9 to 197.3 ps on estimated parasitics.
+target script. In the release clone that report gives the four partition
+clock pins at 203.5 to 205.4 ps at SS, 157.6 to 158.7 ps at TT and 130.8 to
+132.7 ps at FF.
 
 The clock arrivals that you should plan for are:
 
@@ -300,27 +305,27 @@ The clock arrivals that you should plan for are:
      - Inside a partition, from its clock pin
      - ``reg_clk``, mean at its port registers
    * - SS (0.63 V, 100 C)
-     - 462.5 ps
-     - 459.3 to 693.7 ps
-     - 235.0 to 304.9 ps
-     - 222.5 ps
+     - 480.0 ps
+     - 470.3 to 568.1 ps
+     - up to 306.9 ps
+     - 254.8 ps
    * - TT (0.70 V, 25 C)
-     - 351.0 ps
+     - 363.3 ps
      - not run
-     - 177.8 to 228.7 ps
-     - 174.5 ps
+     - up to 229.7 ps
+     - 196.3 ps
    * - FF (0.77 V, 0 C)
-     - 288.0 ps
-     - 280.9 to 426.0 ps
-     - 145.2 to 186.8 ps
-     - 147.5 ps
+     - 296.5 ps
+     - 287.5 to 359.0 ps
+     - up to 190.3 ps
+     - 162.2 ps
 
-The first and last columns are from the top sign-off run at c7740a2, the
-second from flat timing at c7740a2, and the third is the clock tree path of
-the partition's views from its sign-off build at c340e6b. In the partition
-sign-off run at c340e6b its port registers are clocked at a mean of 285.0 ps
-at SS, with 34.7 ps of skew over its registers and 20.8 ps around that mean
-at its port registers.
+The first and last columns are from the release run's top sign-off (the mean
+over the port registers in its port skew check), the second from its flat
+timing, and the third from the tap report of ``make handoff`` in the release
+clone (the latest partition register after its clock pin). In the release's
+partition sign-off its port registers are clocked at a mean of 283.8 ps at
+SS, within 17.9 ps of that mean.
 
 The port budgets count from the mean arrival at the port registers, so they
 hold as written when the registers on your side of each port are clocked at
@@ -337,29 +342,29 @@ difference from the budget.
      - Run
    * - spread of the four partition taps
      - 15 ps
-     - 1.8 ps
-     - target scripts at c7740a2
+     - 1.9 ps at SS and FF, 1.2 ps at TT
+     - release run
    * - insertion delay to any register
      - 595 ps
-     - 611.6 ps, not met (693.7 ps in flat timing)
-     - target scripts and flat timing at c7740a2
+     - 542.8 ps at SS (568.1 ps in flat timing)
+     - release run, target scripts and flat timing
    * - skew through the hierarchy
      - 100 ps
-     - 189.1 ps, not met (234.4 ps in flat timing)
-     - target scripts and flat timing at c7740a2
+     - 76.2 ps at SS (97.8 ps in flat timing)
+     - release run, target scripts and flat timing
    * - north and south port registers around their mean
      - 30 ps
-     - north 13.4 ps early to 8.4 ps late (1,064 registers), south 11.9 ps
-       early to 18.5 ps late (319 registers)
-     - target scripts at c7740a2
+     - north 31.2 ps early to 41.3 ps late (1,064 registers, not met), south
+       1.9 ps early to 10.4 ps late (319 registers)
+     - release run, target scripts
    * - port registers around their mean, sign-off's bar
      - 47.15 ps
-     - 35.9 ps at SS for ``clk``, 1.2 ps for ``reg_clk``
-     - top sign-off run at c7740a2
+     - 46.8 ps at SS for ``clk``, 2.8 ps for ``reg_clk``
+     - release run, top sign-off
    * - register clock slew at TT
      - 60 ps
-     - 124.2 ps on 11 pins, not met
-     - top sign-off run at c7740a2
+     - 54.0 ps
+     - release run, top sign-off
 
 The target scripts estimate the clock wires on M5, and flat timing reads
 them extracted, which is why the two differ.

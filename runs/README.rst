@@ -581,10 +581,33 @@ The DRC count is the detailed router's.
      - 2,543 s for the stage, 1,876 s of it detailed route
      - ``lajes_ils-spine.rst`` (ECO route on kept global routes)
 
+   * - ``ils_slice``, release 1.0 (5fd0fbd, ``make signoff`` from a fresh
+       clone, 8 threads)
+     - sign-off (SIGNOFF FAIL, 26 checks pass; electrical fails on one slew
+       pin)
+     - +10.6 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - not read
+     - 0
+     - 104.1 x 135.5 um, 36,524 cells placed
+     - ``release-1.0.rst``
+   * - ``lajes_ils``, release 1.0 (the same run, 12 threads)
+     - sign-off (SIGNOFF FAIL, 25 checks pass)
+     - -83.4 (sign-off, SS; -59.0 at global route, +0.8 in the ECO before
+       its route)
+     - -522.4
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0 (ECO: 48,208, 11,137, 9,600, 600, 22, 7, 3, 3, 0)
+     - 308.4 x 281.9 um, 78,446 cells placed
+     - ``release-1.0.rst``
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing,
 ``lajes_ils-cts.rst`` the first clock trees of the top, and
-``lajes_ils-spine.rst`` the trials on the 100 um spine. ``history.rst`` keeps
+``lajes_ils-spine.rst`` the trials on the 100 um spine, and
+``release-1.0.rst`` the release run. ``history.rst`` keeps
 the project's run history in prose. The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).
