@@ -1,14 +1,25 @@
 Run history
 ===========
 
-The README's table of targets carries the figures of the current builds: the
-partition of c340e6b and the top of c7740a2. The figures and open items of
+The README's table of targets carries the figures of release 1.0 (5fd0fbd),
+built by ``make signoff`` from a fresh clone. The figures and open items of
 earlier builds that it carried before are kept here, each with the run that
 gave it. The run records in this folder give each run in full, and "Runs"
 holds the table of runs.
 
 Current builds
 --------------
+
+Release 1.0 rebuilt both levels from an empty folder at 5fd0fbd, the
+partition at 8 threads and the top at 12 (run record "Release 1.0: make
+signoff from a fresh clone"). The partition's rebuild is not the signed-off
+build described below: from its clock stage on, three hold buffers stand
+mirrored, and its sign-off failed on one slew pin (329.8 ps). The top was
+built on the 100 um spine with the ECO that routes every net again on its
+kept global routes, puts back threshold voltage swaps that miss hold, and
+chains the ``reg_clk`` buffers; its sign-off met hold everywhere and failed
+setup at SS by 83.4 ps, behind an ECO delay cell that the legalizer had moved
+from its pin. The rest of this section gives the builds before the release.
 
 The build folder was lost with its machine, so the partition was built again
 from an empty folder with ``make slice-final THREADS=8`` and ``make
@@ -43,8 +54,9 @@ removed.
 Open items of the current builds
 --------------------------------
 
-The README lists these items in short. Each is open on the partition of
-c340e6b and the top of c7740a2 unless it names another run.
+These items are open on the partition of c340e6b and the top of c7740a2
+unless they name another run. The README lists the items open on release
+1.0.
 
 - The ECO rounds route in a spine at 89% utilization. In each round the
   legalization with unchanged cells locked failed on a few new cells and
