@@ -65,6 +65,13 @@ if {[info exists eco_pass_through] && $eco_pass_through} {
 }
 set before [cell_snapshot $block]
 global_route -start_incremental
+# Where the level asks, the cells that each step adds or changes are legalized before
+# the next step, which times them at their legal places (flow/eco_legal_steps.tcl).
+if {[info exists eco_legal_steps] && $eco_legal_steps} {
+  source $::env(FLOW_DIR)/eco_legal_steps.tcl
+} else {
+  proc legal_step {name} {}
+}
 
 # The registers on port paths, as the names of their clock pins among ARRIVALS
 # These are the endpoints of paths from inputs and the startpoints of paths to outputs.
@@ -322,10 +329,64 @@ if {[info exists eco_hold_keep]} {
 }
 
 # Rebuffer clock sinks still slow on the routed wires
+# Where the level names its port edges, their port registers stay on their clock nets.
+set port_edge_pins {}
+if {[info exists eco_port_edges]} {
+  foreach {edge inputs outputs} $eco_port_edges {
+    dict set port_edge_pins $edge [port_edge_clock_pins [get_ports $inputs] [get_ports $outputs]]
+    puts "Port registers of the $edge edge: [llength [dict get $port_edge_pins $edge]]"
+  }
+}
 if {[info exists eco_clock_sink_slew]} {
   set clock_sink_slew $eco_clock_sink_slew
-  rebuffer_slow_clock_sinks ${tag}_clock_fix_
+  set keep {}
+  foreach pin [concat {*}[dict values $port_edge_pins]] {
+    dict set keep $pin 1
+  }
+  rebuffer_slow_clock_sinks ${tag}_clock_fix_ $keep
 }
+
+# Give the early port registers of each edge a clock buffer
+# The port register target holds each edge's port registers within 30 ps of their
+# mean. On the top of release 1.0, 17 north port registers on ungated leaves of the
+# result drains arrived 20 to 31 ps before the mean of the gated request entries.
+# The registers of one clock net that arrive more than the given time (ps) before
+# their edge's mean share one buffer at their centre, which delays them by its own
+# delay; setup and hold repair below time the change.
+if {[info exists eco_port_early]} {
+  set early_buffers 0
+  dict for {edge pins} $port_edge_pins {
+    set times {}
+    foreach pin $pins {
+      lappend times [get_property [get_pins $pin] arrival_max_rise]
+    }
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set early_nets {}
+    foreach pin $pins time $times {
+      if {$mean - $time > $eco_port_early} {
+        dict lappend early_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+      }
+    }
+    dict for {net loads} $early_nets {
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        lassign [pin_place [get_pins $load]] px py
+        set x [expr {$x + $px / [llength $loads]}]
+        set y [expr {$y + $py / [llength $loads]}]
+      }
+      set buffer "${tag}_port_clock_$early_buffers"
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets $net] \
+        -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+      incr early_buffers
+      puts [format "Port registers of the %s edge: %d on %s arrive over %.1f ps before the mean of %.1f ps, now behind a buffer" \
+        $edge [llength $loads] $net $eco_port_early $mean]
+    }
+  }
+  puts "Clock buffers for early port registers: $early_buffers"
+}
+legal_step clock
 
 # Repair slew and capacitance, then hold and setup
 # Free scan_en as in the earlier stages, so that shift paths keep their hold repair.
@@ -384,6 +445,38 @@ if {[info exists eco_slew_repeater]} {
       puts "Capacitance: the loads of $pin get a repeater"
     }
   }
+  # Where the level asks, the data loads of nets that no repair can resize, those
+  # driven by an input port or by a partition or SRAM pin, join them when their slew
+  # is within a margin of the limit, since the ECO's route may detour the wires: a
+  # partition rebuild read 317.8 ps at SS on the input buffer of fill_data[9] before
+  # its ECO and 329.8 ps after, and release 1.0's top 344.6 ps behind a partition
+  # output. Nets of standard cells are left to repair_design and its margin: a first
+  # run that split every near net also split a register's QN net, which sped its
+  # scan link and took shift hold at FF from +23.8 to -5.6 ps.
+  if {[info exists eco_slew_repeater_threshold]} {
+    set near 0
+    set fixed_drivers [get_ports -quiet [all_inputs -no_clocks]]
+    foreach cell [get_cells -quiet *] {
+      if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+        set fixed_drivers [concat $fixed_drivers [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    foreach driver $fixed_drivers {
+      if {[sta::object_type $driver] eq "Port"} {
+        set net [get_nets -quiet [get_full_name $driver]]
+      } else {
+        set net [get_nets -quiet -of_objects $driver]
+      }
+      if {$net eq ""} continue
+      foreach sta_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $sta_pin slew_max] <= $eco_slew_repeater_threshold} continue
+        if {[llength [get_property $sta_pin clocks]]} continue
+        lappend slow_pins [get_full_name $sta_pin]
+        incr near
+      }
+    }
+    puts "Loads of ports, partitions and SRAMs over $eco_slew_repeater_threshold ps of slew: $near"
+  }
   foreach pin [lsort -unique $slow_pins] {
     if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
     if {[get_property $sta_pin direction] ne "input" || [llength [get_property $sta_pin clocks]]} continue
@@ -411,6 +504,7 @@ if {[info exists eco_slew_repeater]} {
   }
   puts "Repeaters on slow wires: $repeaters"
 }
+legal_step design
 write_timing_reports $reports ${tag}_design "extracted, with changed nets estimated"
 # Repair hold with delay cells at the failing pins, where the level names a cell
 # The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
@@ -470,6 +564,7 @@ if {[info exists eco_hold_cells]} {
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
+legal_step hold
 if {[info exists eco_repair_tns_percent]} {
   set repair_tns_percent $eco_repair_tns_percent
 }
@@ -492,6 +587,7 @@ foreach pin_name $gate_ends {
   replace_cell [get_full_name $cell] ${stem}SL
   puts "Clock gate [get_full_name $cell] from $master to ${stem}SL for setup at [get_full_name $pin]"
 }
+legal_step setup
 write_timing_reports $reports ${tag}_placed "extracted, with new nets unwired"
 
 legalize_changed $block $before

@@ -141,7 +141,7 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
 # One ECO stage on the routed database, routing only the nets that it changes
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/repair_procs.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/repair_procs.tcl flow/eco_legal_steps.tcl
 	$(call logged,$(top_env) ECO_SOURCE=route $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/finish.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)

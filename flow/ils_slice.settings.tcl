@@ -92,6 +92,10 @@ set eco_hold_margin 10
 # partition kept 335.6 ps of slew at SS on the input buffer of fill_data[75], whose
 # pin lies on the east edge and whose buffer sits about 84 um west of it.
 set eco_slew_repeater BUFx4f_ASAP7_75t_SL
+# Data pins within 50 ps of the limit get the repeater too: the ECO reroutes every
+# net, and a rebuild's fill_data[9] input buffer went from 317.8 ps at SS before its
+# ECO to 329.8 ps after it (release 1.0 sign-off).
+set eco_slew_repeater_threshold 270
 # Route every signal and clock net again on its global route
 # The repair after routing of one rebuild kept 1,382 router violations through every
 # pass, and an ECO that routed only its changed nets still left 83 to 197.

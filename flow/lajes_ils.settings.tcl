@@ -121,6 +121,10 @@ set eco_changed_net_parasitics placement
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_slew_repeater BUFx4f_ASAP7_75t_SL
+# Data pins within 40 ps of the limit get the repeater too, since the ECO reroutes
+# every net: release 1.0's top kept 344.6 ps at SS on four miss-buffer registers
+# behind a partition output pin.
+set eco_slew_repeater_threshold 280
 # Few endpoints fail by then, so setup repair works on all of them.
 set eco_repair_tns_percent 100
 # The clock slew limit is 60 ps at TT, and the slow corner's edges are about 10% slower.
@@ -128,12 +132,25 @@ set eco_repair_tns_percent 100
 # port registers 56.7 ps after the mean in sign-off, against 47.15 ps (run record
 # "lajes_ils: routing", "ECO with estimated wires on changed nets").
 set eco_clock_sink_slew 64
+# The port edges of the port register target (its inputs, then its outputs). Their
+# port registers stay on their clock nets when slow sinks are rebuffered: in release
+# 1.0 one such buffer put the request entry's accepted_reg of port 2 41.3 ps after
+# the north mean, against 30 ps. Port registers more than eco_port_early (ps) before
+# their edge's mean get a clock buffer.
+set eco_port_edges {
+  north {req*_valid req*_data* res*_ready} {req*_ready res*_valid res*_data*}
+  south {fill_rsp_* fill_req_credit} {fill_req_valid fill_req_data* fill_rsp_credit}
+}
+set eco_port_early 20
 set eco_hold_margin 8
 # Delay cells for the failing hold pins, each with its hold gain at FF and its setup
 # cost at SS in ps. The top's sign-off reports show an HB1 at about 9.5 ps at FF and
 # an HB4 at about 36 ps at FF and 56 ps at SS; the costs are rounded up.
 set eco_hold_cells {HB1xp67_ASAP7_75t_L 10 20 HB4xp67_ASAP7_75t_L 35 65}
 set eco_hold_setup_guard 25
+# Legalization moves the new cells, up to 74.2 um in release 1.0's top ECO, so each
+# ECO step's cells are legalized and timed at their places before the next step.
+set eco_legal_steps 1
 set eco_hold_passes 6
 set eco_route_end_iteration 30
 # The ECO drops every wire and routes every net again on its kept global route. On the

@@ -87,8 +87,11 @@ proc clock_groups {places span count} {
 # The tree builder's leaves reach up to 60 um and 30 sinks, and the register clock's root
 # buffer stands far from its pin. Each sink group gets a buffer at its centre, and a long
 # single-load net gets a chain of buffers. New buffers are named PREFIX and a number.
-proc rebuffer_slow_clock_sinks {prefix} {
+# A group of sinks that holds a pin named in KEEP stays on its net, which the other
+# groups leave, so that port registers keep the arrival that their budget counts from.
+proc rebuffer_slow_clock_sinks {prefix {keep {}}} {
   global clock_sink_slew clock_buffers clock_leaf_span clock_leaf_sinks clock_chain_step
+  set kept 0
   set slow_nets {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $clock_sink_slew} {
@@ -116,6 +119,10 @@ proc rebuffer_slow_clock_sinks {prefix} {
     # Chain a long single load, or give a short one a stronger driver
     if {[llength $loads] == 1} {
       set load [lindex $loads 0]
+      if {[dict exists $keep [get_full_name $load]]} {
+        incr kept
+        continue
+      }
       set target [pin_place $load]
       set reach [expr {abs([lindex $target 0] - [lindex $source 0]) + abs([lindex $target 1] - [lindex $source 1])}]
       if {$reach < $clock_chain_step} {
@@ -157,7 +164,19 @@ proc rebuffer_slow_clock_sinks {prefix} {
       lappend places $load {*}[pin_place $load]
     }
     set groups [clock_groups $places $clock_leaf_span $clock_leaf_sinks]
+    set buffered 0
     foreach group $groups {
+      set kept_group 0
+      foreach {pin px py} $group {
+        if {[dict exists $keep [get_full_name $pin]]} {
+          set kept_group 1
+        }
+      }
+      if {$kept_group} {
+        incr kept
+        continue
+      }
+      incr buffered
       set pins {}
       set x 0.0
       set y 0.0
@@ -172,9 +191,37 @@ proc rebuffer_slow_clock_sinks {prefix} {
         -buffer_name $buffer -net_name ${buffer}_net
       incr added
     }
-    puts "Clock net $name: [llength $loads] sinks in [llength $groups] groups"
+    puts "Clock net $name: [llength $loads] sinks in [llength $groups] groups, $buffered buffered"
   }
-  puts "Clock buffers added: $added"
+  puts "Clock buffers added: $added; $kept sink groups with port registers kept on their nets"
+}
+
+# List the clock pins of the port registers of one edge
+# A port register is a register that one of the INPUTS reaches, or that reaches one
+# of the OUTPUTS, with no other register between; clock gates are left out. This is
+# the definition of the port register target (scripts/targets/port_registers.tcl).
+proc port_edge_clock_pins {inputs outputs} {
+  set names {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unconstrained] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 -unconstrained] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  set clock_pins {}
+  foreach name [dict keys $names] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin ne "" && ![string match ICG* [get_property [get_cells $name] ref_name]]} {
+      lappend clock_pins [get_full_name $clock_pin]
+    }
+  }
+  return $clock_pins
 }
 
 # Note every cell's master, place, orientation and pin nets
@@ -217,6 +264,29 @@ proc legalize_changed {block before} {
     puts "Legalization with unchanged cells locked failed ($message), legalizing every cell"
     detailed_placement
   }
+}
+
+# Mark the nets of every cell that legalization moved for a new estimate
+# The estimator follows the resizer's edits, but not the moves of detailed
+# placement outside a repair, so a delay cell that legalization took 15.7 um from
+# its register kept its estimate at the pin (the top's ECO of release 1.0 timed
+# +0.8 ps there and -80.9 ps once routed). Taking a pin off its net and back
+# marks the net.
+proc mark_moved_nets {block before} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "Nets of $moved cells moved by legalization marked for a new estimate"
 }
 
 # Drop the wires of every net whose pins changed or moved

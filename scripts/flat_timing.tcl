@@ -95,6 +95,14 @@ proc worst_register_slack {delay} {
 }
 puts [format "RESULT mode %s corner %s registers only: setup WNS %.1f ps hold WNS %.1f ps" \
   $mode $corner [worst_register_slack max] [worst_register_slack min]]
+# The report ends with the worst register-to-register path of each kind.
+sta::redirect_file_append_begin $::env(REPORT)
+puts "\nRegister-to-register paths\n"
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max \
+  -fields {slew cap} -digits 1
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay min \
+  -fields {slew cap} -digits 1
+sta::redirect_file_end
 
 # Measure the clock at every register across both levels, in ps
 # Skew through the hierarchy is the spread of clk arrivals over every top and partition

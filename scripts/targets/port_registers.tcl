@@ -16,30 +16,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Find the port registers of each edge
-# A port register is a register that an input port reaches, or that reaches an output port,
-# without another register between. The register port runs on reg_clk and is left out.
+# The flow's ECO keeps the same registers on their clock nets and uses the same
+# definition (port_edge_clock_pins in flow/repair_procs.tcl): a register that an
+# input port reaches, or that reaches an output port, without another register
+# between. The register port runs on reg_clk and is left out.
+source $::env(FLOW_DIR)/repair_procs.tcl
 proc port_registers {inputs outputs} {
-  set names {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unconstrained] {
-    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {$cell ne ""} {
-      dict set names [get_full_name $cell] 1
-    }
-  }
-  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 -unconstrained] {
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {$cell ne ""} {
-      dict set names [get_full_name $cell] 1
-    }
-  }
-  set clock_pins {}
-  foreach name [dict keys $names] {
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {$clock_pin ne "" && ![string match ICG* [get_property [get_cells $name] ref_name]]} {
-      lappend clock_pins $clock_pin
-    }
-  }
-  return $clock_pins
+  set names [port_edge_clock_pins $inputs $outputs]
+  return [expr {[llength $names] ? [get_pins $names] : {}}]
 }
 set edges [dict create \
   north [port_registers [get_ports {req*_valid req*_data* res*_ready}] [get_ports {req*_ready res*_valid res*_data*}]] \
