@@ -603,11 +603,52 @@ The DRC count is the detailed router's.
      - 308.4 x 281.9 um, 78,446 cells placed
      - ``release-1.0.rst``
 
+   * - ``ils_slice``, release 1.0's routed partition, ECO splitting every
+       data load over 270 ps (trial at 8 threads)
+     - ECO stage
+     - +5.9
+     - 0
+     - -5.8 (shift links)
+     - not read
+     - 0 (10,387, 2,159, 1,583, 80, 11, 4, 4, 0)
+     - 1,344 s for the stage
+     - ``eco-legal-places.rst``
+   * - ``ils_slice``, the same with clock wires kept (trial)
+     - ECO stage
+     - +6.3
+     - 0
+     - -5.6 (shift links)
+     - not read
+     - 0 (7 passes)
+     - 1,471 s
+     - ``eco-legal-places.rst``
+   * - ``ils_slice``, the same ECO splitting only loads of ports,
+       partitions and SRAMs (52a6587)
+     - ECO stage
+     - +2.9
+     - 0
+     - +7.8
+     - not read
+     - 0 (10,375, 2,236, 1,657, 81, 18, 7, 0)
+     - 1,393 s
+     - ``eco-legal-places.rst``
+   * - ``lajes_ils``, release 1.0's routed top, ECO with each step at legal
+       places (52a6587 at 6 threads, on release 1.0's partition views)
+     - ECO stage
+     - -74.6 (-21.0 at legal places, scan_in paths only)
+     - -458.8
+     - -0.0
+     - not read
+     - 0 (47,814, 10,912, 9,372, 482, 33, 12, 10, 10, 0)
+     - 4,116 s for the stage
+     - ``eco-legal-places.rst``
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing,
 ``lajes_ils-cts.rst`` the first clock trees of the top, and
 ``lajes_ils-spine.rst`` the trials on the 100 um spine, and
-``release-1.0.rst`` the release run. ``history.rst`` keeps
+``release-1.0.rst`` the release run, ``eco-legal-places.rst`` the ECO
+changes after it. ``history.rst`` keeps
 the project's run history in prose. The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).

@@ -156,7 +156,7 @@ signoff_check() {
   else
     report=$signoff_out/$level/report.json
     run_check "$name" signoff run "signoff/$level.toml" --record -j "$jobs" --out "$signoff_out/$level"
-    line=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
+    line=$(grep -oE '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
   fi
   figure=""
   verdict=FAIL
