@@ -137,7 +137,14 @@ Findings of the first review
        round (d1f989d) clocks those 4 registers from the input net of that
        buffer, and the sign-off runs on the second and third rounds' layouts
        pass port skew (run record "lajes_ils: routing", "Second and third ECO
-       rounds on the changed nets").
+       rounds on the changed nets"). Release 1.0 failed the 30 ps bar (north
+       41.3 ps late, one register behind a slow-sink buffer). The ECO now
+       keeps port registers off those buffers and buffers the clock of port
+       registers more than 20 ps before their edge's mean. The build of
+       52a6587 passes the target (north 16.5 ps early to 10.8 ps late, south
+       1.9 ps early to 10.4 ps late) and sign-off port skew (31.9 ps against
+       47.15 ps), though the registers are still not on branches of their
+       own (run record "Build of 52a6587: make signoff from a fresh clone").
 
 Findings of the second review
 -----------------------------

@@ -8,14 +8,16 @@ with the top's own logic and six SRAMs. You place and connect ``lajes_ils`` as
 a block. The partition's views come with it, because the top's GDS, netlist,
 SPEF and flat timing use them, but you never connect to a partition pin.
 
-The block is not signed off. In release 1.0 (5fd0fbd, ``make signoff`` from
-a fresh clone), the partition fails sign-off on one slew pin and the top on
-setup at SS and on slew at SS ("Lajes-ILS", section "Release 1.0"). The
-outline, partition places, clock arrivals and clock targets below are that
-release's. The pin loads, the power figures and the IR sources are from the
-earlier top of c7740a2 and have not been read again. Every figure below names the run that gave
-it, and the top's figures will change with its next build. The behaviour at
-the ports is specified in "Lajes-ILS interface", and the floorplan, clocks and
+The block is not signed off. In the build of 52a6587 (``make signoff`` from a
+fresh clone), the partition reaches SIGNOFF PASS and the top fails on hold at
+FF by 1.7 ps and on four slew pins at SS ("Lajes-ILS", section "Current
+build"). The outline and partition places below are the same in that build.
+The clock arrivals and clock targets below are still those of release 1.0
+(5fd0fbd), which had the same floorplan and clock stage, and the build of
+52a6587 has not been read for them here. The pin loads, the power figures and
+the IR sources are from the earlier top of c7740a2 and have not been read
+again. Every figure below names the run that gave it. The behaviour at the
+ports is specified in "Lajes-ILS interface", and the floorplan, clocks and
 budgets are derived in "Lajes-ILS implementation plan".
 
 Runs quoted here

@@ -643,12 +643,33 @@ The DRC count is the detailed router's.
      - 4,116 s for the stage
      - ``eco-legal-places.rst``
 
+   * - ``ils_slice``, build of 52a6587 (``make signoff`` from a fresh
+       clone, 8 threads)
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +3.5 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - not read
+     - 0
+     - 104.1 x 135.5 um, 36,578 cells placed
+     - ``build-52a6587.rst``
+   * - ``lajes_ils``, build of 52a6587 (the same run, 12 threads)
+     - sign-off (SIGNOFF FAIL, 26 checks pass)
+     - +5.4 (sign-off, SS; -51.5 at global route, -26.7 after the ECO's
+       route)
+     - 0
+     - -1.7 (sign-off, FF)
+     - not read
+     - 0 (ECO: 49,296, 10,659, 9,458, 535, 40, 5, 0)
+     - 308.4 x 281.9 um, 78,373 cells placed
+     - ``build-52a6587.rst``
+
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,
 ``lajes_ils-route.rst`` the top's congestion and routing,
 ``lajes_ils-cts.rst`` the first clock trees of the top, and
 ``lajes_ils-spine.rst`` the trials on the 100 um spine, and
 ``release-1.0.rst`` the release run, ``eco-legal-places.rst`` the ECO
-changes after it. ``history.rst`` keeps
+changes after it, and ``build-52a6587.rst`` the build that carries them. ``history.rst`` keeps
 the project's run history in prose. The other records in this folder explain single flow faults: the threshold
 voltage mix at synthesis (``ils_slice-vt-mix.rst``) and the scan nets after
 the swap (``ils_slice-scan-nets.rst``).

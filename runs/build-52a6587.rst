@@ -50,6 +50,12 @@ earlier run on the same build, before the stale slew row left
 The release script judged that run FAIL, because it compared the whole
 console line (``SIGNOFF PASS ils_slice: 27 passed; ...``) with the two words
 that it read from the report. The script now compares the first two words.
+Run alone at b4abcdb on the same layout (``RELEASE_ONLY=signoff_ils_slice``,
+``SIGNOFF_JOBS=6``, its own ``RELEASE_DIR`` and ``SIGNOFF_OUT``), the check
+ran ``signoff run --record`` again and wrote::
+
+   signoff_ils_slice        PASS  SIGNOFF PASS, 27 pass, 7 n/a
+   RELEASE PARTIAL: 1 of 1 checks passed, but checks were left out or sign-off was not run
 
 Top
 ---

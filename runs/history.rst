@@ -1,14 +1,30 @@
 Run history
 ===========
 
-The README's table of targets carries the figures of release 1.0 (5fd0fbd),
-built by ``make signoff`` from a fresh clone. The figures and open items of
+The README's table of targets carries the figures of the build of 52a6587,
+made by ``make signoff`` from a fresh clone. The figures and open items of
 earlier builds that it carried before are kept here, each with the run that
 gave it. The run records in this folder give each run in full, and "Runs"
 holds the table of runs.
 
 Current builds
 --------------
+
+The build of 52a6587 ran the ECO changes of "ECO at legal places" on the
+same flow. Its partition reached SIGNOFF PASS with setup at SS +3.5 ps and
+hold at FF +7.8 ps. Its top met setup at every corner (+5.4 ps at SS) and
+failed hold at FF by 1.7 ps and slew at four pins (run record "Build of
+52a6587: make signoff from a fresh clone").
+
+Release 1.0 (5fd0fbd, tagged ``v1.0``) read, in its sign-off runs: partition
+setup at SS +10.6 ps and hold at FF +6.2 ps, with one slew pin at 329.8 ps;
+top setup at SS -83.4 ps on 15 endpoints and hold at FF +1.7 ps, with five
+slew pins (worst 344.6 ps). Its checks ended RELEASE FAIL, 4 of 13: flat
+timing between registers at -2.3 ps at SS, north port registers 31.2 ps early
+to 41.3 ps late, tap spread 1.9 ps, insertion 542.8 ps, skew 76.2 ps,
+hold-buffer area 5.77% and 2.28%. ``make handoff`` in its clone passed every
+check, with tap spreads of 1.9, 1.2 and 1.9 ps, insertion of 542.8, 411.1
+and 335.1 ps and skew of 76.2, 62.4 and 54.6 ps at SS, TT and FF.
 
 Release 1.0 rebuilt both levels from an empty folder at 5fd0fbd, the
 partition at 8 threads and the top at 12 (run record "Release 1.0: make

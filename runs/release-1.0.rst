@@ -6,7 +6,7 @@ clone in a new folder with no build folder, on this machine's 15 cores: the
 partition at 8 threads and the top at 12, as ``flow/signoff.mk`` pins them
 when the command line gives no count. This record gives the build's stage
 lines, the causes of its misses and what each needs next. The sign-off
-verdicts and the project's checks are in the README, section "Release 1.0",
+verdicts and the project's checks are in "Run history", section "Current builds",
 and the summary's lines are at the end of this record.
 
 Build
