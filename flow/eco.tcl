@@ -2,7 +2,7 @@
 # A last round on the repaired, routed and extracted level: port register clocks
 # moved up the tree, hold buffers taken off setup paths that have hold to spare,
 # slow clock sinks, slew, capacitance, hold and setup, then a route of the changed
-# nets only, or of every net on its kept global route. Each move is one that the
+# nets only, or of every net on its kept global route or on a new one. Each move is one that the
 # level's settings ask for; the changed nets are timed on estimated wires where
 # the level names a source for them.
 source $::env(FLOW_DIR)/platform.tcl
@@ -64,7 +64,16 @@ if {[info exists eco_pass_through] && $eco_pass_through} {
   exit
 }
 set before [cell_snapshot $block]
-global_route -start_incremental
+# Route every net globally again after the ECO's changes, where the level asks
+# The incremental route moves only the changed nets, round the unchanged ones. On the
+# top of the build of d545e8f it ended with congestion (GRT-0115), and the changed
+# request inputs of port 0 took global routes over 200 um long between cells 17 um
+# apart (-3,141.2 ps at SS). A full global route on the ECO's placement shares the
+# room among all nets, as the repair after routing does (flow/route_repair.tcl).
+set full_global_route [expr {[info exists eco_full_global_route] && $eco_full_global_route}]
+if {!$full_global_route} {
+  global_route -start_incremental
+}
 # Where the level asks, the cells that each step adds or changes are legalized before
 # the next step, which times them at their legal places (flow/eco_legal_steps.tcl).
 if {[info exists eco_legal_steps] && $eco_legal_steps} {
@@ -593,20 +602,38 @@ write_timing_reports $reports ${tag}_placed "extracted, with new nets unwired"
 legalize_changed $block $before
 set_case_analysis 0 [get_ports scan_en]
 
-# Route the changed nets only
+# Route the changed nets, or every net where the level asks
 drop_changed_wires $block $before
-set incremental_options {}
-if {[info exists route_repair_congestion_iterations]} {
-  set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt {*}$incremental_options
-foreach {name net} $cut_loose {
-  odb::dbInst_destroy [$block findInst $name]
-  odb::dbNet_destroy [$block findNet $net]
+if {$full_global_route} {
+  foreach {name net} $cut_loose {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet $net]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion_$tag.rpt -verbose
+} else {
+  set incremental_options {}
+  if {[info exists route_repair_congestion_iterations]} {
+    set incremental_options [list -congestion_iterations $route_repair_congestion_iterations -allow_congestion]
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt {*}$incremental_options
+  foreach {name net} $cut_loose {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy [$block findNet $net]
+  }
 }
 # Route every net again on its global route, where the level asks
-# The global routes of unchanged nets stay as they were, so the detailed route
-# follows the same paths. On the top, the detailed route of the changed nets
+# After an incremental global route, the global routes of unchanged nets stay as they
+# were, so the detailed route follows the same paths. On the top, the detailed route of the changed nets
 # alone had 60,877 violations after its first pass and 33,167 after its second,
 # against 45,649 and 10,408 when every net was routed.
 # Clock nets may keep their wires, so that register clock arrivals stay as the

@@ -170,8 +170,54 @@ foreach inst $top_roots {
 }
 puts "H-tree: $trunk_index trunk buffers, root, two branches, top roots [lmap inst $top_roots {$inst getName}]"
 
-# Legalize the new buffers, then hold them
+# Legalize the new buffers
 detailed_placement
+
+# Give every tap buffer the same distance from its partition's clock pin
+# The spine's SRAMs stand beside the north partitions' clock pins, so legalization puts
+# those tap buffers 13.8 um along the spine's edge, while the south ones stay at their
+# pins. Each tap buffer then goes as far from its pin as the farthest one, on the side
+# away from the die's centre, so that the taps and their branches stay mirror images
+# (run record "Build of d545e8f": the north taps 17.8 to 20.1 ps later at SS).
+proc tap_offsets {} {
+  global block partition_pins centre_y
+  set offsets {}
+  set index 0
+  foreach iterm $partition_pins {
+    set pin_box [$iterm getBBox]
+    set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set site_y [expr {round($pin_y / 0.27) * 0.27}]
+    set tap_y [ord::dbu_to_microns [lindex [[$block findInst htree_tap$index] getLocation] 1]]
+    set outward [expr {$pin_y >= $centre_y ? 1.0 : -1.0}]
+    lappend offsets [list $index $site_y $outward [expr {($tap_y - $site_y) * $outward}]]
+    incr index
+  }
+  return $offsets
+}
+set reach 0.0
+foreach entry [tap_offsets] {
+  set offset [lindex $entry 3]
+  if {abs($offset) > abs($reach)} {
+    set reach $offset
+  }
+}
+if {abs($reach) > 0.5} {
+  foreach entry [tap_offsets] {
+    lassign $entry index site_y outward offset
+    set inst [$block findInst htree_tap$index]
+    set y [expr {round(($site_y + $outward * $reach) / 0.27) * 0.27}]
+    $inst setLocation [lindex [$inst getLocation] 0] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+set offsets [lmap entry [tap_offsets] {format %.2f [lindex $entry 3]}]
+puts "Tap buffers from their clock pins, outward (um): $offsets"
+if {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets] > 1.0} {
+  puts "Warning: the tap buffers stand at unequal distances from their clock pins"
+}
+
+# Hold the H-tree's buffers where they are
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {
     $inst setPlacementStatus FIRM

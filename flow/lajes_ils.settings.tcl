@@ -164,6 +164,12 @@ set eco_route_end_iteration 30
 # wire dropped, the clock's too, the same edits routed as the full route had (runs
 # record "lajes_ils: regions on the 100 um spine", "ECO route on kept global routes").
 set eco_route_all_nets 1
+# The ECO routes every net globally again on its legal places, rather than only the nets
+# that it changed. In the build of d545e8f the incremental route ended with congestion
+# (GRT-0115) and sent port 0's changed request inputs round it (-3,141.2 ps at SS after
+# the route). A full global route of that build's ECO placement ended with no overflow in
+# 15 passes, at -44.2 ps on global-route parasitics.
+set eco_full_global_route 1
 # Threshold voltage swaps after the route that leave a path under this hold slack (ps)
 # are undone.
 set eco_swap_hold_margin 0.0
