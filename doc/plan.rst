@@ -161,9 +161,14 @@ check.
 
 The H-tree runs on M6 and M7 from a root at the die centre, with two branch
 points on the spine's centre line half a partition height above and below the
-root. Each branch point drives a tap buffer beside the clock pin of each of
-the two partitions beside it. Every clock net that drives no register,
-the H-tree's among them, is routed on M6 and M7 only.
+root. Each branch point drives a tap buffer near the clock pin of each of
+the two partitions beside it. The spine's register-file SRAMs stand beside
+the north partitions' clock pins, so those tap buffers sit 13.77 um from
+their pins along the spine's edge; the south ones are placed as far from
+their pins, away from the die centre, so that the four taps and their
+branches are mirror images. Every clock net that drives no register,
+the H-tree's among them, is routed on M6 and M7 only, in the ECO's global
+route as in the first.
 The top's own registers hang on the tree builder's roots, which sit on the
 trunk beside the H-tree root and so form the top's taps. The builder makes one
 tree for the top's registers and clock gates, because it balances the

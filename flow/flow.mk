@@ -32,6 +32,7 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
   slice-route slice-eco slice-final slice-scan-sim slice-views \
   slice-abstract slice-check top-scan-sim \
   top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-eco top-final \
+  top-eco-resume top-drc-repair \
   top-check flow-ci
 
 slice-synth: $(SLICE_DIR)/synth.v
@@ -108,7 +109,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/detail_route.tcl,$(SLICE_DIR)/logs/route.log)
 $(SLICE_DIR)/route_repair.odb: $(SLICE_DIR)/route.odb flow/route_repair.tcl flow/repair_procs.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/route_repair.tcl,$(SLICE_DIR)/logs/route_repair.log)
-$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route_repair.odb flow/eco.tcl flow/repair_procs.tcl
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/route_repair.odb flow/eco.tcl flow/eco_swaps.tcl flow/repair_procs.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/eco.tcl,$(SLICE_DIR)/logs/eco.log)
 $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/eco.odb flow/finish.tcl
 	$(call logged,$(slice_env) $(OPENROAD) flow/finish.tcl,$(SLICE_DIR)/logs/finish.log)
@@ -141,10 +142,16 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/cts.odb flow/global_route.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/global_route.odb flow/detail_route.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/detail_route.tcl,$(TOP_DIR)/logs/route.log)
 # One ECO stage on the routed database, routing only the nets that it changes
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/repair_procs.tcl flow/eco_legal_steps.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/eco_swaps.tcl flow/repair_procs.tcl flow/eco_legal_steps.tcl
 	$(call logged,$(top_env) ECO_SOURCE=route $(OPENROAD) flow/eco.tcl,$(TOP_DIR)/logs/eco.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.odb flow/finish.tcl
-	$(call logged,$(top_env) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+# Take the top's ECO up again at its swaps, on its saved route and SPEF
+top-eco-resume:
+	$(call logged,$(top_env) $(OPENROAD) flow/eco_resume.tcl,$(TOP_DIR)/logs/eco_resume.log)
+# The router's last markers, where the ECO's route leaves any, on their nets and neighbours
+$(TOP_DIR)/drc_repair.odb: $(TOP_DIR)/eco.odb flow/drc_repair.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/drc_repair.tcl,$(TOP_DIR)/logs/drc_repair.log)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/drc_repair.odb flow/finish.tcl
+	$(call logged,$(top_env) FINISH_SOURCE=drc_repair $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb
@@ -152,6 +159,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-drc-repair: $(TOP_DIR)/drc_repair.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

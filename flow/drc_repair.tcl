@@ -1,0 +1,134 @@
+# Repair of the router's last violations on the routed database
+# The ECO's detailed route can end with a few markers where its passes stop converging.
+# Each attempt drops the wires of every signal net that a marker names or that reaches a
+# cell within reach of a marker, and routes those nets again on their global routes, with
+# the rest of the level's wires kept. The reach widens with each attempt, so that the
+# router has room to find other tracks. A level whose ECO left no marker passes through.
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(SETTINGS)
+source $::env(FLOW_DIR)/repair_procs.tcl
+
+set out $::env(LEVEL_DIR)
+set reports $out/reports
+set source_stage [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOURCE) : "eco"}]
+set tag drc_repair
+set start [clock seconds]
+load_corners $out/$source_stage.odb
+set block [ord::get_db_block]
+
+# Read the markers of a router report: their boxes and the nets that they name
+proc read_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $x1 $y1 $x2 $y2 $layer $nets]
+      set nets {}
+    } elseif {[regexp {^violation type} $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      close $channel
+      error "unread line in $report: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Find a net by its name as the router writes it, with or without escapes
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# The markers that the source stage's route left
+set report $reports/$source_stage.drc.rpt
+set markers [read_markers $report]
+puts "Markers left by the $source_stage route: [llength $markers]"
+set reaches {2.0 5.0 10.0}
+set attempt 0
+while {[llength $markers] && $attempt < [llength $reaches]} {
+  set reach [ord::microns_to_dbu [lindex $reaches $attempt]]
+  set dropped {}
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker x1 y1 x2 y2 layer names
+    foreach name $names {
+      set net [find_net $block $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dropped [$net getName] $net
+      }
+    }
+    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
+      [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
+  }
+  foreach inst [$block getInsts] {
+    # A partition's or an SRAM's nets go only where a marker names them
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$cell xMax] >= $x1 && [$cell xMin] <= $x2 && [$cell yMax] >= $y1 && [$cell yMin] <= $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dropped [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $dropped] {
+    if {[llength [$net getGuides]] == 0} {
+      error "net [$net getName] has no global route to route again on"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "Attempt %d: wires dropped on %d nets within %.1f um of %d markers" \
+    [expr {$attempt + 1}] [dict size $dropped] [lindex $reaches $attempt] [llength $markers]]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  set route_options {}
+  if {[info exists eco_route_end_iteration]} {
+    set route_options [list -droute_end_iter $eco_route_end_iteration]
+  }
+  file delete -force $reports/$tag.drc.rpt
+  route_changed_nets $block $reports $tag $out/logs/maze_$tag.log {*}$route_options
+  set markers [read_markers $reports/$tag.drc.rpt]
+  incr attempt
+}
+if {[llength $markers]} {
+  puts "Warning: [llength $markers] router markers left after $attempt attempts ($reports/$tag.drc.rpt)"
+}
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+global_connect
+check_supply_pins
+
+# Save before extraction, which drops the router's patches, then time the result
+write_db $out/$tag.odb
+extract_all_corners $out/$tag.spef
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
+foreach corner $::session_corners {
+  read_spef -corner $corner $out/$tag.spef
+}
+write_timing_reports $reports $tag extracted
+puts [format "Repair of the router's markers took %d s" [expr {[clock seconds] - $start}]]
