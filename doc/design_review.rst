@@ -360,9 +360,10 @@ other region uses.
        example 490 to 570 ps, with the partition tap between 230 and 269 ps
        (260 and 301 ps of the partition's own tree), so that 20 ps remain.
      - ``make targets-clock-top`` on the routed top, skew through the
-       hierarchy over every register of both levels (110.4 ps at SS on the
-       build of d545e8f, not met). Flat timing at SS on the routed top
-       (113.2 ps).
+       hierarchy over every register of both levels (92.5 ps at SS on the
+       build of 260b00b, met; 110.4 ps on the build of d545e8f, not met).
+       Flat timing at SS on the routed top (93.7 ps on the build of
+       260b00b).
    * - T7
      - The plan restitches the chains by clock leaf but does not say in
        which order of arrival. The top has 18,035 scan registers, so with 12

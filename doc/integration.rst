@@ -285,7 +285,9 @@ The core clock enters at ``clk`` on the north edge at the spine centre and
 drives one ``BUFx16f_ASAP7_75t_L`` trunk buffer on the spine's centre line,
 which feeds the root at the die centre. The root drives two branch buffers
 half a partition height above and below it, and each branch drives a tap
-buffer beside the clock pin of each of the two partitions beside it, through
+buffer 13.77 um from the clock pin of each of the two partitions beside it
+(the north ones cannot stand closer, beside the spine's SRAMs, and the south
+ones stand as far, mirrored), through
 a chain of delay buffers that brings the partitions' registers to the median
 of the top's own. Every net of the H-tree up to the tap buffers is routed on
 M6 and M7 only, with via stacks down to the buffers' pins. The top's
@@ -294,9 +296,9 @@ edge and has a small tree of its own at the east end of the channel.
 
 ``flow/htree_top.tcl`` builds the H-tree. The hand-off carries the script and
 a tap report at each corner, made on the top's final database with the clock
-target script. On the build of d545e8f the clock target script gives the
-four partition clock pins at 192.7 to 213.4 ps at SS, 146.2 to 165.9 ps at
-TT and 120.2 to 139.0 ps at FF, the two north ones last.
+target script. On the build of 260b00b the clock target script gives the
+four partition clock pins at 197.5 to 208.9 ps at SS, 151.5 to 160.7 ps at
+TT and 125.8 to 133.5 ps at FF, the two north ones last.
 
 The clock arrivals that you should plan for are:
 
@@ -309,27 +311,28 @@ The clock arrivals that you should plan for are:
      - Inside a partition, from its clock pin
      - ``reg_clk``, mean at its port registers
    * - SS (0.63 V, 100 C)
-     - 484.3 ps
-     - 452.4 to 562.8 ps
-     - up to 305.1 ps
-     - 456.5 ps
+     - 480.4 ps
+     - 460.3 to 552.8 ps
+     - up to 305.0 ps
+     - 232.5 ps
    * - TT (0.70 V, 25 C)
-     - 361.1 ps
-     - 342.0 to 425.7 ps
-     - up to 232.5 ps
-     - 382.7 ps
+     - 357.5 ps
+     - 349.6 to 417.8 ps
+     - up to 232.4 ps
+     - 177.8 ps
    * - FF (0.77 V, 0 C)
-     - 290.3 ps
-     - 279.8 to 347.4 ps
-     - up to 191.4 ps
-     - 338.5 ps
+     - 286.8 ps
+     - 284.1 to 341.1 ps
+     - up to 191.3 ps
+     - 146.1 ps
 
-All four columns are from the build of d545e8f. The first and last are from
+All four columns are from the build of 260b00b. The first and last are from
 its top sign-off (the mean over the port registers in its port skew check),
 the second and third from the tap report of its clock target script (every
 register of both levels, and the latest partition register after its clock
-pin). In that build's partition sign-off the port registers are clocked at a
-mean of 282.5 ps at SS, within 23.0 ps of that mean.
+pin). In the partition's sign-off, on the same partition layout, the port
+registers are clocked at a mean of 282.5 ps at SS, within 23.0 ps of that
+mean.
 
 The port budgets count from the mean arrival at the port registers, so they
 hold as written when the registers on your side of each port are clocked at
@@ -346,30 +349,30 @@ difference from the budget.
      - Run
    * - spread of the four partition taps
      - 15 ps
-     - 20.7 ps at SS, 19.7 ps at TT, 18.9 ps at FF (not met)
-     - build of d545e8f, target scripts
+     - 11.4 ps at SS, 9.2 ps at TT, 7.7 ps at FF
+     - build of 260b00b, target scripts
    * - insertion delay to any register
      - 595 ps
-     - 562.8 ps at SS (562.8 ps in flat timing)
-     - build of d545e8f, target scripts and flat timing
+     - 552.8 ps at SS (552.8 ps in flat timing)
+     - build of 260b00b, target scripts and flat timing
    * - skew through the hierarchy
      - 100 ps
-     - 110.4 ps at SS, not met (113.2 ps in flat timing); 83.7 ps at TT,
-       67.6 ps at FF
-     - build of d545e8f, target scripts and flat timing
+     - 92.5 ps at SS (93.7 ps in flat timing); 68.2 ps at TT, 57.0 ps at
+       FF
+     - build of 260b00b, target scripts and flat timing
    * - north and south port registers around their mean
      - 30 ps
-     - north 12.9 ps early to 17.4 ps late (1,064 registers), south 3.5 ps
+     - north 16.1 ps early to 14.1 ps late (1,064 registers), south 3.5 ps
        early to 9.4 ps late (319 registers)
-     - build of d545e8f, target scripts
+     - build of 260b00b, target scripts
    * - port registers around their mean, sign-off's bar
      - 47.15 ps
-     - 41.5 ps at SS for ``clk``, 3.1 ps for ``reg_clk``
-     - build of d545e8f, top sign-off
+     - 35.8 ps at SS for ``clk``, 2.8 ps for ``reg_clk``
+     - build of 260b00b, top sign-off
    * - register clock slew at TT
      - 60 ps
-     - 58.3 ps
-     - build of d545e8f, top sign-off
+     - 55.2 ps
+     - build of 260b00b, top sign-off
 
 On a routed database the clock target script reads the extracted wires and
 times each partition's registers on the partition's own routed database, so
@@ -492,7 +495,7 @@ one enable, ``scan_en``, which is also the test enable of every clock gate.
 Chains 0 to 3 are the top's own, and chains 4 + 4k to 7 + 4k are the four
 chains of partition k (``u_slice``\ k), wired through the top without flops
 of its own. The lengths are those of the chain reports that the stitching
-stage wrote for the build of d545e8f (partition and top). Because every scan flop inverts from SI to QN,
+stage wrote for the builds of d545e8f and 260b00b, which read alike (partition and top). Because every scan flop inverts from SI to QN,
 some chains deliver their data inverted, as the table shows.
 
 .. list-table::

@@ -2,8 +2,8 @@
 # The ECO's detailed route can end with a few markers where its passes stop converging.
 # Each attempt drops the wires of every signal net that a marker names or that reaches a
 # cell within reach of a marker, and routes those nets again on their global routes, with
-# the rest of the level's wires kept. The reach widens with each attempt, so that the
-# router has room to find other tracks. A level whose ECO left no marker passes through.
+# the rest of the level's wires kept. The reach widens with each attempt, from the named
+# nets alone, so that the router has room to find other tracks. A level whose ECO left no marker passes through.
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(SETTINGS)
 source $::env(FLOW_DIR)/repair_procs.tcl
@@ -55,7 +55,10 @@ proc find_net {block name} {
 set report $reports/$source_stage.drc.rpt
 set markers [read_markers $report]
 puts "Markers left by the $source_stage route: [llength $markers]"
-set reaches {2.0 5.0 10.0}
+# The first attempt reroutes the nets that the markers name and those of the cells under
+# them. On the top of 260b00b,
+# 503 nets within 2 um of its 10 markers still had 86 markers after 13 passes.
+set reaches {0.0 2.0 5.0}
 set attempt 0
 while {[llength $markers] && $attempt < [llength $reaches]} {
   set reach [ord::microns_to_dbu [lindex $reaches $attempt]]

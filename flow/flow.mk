@@ -150,8 +150,10 @@ top-eco-resume:
 # The router's last markers, where the ECO's route leaves any, on their nets and neighbours
 $(TOP_DIR)/drc_repair.odb: $(TOP_DIR)/eco.odb flow/drc_repair.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/drc_repair.tcl,$(TOP_DIR)/logs/drc_repair.log)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/drc_repair.odb flow/finish.tcl
-	$(call logged,$(top_env) FINISH_SOURCE=drc_repair $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
+# TOP_FINISH_SOURCE=eco finishes the top on its ECO stage, without the repair
+TOP_FINISH_SOURCE ?= drc_repair
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINISH_SOURCE).odb flow/finish.tcl
+	$(call logged,$(top_env) FINISH_SOURCE=$(TOP_FINISH_SOURCE) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
 	$(call stream_gds,$(TOP_DIR),lajes_ils,$(SLICE_DIR)/ils_slice.lef,$(SLICE_DIR)/final.gds)
 top-stitch: $(TOP_DIR)/stitch.odb

@@ -684,6 +684,22 @@ The DRC count is the detailed router's.
      - 308.4 x 281.9 um, 79,125 cells placed
      - ``build-d545e8f.rst``
 
+   * - ``lajes_ils``, build of 260b00b (``make top-final`` from the clock
+       stage at cc1c2da, 12 threads; ``make top-eco-resume`` and ``make
+       top-final TOP_FINISH_SOURCE=eco`` at 260b00b)
+     - sign-off (SIGNOFF FAIL)
+     - -74.2 (sign-off, SS; -44.6 at global route, -114.0 after the
+       detailed route, -122.3 after the ECO's route)
+     - -991.4
+     - +0.2 (sign-off, FF)
+     - 0 in both global routes
+     - 10 (ECO: 49,585, 13,749, 11,507, 1,503, 555 and on to 10 after 30
+       passes)
+     - 308.4 x 281.9 um, placement of d545e8f
+     - ``build-260b00b.rst``
+
+``build-260b00b.rst`` records the build with mirrored tap buffers and the
+ECO's full global route,
 ``build-d545e8f.rst`` records the build with the register-port mend and
 the H-tree on M6 and M7,
 ``lajes_ils-rate.rst`` records the changes that raised the workload rate,

@@ -1,14 +1,24 @@
 Run history
 ===========
 
-The README's table of targets carries the figures of the build of d545e8f,
-and of the build of 52a6587 where the later build did not run a check. The figures and open items of
+The README's table of targets carries the figures of the build of 260b00b,
+and of the builds of d545e8f and 52a6587 where the later build did not run a
+check. The figures and open items of
 earlier builds that it carried before are kept here, each with the run that
 gave it. The run records in this folder give each run in full, and "Runs"
 holds the table of runs.
 
 Current builds
 --------------
+
+The build of 260b00b kept the partition and the top's placement of d545e8f.
+Its tap buffers stand 13.77 um from every partition clock pin, and its ECO
+routes every net globally again. Its top met the clock targets (tap spread
+11.4 ps, skew through the hierarchy 92.5 ps at SS) and hold at every corner,
+and failed setup at SS by 74.2 ps, worst on port 0's request inputs, slew at 60
+pins, and routing and LVS on 10 router markers beside port 0's request
+entries (run record "Build of 260b00b: mirrored tap buffers, the ECO's full
+global route").
 
 The build of d545e8f carried the register-port mend, the top's clock on M6
 and M7 with tap buffers beside the partitions' clock pins, and the ECO's hold
