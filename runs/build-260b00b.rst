@@ -223,7 +223,11 @@ on the same layout, under the new rows, read::
 
 The full run also failed DRC at the same place (8 of M4.AUX.3, 2 of M4.S.1
 and 2 of M6.S.1 at x = 116.8 to 116.9 um, y = 272.3 to 275.4 um, in the 180
-windows that the deck ran); DRC has not run again under its row. Its other
+windows that the deck ran). Under its row, ``signoff run
+signoff/lajes_ils.toml --only drc -j 12`` read::
+
+   OPEN  drc          3 of 6 items passed
+   SIGNOFF PARTIAL lajes_ils (not signed off): 0 passed; open: drc Its other
 checks passed, among them clocks (port skew 35.8 ps at SS, clock slew
 55.2 ps at TT), IR (1.41%), power (213.9 mW), mutants (93.3% and 95%),
 gate-level simulation (24 of 24), crossings (10 of 10) and the bench (16 of
