@@ -227,8 +227,9 @@ windows that the deck ran). Under its row, ``signoff run
 signoff/lajes_ils.toml --only drc -j 12`` read::
 
    OPEN  drc          3 of 6 items passed
-   SIGNOFF PARTIAL lajes_ils (not signed off): 0 passed; open: drc Its other
-checks passed, among them clocks (port skew 35.8 ps at SS, clock slew
+   SIGNOFF PARTIAL lajes_ils (not signed off): 0 passed; open: drc
+
+The full run's other checks passed, among them clocks (port skew 35.8 ps at SS, clock slew
 55.2 ps at TT), IR (1.41%), power (213.9 mW), mutants (93.3% and 95%),
 gate-level simulation (24 of 24), crossings (10 of 10) and the bench (16 of
 16). The run ended::
