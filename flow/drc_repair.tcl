@@ -16,41 +16,6 @@ set start [clock seconds]
 load_corners $out/$source_stage.odb
 set block [ord::get_db_block]
 
-# Read the markers of a router report: their boxes and the nets that they name
-proc read_markers {report} {
-  set markers {}
-  if {![file exists $report]} {
-    error "no router report $report"
-  }
-  set channel [open $report]
-  set nets {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-                 $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list $x1 $y1 $x2 $y2 $layer $nets]
-      set nets {}
-    } elseif {[regexp {^violation type} $line] || [string trim $line] eq ""} {
-      continue
-    } else {
-      close $channel
-      error "unread line in $report: $line"
-    }
-  }
-  close $channel
-  return $markers
-}
-
-# Find a net by its name as the router writes it, with or without escapes
-proc find_net {block name} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
-  }
-  return $net
-}
-
 # The markers that the source stage's route left
 set report $reports/$source_stage.drc.rpt
 set markers [read_markers $report]
@@ -61,50 +26,9 @@ puts "Markers left by the $source_stage route: [llength $markers]"
 set reaches {0.0 2.0 5.0}
 set attempt 0
 while {[llength $markers] && $attempt < [llength $reaches]} {
-  set reach [ord::microns_to_dbu [lindex $reaches $attempt]]
-  set dropped {}
-  set boxes {}
-  foreach marker $markers {
-    lassign $marker x1 y1 x2 y2 layer names
-    foreach name $names {
-      set net [find_net $block $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set dropped [$net getName] $net
-      }
-    }
-    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
-      [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
-  }
-  foreach inst [$block getInsts] {
-    # A partition's or an SRAM's nets go only where a marker names them
-    if {[[$inst getMaster] isBlock]} continue
-    set cell [$inst getBBox]
-    set near 0
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$cell xMax] >= $x1 && [$cell xMin] <= $x2 && [$cell yMax] >= $y1 && [$cell yMin] <= $y2} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set dropped [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $dropped] {
-    if {[llength [$net getGuides]] == 0} {
-      error "net [$net getName] has no global route to route again on"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set dropped [drop_marker_wires $block $markers [lindex $reaches $attempt]]
   puts [format "Attempt %d: wires dropped on %d nets within %.1f um of %d markers" \
-    [expr {$attempt + 1}] [dict size $dropped] [lindex $reaches $attempt] [llength $markers]]
+    [expr {$attempt + 1}] $dropped [lindex $reaches $attempt] [llength $markers]]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   set route_options {}
   if {[info exists eco_route_end_iteration]} {

@@ -515,59 +515,6 @@ if {[info exists eco_slew_repeater]} {
 }
 legal_step design
 write_timing_reports $reports ${tag}_design "extracted, with changed nets estimated"
-# Repair hold with delay cells at the failing pins, where the level names a cell
-# The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
-# put its buffers on long nets, whose driver then ran the wire to the buffer and
-# the buffer the wire to its load (a BUFx2 behind an OAI22x1 took 221 ps at SS
-# once routed, setup -289.5 ps). A delay cell at the failing pin drives only the
-# few microns to it, and the wire in front of it stays as routed. Each pass reads
-# every failing pin on one timing, then gives each a cell while its setup slack
-# keeps the guard. CELLS lists delay cells from the smallest, each with its hold
-# gain at the fast corner and its cost at the slow one, in ps: a pin takes the
-# largest cell whose gain its miss still needs and whose cost its setup can pay.
-proc hold_cells_at_pins {margin guard cells passes} {
-  set block [ord::get_db_block]
-  set added 0
-  set counts {}
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set failing {}
-    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      if {![[$end pin] is_top_level_port]} {
-        lappend failing [get_full_name [$end pin]]
-      }
-    }
-    set chosen {}
-    foreach name $failing {
-      set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
-      set need [expr {$margin - [get_property $pin slack_min]}]
-      set cell ""
-      foreach {master gain cost} $cells {
-        if {$setup - $cost < $guard} break
-        if {$cell ne "" && $gain > $need} break
-        set cell $master
-      }
-      if {$cell eq ""} continue
-      lappend chosen $name $cell
-    }
-    puts "Hold pass $pass: [llength $failing] pins under [format %.1f $margin] ps,\
-      [expr {[llength $chosen] / 2}] with setup to spare"
-    if {![llength $chosen]} break
-    foreach {name master} $chosen {
-      set pin [get_pins $name]
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      set buffer "${::tag}_hold_$added"
-      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $place -buffer_name $buffer -net_name ${buffer}_net
-      dict incr counts $master
-      incr added
-    }
-  }
-  puts "Delay cells added at failing hold pins: $added ($counts)"
-}
 if {[info exists eco_hold_cells]} {
   hold_cells_at_pins $eco_hold_margin $eco_hold_setup_guard $eco_hold_cells $eco_hold_passes
 } else {

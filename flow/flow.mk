@@ -32,7 +32,7 @@ top_env := DESIGN=lajes_ils LEVEL_DIR=$(TOP_DIR) SETTINGS=flow/lajes_ils.setting
   slice-route slice-eco slice-final slice-scan-sim slice-views \
   slice-abstract slice-check top-scan-sim \
   top-synth top-scan top-floorplan top-pdn top-place top-stitch top-cts top-global-route top-route top-eco top-final \
-  top-eco-resume top-drc-repair \
+  top-eco-resume top-drc-repair top-eco-close \
   top-check flow-ci
 
 slice-synth: $(SLICE_DIR)/synth.v
@@ -150,8 +150,12 @@ top-eco-resume:
 # The router's last markers, where the ECO's route leaves any, on their nets and neighbours
 $(TOP_DIR)/drc_repair.odb: $(TOP_DIR)/eco.odb flow/drc_repair.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/drc_repair.tcl,$(TOP_DIR)/logs/drc_repair.log)
-# TOP_FINISH_SOURCE=eco finishes the top on its ECO stage, without the repair
-TOP_FINISH_SOURCE ?= drc_repair
+# The closing ECO: hold buffers off setup paths, slew, and a route of the changed nets and
+# of those at the ECO route's markers
+$(TOP_DIR)/eco_close.odb: $(TOP_DIR)/eco.odb flow/eco_close.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) $(OPENROAD) flow/eco_close.tcl,$(TOP_DIR)/logs/eco_close.log)
+# TOP_FINISH_SOURCE=eco finishes the top on its ECO stage, drc_repair on the repair of its markers alone
+TOP_FINISH_SOURCE ?= eco_close
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINISH_SOURCE).odb flow/finish.tcl
 	$(call logged,$(top_env) FINISH_SOURCE=$(TOP_FINISH_SOURCE) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
@@ -162,6 +166,7 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-drc-repair: $(TOP_DIR)/drc_repair.odb
+top-eco-close: $(TOP_DIR)/eco_close.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

@@ -178,3 +178,23 @@ set eco_swap_hold_margin 0.0
 set eco_hold_flavour_margin 5.0
 set eco_hold_flavour_guard 20.0
 set eco_keep_clock_wires 0
+
+# Closing ECO on the routed database (flow/eco_close.tcl)
+# Failing setup paths give up hold buffers until they reach the target (ps, in the
+# flow's timing, which read 7.1 ps worse than sign-off at SS on the build of 260b00b),
+# while each buffer's output keeps this hold slack (ps) after the buffers taken off.
+# The ECO of 260b00b left 41 request-input paths of port 0 at up to -81.3 ps at SS
+# behind delay cells that it had added, where the fast corner kept over 25 ps of hold.
+set close_setup_target 10.0
+set close_hold_keep 10.0
+# A buffer goes back where one of the loads that it served then reads less hold (ps)
+set close_hold_floor 3.0
+# Slew repair brings every pin of a driver's net to this slew (ps; the limit is 320 ps),
+# and a pin gets a repeater only with this much hold slack (ps) above the floor.
+set close_slew_target 300.0
+set close_repeater_hold 15.0
+# An upsized cell that legalization moves further than this (um) keeps its size
+set close_upsize_move 1.0
+# Where the first route leaves markers, the nets of the cells within these reaches (um)
+# of them are routed again, one reach an attempt.
+set close_marker_reaches {2.0}

@@ -613,3 +613,142 @@ proc repair_setup_keeping_port_buffers {args} {
     }
   }
 }
+
+# Read the markers of a router report: their boxes and the nets that they name
+proc read_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $x1 $y1 $x2 $y2 $layer $nets]
+      set nets {}
+    } elseif {[regexp {^violation type} $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      close $channel
+      error "unread line in $report: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Find a net by its name as the router writes it, with or without escapes
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# Drop the wires of the nets at the router's markers
+# These are the signal nets that a marker names and those of every cell within REACH
+# (um) of a marker; a partition's or an SRAM's nets go only where a marker names them.
+# Returns the number of nets whose wires were dropped.
+proc drop_marker_wires {block markers reach} {
+  set reach [ord::microns_to_dbu $reach]
+  set dropped {}
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker x1 y1 x2 y2 layer names
+    foreach name $names {
+      set net [find_net $block $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dropped [$net getName] $net
+      }
+    }
+    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
+      [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$cell xMax] >= $x1 && [$cell xMin] <= $x2 && [$cell yMax] >= $y1 && [$cell yMin] <= $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set dropped [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $dropped] {
+    if {[llength [$net getGuides]] == 0} {
+      error "net [$net getName] has no global route to route again on"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $dropped]
+}
+
+# Repair hold with delay cells at the failing pins, where the level names a cell
+# The new nets carry no wires here. In the first two ECO runs, repair_timing -hold
+# put its buffers on long nets, whose driver then ran the wire to the buffer and
+# the buffer the wire to its load (a BUFx2 behind an OAI22x1 took 221 ps at SS
+# once routed, setup -289.5 ps). A delay cell at the failing pin drives only the
+# few microns to it, and the wire in front of it stays as routed. Each pass reads
+# every failing pin on one timing, then gives each a cell while its setup slack
+# keeps the guard. CELLS lists delay cells from the smallest, each with its hold
+# gain at the fast corner and its cost at the slow one, in ps: a pin takes the
+# largest cell whose gain its miss still needs and whose cost its setup can pay.
+proc hold_cells_at_pins {margin guard cells passes} {
+  set block [ord::get_db_block]
+  set added 0
+  set counts {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set failing {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {![[$end pin] is_top_level_port]} {
+        lappend failing [get_full_name [$end pin]]
+      }
+    }
+    set chosen {}
+    foreach name $failing {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      set need [expr {$margin - [get_property $pin slack_min]}]
+      set cell ""
+      foreach {master gain cost} $cells {
+        if {$setup - $cost < $guard} break
+        if {$cell ne "" && $gain > $need} break
+        set cell $master
+      }
+      if {$cell eq ""} continue
+      lappend chosen $name $cell
+    }
+    puts "Hold pass $pass: [llength $failing] pins under [format %.1f $margin] ps,\
+      [expr {[llength $chosen] / 2}] with setup to spare"
+    if {![llength $chosen]} break
+    foreach {name master} $chosen {
+      set pin [get_pins $name]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set buffer "${::tag}_hold_$added"
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $place -buffer_name $buffer -net_name ${buffer}_net
+      dict incr counts $master
+      incr added
+    }
+  }
+  puts "Delay cells added at failing hold pins: $added ($counts)"
+  return $added
+}
