@@ -3,7 +3,6 @@
 # only, with every other wire kept:
 # - hold buffers come off failing setup paths where the fast corner keeps hold to
 #   spare, and go back where a load they served then falls under the hold floor;
-# - delay cells left on those paths take a buffer's drive where hold allows;
 # - drivers of pins over the slew limit step up in size while hold allows, and pins
 #   still over it get a repeater halfway from their driver;
 # - pins under the hold floor get delay cells;
@@ -163,54 +162,6 @@ write_timing_reports $reports ${tag}_trim "extracted, with changed nets estimate
 
 global_route -start_incremental
 
-# Give the delay cells left on failing setup paths a buffer's drive
-# A delay cell drives its wire slowly: the ECO's last HB1 on a request input of port 0
-# drove 9.8 fF to its register at 184 ps of slew, 98 ps at SS, where the fast corner
-# still kept 37 ps of hold. On each path still under the setup target, from its
-# endpoint back, each delay cell named hold* or eco_hold* takes the buffer of the
-# level's list for its class, of its flavour, and keeps it while the hold slack at its
-# output stays at the keep margin and the endpoint's setup slack grows.
-set swapped 0
-set swap_paths {}
-foreach end [find_timing_paths -path_delay max -slack_max $close_setup_target -group_path_count 100000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[[$end pin] is_top_level_port]} continue
-  set names {}
-  foreach pin [[$end path] pins] {
-    if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
-      lappend names [get_full_name $pin]
-    }
-  }
-  lappend swap_paths [get_full_name [$end pin]] $names
-}
-set upsized_cells {}
-foreach {endpoint names} $swap_paths {
-  foreach pin_name [lreverse $names] {
-    if {[get_property [get_pins $endpoint] slack_max] >= $close_setup_target} break
-    set pin [get_pins $pin_name]
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} continue
-    set cell_name [get_full_name $cell]
-    set original [get_property $cell ref_name]
-    if {![regexp {^(eco_)?hold} $cell_name] || ![regexp {^HB([0-9])xp67(_ASAP7_75t_\w+)$} $original -> class flavour]} continue
-    if {![dict exists $close_delay_buffers $class]} continue
-    set buffer [dict get $close_delay_buffers $class]$flavour
-    if {[get_lib_cells -quiet */$buffer] eq ""} continue
-    set setup [get_property [get_pins $endpoint] slack_max]
-    replace_cell $cell_name $buffer
-    if {[get_property $pin slack_min] < $close_hold_keep || [get_property [get_pins $endpoint] slack_max] <= $setup} {
-      replace_cell $cell_name $original
-      continue
-    }
-    dict set upsized_cells [[sta::sta_to_db_inst $cell] getName] $original
-    puts [format "Setup at %s: %s from %s to %s" $endpoint $cell_name $original $buffer]
-    incr swapped
-  }
-}
-puts "Delay cells given a buffer's drive: $swapped"
-write_timing_reports $reports ${tag}_swap "extracted, with changed nets estimated"
-
 # Repair what is over the slew limit
 # The driver of each pin over the limit steps up through the sizes of its kind and
 # flavour, and keeps the first that brings every pin of its net to the slew target,
@@ -218,8 +169,7 @@ write_timing_reports $reports ${tag}_swap "extracted, with changed nets estimate
 # would break hold keeps its last size that did not. Registers keep their size, since
 # a larger scan flop moves on the legalized rows. A pin still over the limit then gets
 # a repeater halfway from its driver, with the other slow loads of its net, unless its
-# hold slack has less than the repeater's margin; so do the pins of a cell whose larger
-# size legalization moved too far (below). The ECO's first upsizing to the
+# hold slack has less than the repeater's margin. The ECO's first upsizing to the
 # strongest cell of each kind sped an SRAM's write data and missed its hold by 19.6 ps
 # at FF.
 proc net_worst_slew {net} {
@@ -246,6 +196,7 @@ proc larger_sizes {master} {
   return [lmap pair [lsort -real -index 0 $sizes] {lindex $pair 1}]
 }
 set upsized 0
+set upsized_cells {}
 foreach pin [slew_violators] {
   if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
   set net [get_nets -of_objects $sta_pin]
@@ -272,45 +223,41 @@ foreach pin [slew_violators] {
   }
 }
 puts "Drivers upsized for slew: $upsized"
-proc add_slew_repeaters {} {
-  global close_hold_floor close_repeater_hold eco_slew_repeater tag repeaters
-  set slow_nets {}
-  foreach pin [slew_violators] {
-    if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
-    if {[get_property $sta_pin direction] ne "input" || [llength [get_property $sta_pin clocks]]} continue
-    if {[get_property $sta_pin slack_min] < $close_hold_floor + $close_repeater_hold} {
-      puts "Slew at $pin: no repeater, hold slack [format %.1f [get_property $sta_pin slack_min]] ps"
-      continue
-    }
-    dict lappend slow_nets [get_full_name [get_nets -of_objects $sta_pin]] $sta_pin
+set slow_nets {}
+foreach pin [slew_violators] {
+  if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
+  if {[get_property $sta_pin direction] ne "input" || [llength [get_property $sta_pin clocks]]} continue
+  if {[get_property $sta_pin slack_min] < $close_hold_floor + $close_repeater_hold} {
+    puts "Slew at $pin: no repeater, hold slack [format %.1f [get_property $sta_pin slack_min]] ps"
+    continue
   }
-  dict for {name loads} $slow_nets {
-    set net [get_nets $name]
-    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
-      [get_ports -quiet -of_objects $net -filter "direction == input"]]
-    if {[llength $drivers] != 1} continue
-    lassign [pin_place [lindex $drivers 0]] x0 y0
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [pin_place $load] px py
-      set x [expr {$x + $px / [llength $loads]}]
-      set y [expr {$y + $py / [llength $loads]}]
-    }
-    set buffer "${tag}_repeater_$repeaters"
-    insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins $loads \
-      -location [clock_step [list $x0 $y0] [list $x $y] 0.5] -buffer_name $buffer -net_name ${buffer}_net
-    puts "Slew: $name split halfway to [llength $loads] slow loads"
-    incr repeaters
-  }
-  puts "Repeaters on slow wires: $repeaters"
+  dict lappend slow_nets [get_full_name [get_nets -of_objects $sta_pin]] $sta_pin
 }
 set repeaters 0
-add_slew_repeaters
+dict for {name loads} $slow_nets {
+  set net [get_nets $name]
+  set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+    [get_ports -quiet -of_objects $net -filter "direction == input"]]
+  if {[llength $drivers] != 1} continue
+  lassign [pin_place [lindex $drivers 0]] x0 y0
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [pin_place $load] px py
+    set x [expr {$x + $px / [llength $loads]}]
+    set y [expr {$y + $py / [llength $loads]}]
+  }
+  set buffer "${tag}_repeater_$repeaters"
+  insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins $loads \
+    -location [clock_step [list $x0 $y0] [list $x $y] 0.5] -buffer_name $buffer -net_name ${buffer}_net
+  puts "Slew: $name split halfway to [llength $loads] slow loads"
+  incr repeaters
+}
+puts "Repeaters on slow wires: $repeaters"
 
 # Legalize the changed cells and time them at their places
-# An upsized or swapped cell that legalization moves further than the level allows
-# goes back to its size and place: in the first run, larger cells moved up to 22 um.
+# An upsized cell that legalization moves further than the level allows goes back
+# to its size and place: in the first run, larger cells moved up to 22 um.
 set unlegal [cell_snapshot $block]
 legalize_changed $block $before
 set returned 0
@@ -323,13 +270,10 @@ dict for {name original} $upsized_cells {
   $inst swapMaster [[ord::get_db] findMaster $original]
   $inst setLocation $x0 $y0
   $inst setOrient [lindex [dict get $unlegal $name] 2]
-  puts [format "Size: %s back to %s, legalization moved it %.1f um" $name $original $moved]
+  puts [format "Slew: %s back to %s, legalization moved it %.1f um" $name $original $moved]
   incr returned
 }
-# The pins that a returned cell leaves over the limit get repeaters, legalized in turn
 if {$returned} {
-  legalize_changed $block $before
-  add_slew_repeaters
   legalize_changed $block $before
 }
 mark_moved_nets $block $unlegal

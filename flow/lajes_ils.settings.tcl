@@ -195,9 +195,6 @@ set close_slew_target 300.0
 set close_repeater_hold 15.0
 # An upsized cell that legalization moves further than this (um) keeps its size
 set close_upsize_move 1.0
-# The buffer that each delay cell class (HB1 to HB4) may become, of the cell's own width
-# or the next one up
-set close_delay_buffers {1 BUFx2 2 BUFx2 3 BUFx3 4 BUFx4}
 # Where the first route leaves markers, the nets of the cells within these reaches (um)
 # of them are routed again, one reach an attempt.
 set close_marker_reaches {2.0}
