@@ -8,17 +8,16 @@ with the top's own logic and six SRAMs. You place and connect ``lajes_ils`` as
 a block. The partition's views come with it, because the top's GDS, netlist,
 SPEF and flat timing use them, but you never connect to a partition pin.
 
-The block is not signed off. In the build of 52a6587 (``make signoff`` from a
-fresh clone), the partition reaches SIGNOFF PASS and the top fails on hold at
-FF by 1.7 ps and on four slew pins at SS ("Lajes-ILS", section "Current
-build"). The outline and partition places below are the same in that build.
-The clock arrivals and clock targets below are still those of release 1.0
-(5fd0fbd), which had the same floorplan and clock stage, and the build of
-52a6587 has not been read for them here. The pin loads, the power figures and
-the IR sources are from the earlier top of c7740a2 and have not been read
-again. Every figure below names the run that gave it. The behaviour at the
-ports is specified in "Lajes-ILS interface", and the floorplan, clocks and
-budgets are derived in "Lajes-ILS implementation plan".
+The block is not signed off. In the build of 5349f68, the partition reaches
+SIGNOFF PASS and the top reads SIGNOFF OPEN: it misses setup at SS by 26.6 ps
+on 14 endpoints behind port 0's request inputs and the slew limit on 10 pins
+at SS ("Lajes-ILS", section "Current build"). The outline and partition
+places below are the same in that build. The clock arrivals and clock
+targets below are from it. The pin loads, the power figures and the IR
+sources are from the earlier top of c7740a2 and have not been read again.
+Every figure below names the run that gave it. The behaviour at the ports is
+specified in "Lajes-ILS interface", and the floorplan, clocks and budgets are
+derived in "Lajes-ILS implementation plan".
 
 Runs quoted here
 ----------------
@@ -29,6 +28,13 @@ Runs quoted here
    * - Name in this guide
      - What was run
      - Record
+   * - build of 5349f68
+     - the partition and the top up to its ECO from the build of 260b00b,
+       the closing ECO and the final stage at 5349f68; ``signoff run
+       signoff/lajes_ils.toml --record``, the project's checks by ``make
+       signoff-checks RELEASE_ONLY=...`` and the tap report by ``make
+       build/handoff/lajes_ils.clock_taps.rpt``
+     - run record "Build of 5349f68: the closing ECO on the routed top"
    * - release run at 5fd0fbd
      - ``make signoff`` from a fresh clone: both levels built from an empty
        folder, ``signoff run --record`` on each, flat timing and the target
@@ -296,7 +302,7 @@ edge and has a small tree of its own at the east end of the channel.
 
 ``flow/htree_top.tcl`` builds the H-tree. The hand-off carries the script and
 a tap report at each corner, made on the top's final database with the clock
-target script. On the build of 260b00b the clock target script gives the
+target script. On the build of 5349f68 the clock target script gives the
 four partition clock pins at 197.5 to 208.9 ps at SS, 151.5 to 160.7 ps at
 TT and 125.8 to 133.5 ps at FF, the two north ones last.
 
@@ -313,12 +319,12 @@ The clock arrivals that you should plan for are:
    * - SS (0.63 V, 100 C)
      - 480.4 ps
      - 460.3 to 552.8 ps
-     - up to 305.0 ps
+     - up to 304.9 ps
      - 232.5 ps
    * - TT (0.70 V, 25 C)
      - 357.5 ps
      - 349.6 to 417.8 ps
-     - up to 232.4 ps
+     - up to 232.3 ps
      - 177.8 ps
    * - FF (0.77 V, 0 C)
      - 286.8 ps
@@ -326,7 +332,7 @@ The clock arrivals that you should plan for are:
      - up to 191.3 ps
      - 146.1 ps
 
-All four columns are from the build of 260b00b. The first and last are from
+All four columns are from the build of 5349f68. The first and last are from
 its top sign-off (the mean over the port registers in its port skew check),
 the second and third from the tap report of its clock target script (every
 register of both levels, and the latest partition register after its clock
@@ -350,29 +356,29 @@ difference from the budget.
    * - spread of the four partition taps
      - 15 ps
      - 11.4 ps at SS, 9.2 ps at TT, 7.7 ps at FF
-     - build of 260b00b, target scripts
+     - build of 5349f68, target scripts
    * - insertion delay to any register
      - 595 ps
      - 552.8 ps at SS (552.8 ps in flat timing)
-     - build of 260b00b, target scripts and flat timing
+     - build of 5349f68, target scripts and flat timing
    * - skew through the hierarchy
      - 100 ps
      - 92.5 ps at SS (93.7 ps in flat timing); 68.2 ps at TT, 57.0 ps at
        FF
-     - build of 260b00b, target scripts and flat timing
+     - build of 5349f68, target scripts and flat timing
    * - north and south port registers around their mean
      - 30 ps
      - north 16.1 ps early to 14.1 ps late (1,064 registers), south 3.5 ps
        early to 9.4 ps late (319 registers)
-     - build of 260b00b, target scripts
+     - build of 5349f68, target scripts
    * - port registers around their mean, sign-off's bar
      - 47.15 ps
      - 35.8 ps at SS for ``clk``, 2.8 ps for ``reg_clk``
-     - build of 260b00b, top sign-off
+     - build of 5349f68, top sign-off
    * - register clock slew at TT
      - 60 ps
      - 55.2 ps
-     - build of 260b00b, top sign-off
+     - build of 5349f68, top sign-off
 
 On a routed database the clock target script reads the extracted wires and
 times each partition's registers on the partition's own routed database, so

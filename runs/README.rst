@@ -697,7 +697,20 @@ The DRC count is the detailed router's.
        passes)
      - 308.4 x 281.9 um, placement of d545e8f
      - ``build-260b00b.rst``
+   * - ``lajes_ils``, build of 5349f68 (``make top-eco-close`` and ``make
+       top-final`` at 5349f68, 12 threads, on the ECO database of 260b00b)
+     - sign-off (SIGNOFF OPEN, 27 checks)
+     - -26.6 (sign-off, SS; -72.3 before the closing ECO, -16.8 at its
+       legal places, -27.1 after its route)
+     - -128.9
+     - +1.1 (sign-off, FF)
+     - no congestion in the closing ECO's incremental route
+     - 0 (closing ECO: 6,567, 847, 614, 219, 117, 89 and on to 0 after 17
+       passes)
+     - 308.4 x 281.9 um, placement of d545e8f
+     - ``build-5349f68.rst``
 
+``build-5349f68.rst`` records the closing ECO on the routed top,
 ``build-260b00b.rst`` records the build with mirrored tap buffers and the
 ECO's full global route,
 ``build-d545e8f.rst`` records the build with the register-port mend and

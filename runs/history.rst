@@ -1,15 +1,24 @@
 Run history
 ===========
 
-The README's table of targets carries the figures of the build of 260b00b,
-and of the builds of d545e8f and 52a6587 where the later build did not run a
-check. The figures and open items of
+The README's table of targets carries the figures of the build of 5349f68,
+and of the builds of 260b00b, d545e8f and 52a6587 where the later build did
+not run a check. The figures and open items of
 earlier builds that it carried before are kept here, each with the run that
 gave it. The run records in this folder give each run in full, and "Runs"
 holds the table of runs.
 
 Current builds
 --------------
+
+The build of 5349f68 kept the build of 260b00b up to its ECO and ran the
+closing ECO on it: hold buffers off failing setup paths where hold at FF
+keeps 10 ps, slow drivers stepped up and repeaters, and a route of the
+changed nets and of those at the ECO route's markers. Its top read SIGNOFF
+OPEN with 27 checks passing: setup at SS -26.6 ps on 14 endpoints behind
+port 0's request inputs and 10 slew pins at SS are open, and routing, LVS
+and DRC pass (run record "Build of 5349f68: the closing ECO on the routed
+top").
 
 The build of 260b00b kept the partition and the top's placement of d545e8f.
 Its tap buffers stand 13.77 um from every partition clock pin, and its ECO
