@@ -121,10 +121,17 @@ Two runs before 5349f68 and one after it did not give the layout:
   16 passes, and was stopped. Its route had restarted after the same
   DRT-1231 stop as the run of 5349f68, and "Run history" records routes
   that kept their violations after such a restart; whether the changes or
-  the restart held it there was not found. A run of the swaps alone at 8
-  threads was stopped by the machine running out of memory in its second
-  pass. a1e552a takes both changes back, so that the flow builds the layout
-  described here.
+  the restart held it there was not found. a1e552a takes both changes back,
+  so that the flow builds the layout described here.
+- The swaps alone (b95c680 without the second repeaters), at 8 threads:
+  a first run was stopped by the machine running out of memory in its
+  second pass. A second run, after the sign-off run, read -3.8 ps at SS and
+  +3.7 ps of hold at legal places, restarted after the same DRT-1231 stop,
+  and routed to 7,109, 897, 660, 273, 159, 131, 79, 45, 45, 11, 9, 9 and
+  then 2 violations, which the last 16 of its 30 passes kept. Its second
+  attempt, on the 251 nets within 2 um of those 2 markers, was still
+  running when this record was written, and was stopped; it was neither
+  extracted nor signed off. The swaps are not in the flow.
 
 Sign-off
 --------
