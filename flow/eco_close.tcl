@@ -3,6 +3,8 @@
 # only, with every other wire kept:
 # - hold buffers come off failing setup paths where the fast corner keeps hold to
 #   spare, and go back where a load they served then falls under the hold floor;
+# - delay cells left on those paths take a buffer's drive where hold allows, and
+#   long wires left on them get a repeater halfway;
 # - drivers of pins over the slew limit step up in size while hold allows, and pins
 #   still over it get a repeater halfway from their driver;
 # - pins under the hold floor get delay cells;
@@ -18,7 +20,8 @@ source $::env(FLOW_DIR)/repair_procs.tcl
 set out $::env(LEVEL_DIR)
 set reports $out/reports
 set source_stage [expr {[info exists ::env(CLOSE_SOURCE)] ? $::env(CLOSE_SOURCE) : "eco"}]
-set tag eco_close
+# A second round runs on the first round's result under a tag of its own
+set tag [expr {[info exists ::env(CLOSE_TAG)] ? $::env(CLOSE_TAG) : "eco_close"}]
 set start [clock seconds]
 foreach file [list $out/$source_stage.odb $out/$source_stage.spef $reports/$source_stage.drc.rpt] {
   if {![file readable $file]} {
@@ -45,9 +48,10 @@ set markers [read_markers $reports/$source_stage.drc.rpt]
 puts "Markers left by the $source_stage route: [llength $markers]"
 
 # Take hold buffers off failing setup paths
-# On each path under the setup target, from its endpoint back, a buffer named hold*
-# or eco_hold* goes while the hold slack at its output, less the fast delays of the
-# buffers already taken on the path and its own, stays at or above the keep margin.
+# On each path under the setup target, from its start on, a buffer named hold*,
+# eco_hold* or eco_close*_hold* (the delay cells of the flow's hold repairs) goes
+# while the hold slack at its output, less the fast delays of the buffers already
+# taken on the path and its own, stays at or above the keep margin.
 # Buffers go until their slow delays cover the path's miss. The paths are read out
 # as names first, since reading pin slacks while path objects are held crashed the
 # timer. Each taken buffer is cut loose here, before the incremental global route
@@ -118,7 +122,7 @@ foreach {endpoint slack names} $paths {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     set cell_name [get_full_name $cell]
-    if {![regexp {^(eco_)?hold} $cell_name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+    if {![regexp {^(eco_close[0-9]*_|eco_)?hold} $cell_name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
     set input [get_pins $cell_name/A]
     set slow [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
     set fast [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
@@ -162,6 +166,220 @@ write_timing_reports $reports ${tag}_trim "extracted, with changed nets estimate
 
 global_route -start_incremental
 
+# Read the pins of every path still under the setup target, endpoint first
+# The names are read out first, since reading pin slacks while path objects are held
+# crashed the timer.
+proc setup_path_pins {target} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[[$end pin] is_top_level_port]} continue
+    set names {}
+    foreach pin [[$end path] pins] {
+      if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
+        lappend names [get_full_name $pin]
+      }
+    }
+    lappend paths [get_full_name [$end pin]] $names
+  }
+  return $paths
+}
+
+# Give the delay cells left on failing setup paths a buffer's drive or a shorter delay
+# A delay cell drives its wire slowly: the ECO's last HB1 on a request input of port 0
+# drove 9.8 fF to its register at 184 ps of slew, 98 ps at SS, where the fast corner
+# still kept 37 ps of hold. On each path still under the setup target, from its start
+# on, each delay cell of the flow's hold repairs tries the buffer of the
+# level's list for its class, of its flavour, then the delay cells of the smaller
+# classes, fastest first, and keeps the first that leaves the hold slack at its output
+# at the keep margin and makes the endpoint's setup slack grow. The smaller classes
+# are narrower, so they stay in place. Where two HB4 cells stood on one request input,
+# the buffer took too much hold at FF, and the path stayed at -1.0 ps at legal places
+# in the build of this stage without them.
+set upsized_cells {}
+set swapped 0
+foreach {endpoint names} [setup_path_pins $close_setup_target] {
+  foreach pin_name [lreverse $names] {
+    if {[get_property [get_pins $endpoint] slack_max] >= $close_setup_target} break
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set cell_name [get_full_name $cell]
+    set original [get_property $cell ref_name]
+    if {![regexp {^(eco_close[0-9]*_|eco_)?hold} $cell_name] || ![regexp {^HB([0-9])xp67(_ASAP7_75t_\w+)$} $original -> class flavour]} continue
+    set candidates {}
+    if {[dict exists $close_delay_buffers $class]} {
+      lappend candidates [dict get $close_delay_buffers $class]$flavour
+    }
+    for {set smaller 1} {$smaller < $class} {incr smaller} {
+      lappend candidates HB${smaller}xp67$flavour
+    }
+    set setup [get_property [get_pins $endpoint] slack_max]
+    foreach candidate $candidates {
+      if {[get_lib_cells -quiet */$candidate] eq ""} continue
+      replace_cell $cell_name $candidate
+      if {[get_property $pin slack_min] < $close_hold_keep || [get_property [get_pins $endpoint] slack_max] <= $setup} {
+        replace_cell $cell_name $original
+        continue
+      }
+      dict set upsized_cells [[sta::sta_to_db_inst $cell] getName] $original
+      puts [format "Setup at %s: %s from %s to %s" $endpoint $cell_name $original $candidate]
+      incr swapped
+      break
+    }
+  }
+}
+puts "Delay cells given a buffer's drive or a shorter delay: $swapped"
+write_timing_reports $reports ${tag}_swap "extracted, with changed nets estimated"
+
+# Split the long wires left on failing setup paths
+# After the swaps on the top of 260b00b, the worst path at legal places ran from
+# scan_in[5] through a wire buffer whose 31.6 fF wire took 66.7 ps at SS and reached
+# the next buffer at 200 ps of slew (-3.8 ps). On each path still under the setup
+# target, a wire of at least the level's delay from a buffer or gate to its load gets
+# a repeater halfway, while the load keeps the repeater's hold margin over the floor;
+# the repeater stays only where the endpoint's setup slack grows. The place is the
+# load pin's own, since a partition's pin lies on its edge.
+proc pin_point {pin} {
+  if {[sta::object_type $pin] eq "Pin"} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      return [pin_place $pin]
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  return [pin_place $pin]
+}
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+set split_wires 0
+foreach {endpoint names} [setup_path_pins $close_setup_target] {
+  set previous ""
+  foreach pin_name [lreverse $names] {
+    set pin [get_pins $pin_name]
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set previous $pin
+      continue
+    }
+    if {$previous eq ""} continue
+    set driver $previous
+    set previous ""
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell eq "" || [regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} [get_property $cell ref_name]]} continue
+    if {[get_property [get_pins $endpoint] slack_max] >= $close_setup_target} break
+    set wire [expr {[pin_arrival $pin] - [pin_arrival $driver]}]
+    if {$wire < $close_split_wire} continue
+    if {[get_property $pin slack_min] < $close_hold_floor + $close_repeater_hold} continue
+    set net [get_nets -of_objects $pin]
+    set setup [get_property [get_pins $endpoint] slack_max]
+    set buffer "${tag}_setup_repeater_$split_wires"
+    insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins [list $pin] \
+      -location [clock_step [pin_point $driver] [pin_point $pin] 0.5] -buffer_name $buffer -net_name ${buffer}_net
+    # insert_buffer may number the names that it is given, so the repeater is found
+    # as the load's new driver
+    set repeater_net [get_nets -of_objects $pin]
+    set repeater [get_cells -of_objects [get_pins -of_objects $repeater_net -filter "direction == output"]]
+    if {[get_full_name $repeater_net] eq [get_full_name $net] || [llength $repeater] != 1} {
+      error "the repeater at $pin_name was not inserted"
+    }
+    set now [get_property [get_pins $endpoint] slack_max]
+    if {$now <= $setup || [get_property $pin slack_min] < $close_hold_floor} {
+      disconnect_pin $repeater_net $pin
+      connect_pin $net $pin
+      odb::dbInst_destroy [sta::sta_to_db_inst $repeater]
+      odb::dbNet_destroy [sta::sta_to_db_net $repeater_net]
+      puts [format "Setup at %s: no repeater on %s (%.1f ps)" $endpoint [get_full_name $net] $wire]
+      continue
+    }
+    puts [format "Setup at %s: wire of %.1f ps to %s split, %.1f to %.1f ps" $endpoint $wire $pin_name $setup $now]
+    incr split_wires
+  }
+}
+puts "Long wires split on setup paths: $split_wires"
+
+# Buffer the slow top nets of the partitions' outputs
+# A partition's outputs leave through small buffers, and its view times them on the
+# load that the top gives them. In flat timing of the build of 5349f68, the worst
+# register path ran from u_slice3's result register through its BUFx2 output, which
+# drove 38.9 fF at 259 ps of slew, into a top wire buffer that then took 204 ps
+# (-31.2 ps at SS), while the top's sign-off read the same path through the view with
+# slack to spare. Each partition output whose pin reaches the level's slew, on paths
+# under the level's setup slack, gets a repeater a short way from the pin ahead of all
+# its loads, while every load keeps the repeater's hold margin over the floor; the
+# repeater stays only where the pin's setup slack grows.
+set partition_repeaters 0
+if {[info exists close_partition_slew]} {
+  set outputs {}
+  foreach inst [get_cells -quiet -filter "ref_name == ils_slice"] {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      if {[get_property $pin slew_max] < $close_partition_slew} continue
+      if {[get_property $pin slack_max] >= $close_partition_setup} continue
+      lappend outputs [get_full_name $pin]
+    }
+  }
+  puts "Partition outputs at $close_partition_slew ps of slew or more, under $close_partition_setup ps of setup: [llength $outputs]"
+  foreach name $outputs {
+    set pin [get_pins $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} continue
+    set hold_ok 1
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      if {[get_property $load slack_min] < $close_hold_floor + $close_repeater_hold} {
+        set hold_ok 0
+      }
+      lassign [pin_point $load] px py
+      set x [expr {$x + $px / [llength $loads]}]
+      set y [expr {$y + $py / [llength $loads]}]
+    }
+    if {!$hold_ok} {
+      puts "Partition output $name: no repeater, a load has too little hold slack"
+      continue
+    }
+    set from [pin_point $pin]
+    set distance [expr {abs([lindex $from 0] - $x) + abs([lindex $from 1] - $y)}]
+    if {$distance <= 0.0} continue
+    set setup [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    set buffer "${tag}_partition_repeater_$partition_repeaters"
+    insert_buffer -buffer_cell $eco_slew_repeater -net $net -load_pins $loads \
+      -location [clock_step $from [list $x $y] [expr {min(0.5, $close_partition_step / $distance)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    set repeater_net [get_nets -of_objects [lindex $loads 0]]
+    set repeater [get_cells -of_objects [get_pins -of_objects $repeater_net -filter "direction == output"]]
+    if {[get_full_name $repeater_net] eq [get_full_name $net] || [llength $repeater] != 1} {
+      error "the repeater at $name was not inserted"
+    }
+    set now [get_property $pin slack_max]
+    set held 1
+    foreach load $loads {
+      if {[get_property $load slack_min] < $close_hold_floor} {
+        set held 0
+      }
+    }
+    if {$now <= $setup || !$held} {
+      foreach load $loads {
+        disconnect_pin $repeater_net $load
+        connect_pin $net $load
+      }
+      odb::dbInst_destroy [sta::sta_to_db_inst $repeater]
+      odb::dbNet_destroy [sta::sta_to_db_net $repeater_net]
+      puts [format "Partition output %s: repeater taken back (setup %.1f to %.1f ps)" $name $setup $now]
+      continue
+    }
+    puts [format "Partition output %s: repeater ahead of %d loads, %.1f ps of slew at the pin, setup %.1f to %.1f ps" \
+      $name [llength $loads] $slew $setup $now]
+    incr partition_repeaters
+  }
+}
+puts "Repeaters on partition outputs: $partition_repeaters"
+
 # Repair what is over the slew limit
 # The driver of each pin over the limit steps up through the sizes of its kind and
 # flavour, and keeps the first that brings every pin of its net to the slew target,
@@ -196,7 +414,6 @@ proc larger_sizes {master} {
   return [lmap pair [lsort -real -index 0 $sizes] {lindex $pair 1}]
 }
 set upsized 0
-set upsized_cells {}
 foreach pin [slew_violators] {
   if {[catch {get_pins $pin} sta_pin] || $sta_pin eq ""} continue
   set net [get_nets -of_objects $sta_pin]
@@ -256,8 +473,8 @@ dict for {name loads} $slow_nets {
 puts "Repeaters on slow wires: $repeaters"
 
 # Legalize the changed cells and time them at their places
-# An upsized cell that legalization moves further than the level allows goes back
-# to its size and place: in the first run, larger cells moved up to 22 um.
+# An upsized or swapped cell that legalization moves further than the level allows
+# goes back to its size and place: in the first run, larger cells moved up to 22 um.
 set unlegal [cell_snapshot $block]
 legalize_changed $block $before
 set returned 0
@@ -270,7 +487,7 @@ dict for {name original} $upsized_cells {
   $inst swapMaster [[ord::get_db] findMaster $original]
   $inst setLocation $x0 $y0
   $inst setOrient [lindex [dict get $unlegal $name] 2]
-  puts [format "Slew: %s back to %s, legalization moved it %.1f um" $name $original $moved]
+  puts [format "Size: %s back to %s, legalization moved it %.1f um" $name $original $moved]
   incr returned
 }
 if {$returned} {

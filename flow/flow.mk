@@ -154,8 +154,13 @@ $(TOP_DIR)/drc_repair.odb: $(TOP_DIR)/eco.odb flow/drc_repair.tcl flow/repair_pr
 # of those at the ECO route's markers
 $(TOP_DIR)/eco_close.odb: $(TOP_DIR)/eco.odb flow/eco_close.tcl flow/repair_procs.tcl
 	$(call logged,$(top_env) $(OPENROAD) flow/eco_close.tcl,$(TOP_DIR)/logs/eco_close.log)
-# TOP_FINISH_SOURCE=eco finishes the top on its ECO stage, drc_repair on the repair of its markers alone
-TOP_FINISH_SOURCE ?= eco_close
+# Its second round, on the first round's routed and extracted result: the first round
+# times its changed nets on estimates, which the route can miss by tens of ps
+$(TOP_DIR)/eco_close2.odb: $(TOP_DIR)/eco_close.odb flow/eco_close.tcl flow/repair_procs.tcl
+	$(call logged,$(top_env) CLOSE_SOURCE=eco_close CLOSE_TAG=eco_close2 $(OPENROAD) flow/eco_close.tcl,$(TOP_DIR)/logs/eco_close2.log)
+# TOP_FINISH_SOURCE=eco finishes the top on its ECO stage, drc_repair on the repair of its
+# markers alone, eco_close on the closing ECO's first round
+TOP_FINISH_SOURCE ?= eco_close2
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/$(TOP_FINISH_SOURCE).odb flow/finish.tcl
 	$(call logged,$(top_env) FINISH_SOURCE=$(TOP_FINISH_SOURCE) $(OPENROAD) flow/finish.tcl,$(TOP_DIR)/logs/finish.log)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
@@ -166,7 +171,7 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-drc-repair: $(TOP_DIR)/drc_repair.odb
-top-eco-close: $(TOP_DIR)/eco_close.odb
+top-eco-close: $(TOP_DIR)/eco_close2.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # Scan shift through every chain, and once through a cut chain, which must fail

@@ -193,8 +193,22 @@ set close_hold_floor 3.0
 # and a pin gets a repeater only with this much hold slack (ps) above the floor.
 set close_slew_target 300.0
 set close_repeater_hold 15.0
-# An upsized cell that legalization moves further than this (um) keeps its size
-set close_upsize_move 1.0
+# An upsized or swapped cell that legalization moves further than this (um) goes back
+# to its size and place. At 1 um, the build of 5349f68 took back 12 of 23 upsizes for
+# slew (moved 1.3 to 4.6 um), and 9 of its 10 pins over the slew limit were theirs; a
+# moved cell's nets are routed again like every other changed net.
+set close_upsize_move 5.0
+# The buffer that each delay cell class (HB1 to HB4) may become, of the cell's own width
+# or the next one up
+set close_delay_buffers {1 BUFx2 2 BUFx2 3 BUFx3 4 BUFx4}
+# A wire on a failing setup path that takes at least this long (ps, at SS) gets a
+# repeater halfway
+set close_split_wire 30.0
+# A partition output with at least this slew at its pin (ps, at SS), on paths with less
+# setup slack than this (ps), gets a repeater this far from the pin (um)
+set close_partition_slew 150.0
+set close_partition_setup 150.0
+set close_partition_step 3.0
 # Where the first route leaves markers, the nets of the cells within these reaches (um)
 # of them are routed again, one reach an attempt.
 set close_marker_reaches {2.0}
