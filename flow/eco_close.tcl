@@ -1,10 +1,11 @@
 # Closing ECO on the routed database
-# The last edits on the ECO's routed database and SPEF, each routed on its own nets
-# only, with every other wire kept:
+# The last edits on the ECO's routed database and SPEF (or, in the second round, on
+# the first round's), each routed on its own nets only, with every other wire kept:
 # - hold buffers come off failing setup paths where the fast corner keeps hold to
 #   spare, and go back where a load they served then falls under the hold floor;
-# - delay cells left on those paths take a buffer's drive where hold allows, and
-#   long wires left on them get a repeater halfway;
+# - delay cells left on those paths take a buffer's drive or a shorter delay where
+#   hold allows, and long wires left on them get a repeater halfway;
+# - slow partition outputs get a repeater near their pin;
 # - drivers of pins over the slew limit step up in size while hold allows, and pins
 #   still over it get a repeater halfway from their driver;
 # - pins under the hold floor get delay cells;
