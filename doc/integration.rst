@@ -8,10 +8,10 @@ with the top's own logic and six SRAMs. You place and connect ``lajes_ils`` as
 a block. The partition's views come with it, because the top's GDS, netlist,
 SPEF and flat timing use them, but you never connect to a partition pin.
 
-The block is not signed off. In the build of 5349f68, the partition reaches
-SIGNOFF PASS and the top reads SIGNOFF OPEN: it misses setup at SS by 26.6 ps
-on 14 endpoints behind port 0's request inputs and the slew limit on 10 pins
-at SS ("Lajes-ILS", section "Current build"). The outline and partition
+In the build of 98bdf75 both levels reach SIGNOFF PASS, but the block is
+not released: flat timing of both levels misses setup between registers by
+21.7 ps at SS, on a path that leaves a partition through its output buffer,
+and the build is not a rebuild from a fresh clone ("Lajes-ILS", section "Current build"). The outline and partition
 places below are the same in that build. The clock arrivals and clock
 targets below are from it. The pin loads, the power figures and the IR
 sources are from the earlier top of c7740a2 and have not been read again.
@@ -28,13 +28,13 @@ Runs quoted here
    * - Name in this guide
      - What was run
      - Record
-   * - build of 5349f68
+   * - build of 98bdf75
      - the partition and the top up to its ECO from the build of 260b00b,
-       the closing ECO and the final stage at 5349f68; ``signoff run
-       signoff/lajes_ils.toml --record``, the project's checks by ``make
-       signoff-checks RELEASE_ONLY=...`` and the tap report by ``make
-       build/handoff/lajes_ils.clock_taps.rpt``
-     - run record "Build of 5349f68: the closing ECO on the routed top"
+       the closing ECO's two rounds and the final stage at 98bdf75;
+       ``signoff run signoff/lajes_ils.toml --record``, the project's checks
+       by ``make signoff-checks RELEASE_ONLY=...`` and the tap report by
+       ``make build/handoff/lajes_ils.clock_taps.rpt``
+     - run record "Build of 98bdf75: the closing ECO in two rounds"
    * - release run at 5fd0fbd
      - ``make signoff`` from a fresh clone: both levels built from an empty
        folder, ``signoff run --record`` on each, flat timing and the target
@@ -302,9 +302,9 @@ edge and has a small tree of its own at the east end of the channel.
 
 ``flow/htree_top.tcl`` builds the H-tree. The hand-off carries the script and
 a tap report at each corner, made on the top's final database with the clock
-target script. On the build of 5349f68 the clock target script gives the
-four partition clock pins at 197.5 to 208.9 ps at SS, 151.5 to 160.7 ps at
-TT and 125.8 to 133.5 ps at FF, the two north ones last.
+target script. On the build of 98bdf75 the clock target script gives the
+four partition clock pins at 196.1 to 207.7 ps at SS, 150.3 to 159.7 ps at
+TT and 124.8 to 132.7 ps at FF, the two north ones last.
 
 The clock arrivals that you should plan for are:
 
@@ -317,22 +317,22 @@ The clock arrivals that you should plan for are:
      - Inside a partition, from its clock pin
      - ``reg_clk``, mean at its port registers
    * - SS (0.63 V, 100 C)
-     - 480.4 ps
-     - 460.3 to 552.8 ps
+     - 478.7 ps
+     - 458.9 to 551.0 ps
      - up to 304.9 ps
-     - 232.5 ps
+     - 232.4 ps
    * - TT (0.70 V, 25 C)
-     - 357.5 ps
-     - 349.6 to 417.8 ps
+     - 356.1 ps
+     - 348.5 to 416.4 ps
      - up to 232.3 ps
-     - 177.8 ps
+     - 177.7 ps
    * - FF (0.77 V, 0 C)
-     - 286.8 ps
-     - 284.1 to 341.1 ps
+     - 285.7 ps
+     - 283.1 to 339.9 ps
      - up to 191.3 ps
-     - 146.1 ps
+     - 146.0 ps
 
-All four columns are from the build of 5349f68. The first and last are from
+All four columns are from the build of 98bdf75. The first and last are from
 its top sign-off (the mean over the port registers in its port skew check),
 the second and third from the tap report of its clock target script (every
 register of both levels, and the latest partition register after its clock
@@ -355,30 +355,30 @@ difference from the budget.
      - Run
    * - spread of the four partition taps
      - 15 ps
-     - 11.4 ps at SS, 9.2 ps at TT, 7.7 ps at FF
-     - build of 5349f68, target scripts
+     - 11.6 ps at SS, 9.4 ps at TT, 7.9 ps at FF
+     - build of 98bdf75, target scripts
    * - insertion delay to any register
      - 595 ps
-     - 552.8 ps at SS (552.8 ps in flat timing)
-     - build of 5349f68, target scripts and flat timing
+     - 551.0 ps at SS (551.0 ps in flat timing)
+     - build of 98bdf75, target scripts and flat timing
    * - skew through the hierarchy
      - 100 ps
-     - 92.5 ps at SS (93.7 ps in flat timing); 68.2 ps at TT, 57.0 ps at
+     - 92.2 ps at SS (93.3 ps in flat timing); 67.9 ps at TT, 56.9 ps at
        FF
-     - build of 5349f68, target scripts and flat timing
+     - build of 98bdf75, target scripts and flat timing
    * - north and south port registers around their mean
      - 30 ps
      - north 16.1 ps early to 14.1 ps late (1,064 registers), south 3.5 ps
        early to 9.4 ps late (319 registers)
-     - build of 5349f68, target scripts
+     - build of 98bdf75, target scripts
    * - port registers around their mean, sign-off's bar
      - 47.15 ps
      - 35.8 ps at SS for ``clk``, 2.8 ps for ``reg_clk``
-     - build of 5349f68, top sign-off
+     - build of 98bdf75, top sign-off
    * - register clock slew at TT
      - 60 ps
      - 55.2 ps
-     - build of 5349f68, top sign-off
+     - build of 98bdf75, top sign-off
 
 On a routed database the clock target script reads the extracted wires and
 times each partition's registers on the partition's own routed database, so

@@ -710,6 +710,22 @@ The DRC count is the detailed router's.
      - 308.4 x 281.9 um, placement of d545e8f
      - ``build-5349f68.rst``
 
+   * - ``lajes_ils``, build of 98bdf75 (the closing ECO's two rounds of
+       ``make top-eco-close`` and ``make top-final`` at 98bdf75, 12
+       threads, on the ECO database of 260b00b)
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +2.3 (sign-off, SS; -72.3 before the closing ECO, +6.2 at its first
+       round's legal places, -29.2 after that round's route, +2.3 after the
+       second's)
+     - 0
+     - +3.8 (sign-off, FF)
+     - no congestion in the closing ECO's incremental routes
+     - 0 (first round: 7,608, 1,079, 777 and on to 0 after 14 passes;
+       second round: 938, 184, 124, 17, 17, 0)
+     - 308.4 x 281.9 um, placement of d545e8f
+     - ``build-98bdf75.rst``
+
+``build-98bdf75.rst`` records the closing ECO in two rounds,
 ``build-5349f68.rst`` records the closing ECO on the routed top,
 ``build-260b00b.rst`` records the build with mirrored tap buffers and the
 ECO's full global route,

@@ -24,7 +24,7 @@ On the ECO's routed database and SPEF, with every changed net timed on its
 Steiner estimate:
 
 1. On each setup path under +10 ps (the flow's timing), buffers named
-   ``hold*`` or ``eco_hold*`` come off, from the endpoint back, while the
+   ``hold*`` or ``eco_hold*`` come off, from the path's start on, while the
    hold slack at the buffer's output, less the fast delays taken off, stays
    at 10 ps or more. A buffer goes back where a load that it served then
    reads under 3 ps of hold. The merged net takes the global routes of both

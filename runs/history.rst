@@ -1,7 +1,7 @@
 Run history
 ===========
 
-The README's table of targets carries the figures of the build of 5349f68,
+The README's table of targets carries the figures of the build of 98bdf75,
 and of the builds of 260b00b, d545e8f and 52a6587 where the later build did
 not run a check. The figures and open items of
 earlier builds that it carried before are kept here, each with the run that
@@ -10,6 +10,15 @@ holds the table of runs.
 
 Current builds
 --------------
+
+The build of 98bdf75 kept the build of 260b00b up to its ECO and ran the
+closing ECO twice on it, the second round on the first round's routed and
+extracted result; the stage now also gives the delay cells left on failing
+setup paths a buffer's drive or a shorter delay, splits long wires on those
+paths and buffers slow partition outputs. Both levels reached SIGNOFF PASS,
+the top with setup +2.3 ps at SS and hold +3.8 ps at FF. Flat timing between
+registers read -21.7 ps at SS (run record "Build of 98bdf75: the closing ECO
+in two rounds").
 
 The build of 5349f68 kept the build of 260b00b up to its ECO and ran the
 closing ECO on it: hold buffers off failing setup paths where hold at FF

@@ -17,16 +17,16 @@ ils_slice,wire_length_um,246389
 lajes_ils,bench_hit_latency_cycles,13
 lajes_ils,bench_lookups_per_cycle,3.241
 lajes_ils,bench_peak_lookups_per_cycle,4
-lajes_ils,cell_area_um2,13357.7
+lajes_ils,cell_area_um2,13359.2
 lajes_ils,core_area_um2,86945.3
 lajes_ils,die_area_um2,86945.3
 lajes_ils,excepted_endpoints,892
 lajes_ils,exceptions,18
-lajes_ils,hold_slack_ns,0.001077
+lajes_ils,hold_slack_ns,0.003813
 lajes_ils,max_delays_ns,15.943
 lajes_ils,period_ns,0.943
-lajes_ils,power_mw,213.868
-lajes_ils,setup_slack_ns,-0.026599
+lajes_ils,power_mw,213.874
+lajes_ils,setup_slack_ns,0.002348
 lajes_ils,synth_cells,64684
 lajes_ils,timed_endpoints,80064
-lajes_ils,wire_length_um,1.08779e+06
+lajes_ils,wire_length_um,1.08726e+06
